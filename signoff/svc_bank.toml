@@ -84,7 +84,7 @@ reason = "toggles from the ring: the TAP's counter snapshot request and the segm
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.ack_toggle"]
+from   = ["u_ring.request_seen"]
 reason = "toggle from the core: the acknowledge of a counter snapshot"
 
 [[crossing]]

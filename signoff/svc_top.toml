@@ -96,7 +96,7 @@ reason = "the snapshot request toggle enters each bank at a pin and meets the ba
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_west.ack_toggle_q", "u_ring_east.ack_toggle_q"]
+from   = ["u_ring_west.request_seen_q", "u_ring_east.request_seen_q"]
 reason = "toggles from the core: the acknowledge of a counter snapshot in the top's two segments"
 
 [[crossing]]

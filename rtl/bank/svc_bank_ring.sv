@@ -37,7 +37,6 @@ module svc_bank_ring (
   // ==========================================================================
 
   logic settings_toggle;
-  logic ack_toggle;
   logic request_sync;
   logic settings_sync;
   logic request_seen;
@@ -45,21 +44,35 @@ module svc_bank_ring (
   logic request_edge;
   logic settings_edge;
 
+  // The request side keeps its state through a core reset, so that the
+  // reset raises no request and no acknowledge, and a copy acknowledged
+  // before the reset is still read after it.
   svc_sync #(
-    .WIDTH (2)
-  ) u_core_sync (
+    .WIDTH (1)
+  ) u_request_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (ring_request),
+    .q   (request_sync)
+  );
+
+  svc_sync #(
+    .WIDTH (1)
+  ) u_settings_sync (
     .clk (clk),
     .rst (rst),
-    .d   ({ring_request, settings_toggle}),
-    .q   ({request_sync, settings_sync})
+    .d   (settings_toggle),
+    .q   (settings_sync)
   );
 
   always_ff @(posedge clk) begin
+    request_seen <= request_sync;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      request_seen  <= 1'b0;
       settings_seen <= 1'b0;
     end else begin
-      request_seen  <= request_sync;
       settings_seen <= settings_sync;
     end
   end
@@ -131,14 +144,6 @@ module svc_bank_ring (
     snapshot <= counters;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ack_toggle <= 1'b0;
-    end else if (request_edge) begin
-      ack_toggle <= ~ack_toggle;
-    end
-  end
-
   // ==========================================================================
   // Ring domain
   // ==========================================================================
@@ -147,12 +152,14 @@ module svc_bank_ring (
   logic ack_seen;
   logic ack_edge;
 
+  // The request seen by the core is the acknowledge: it turns in the cycle
+  // in which the snapshot is loaded.
   svc_sync #(
     .WIDTH (1)
   ) u_ring_sync (
     .clk (ring_clk),
     .rst (ring_rst),
-    .d   (ack_toggle),
+    .d   (request_seen),
     .q   (ack_sync)
   );
 

@@ -49,25 +49,21 @@ module svc_top_ring (
   logic request_sync;
   logic request_seen_q;
   logic request_edge;
-  logic ack_toggle_q;
 
+  // Kept through a core reset, so that the reset raises no request and no
+  // acknowledge, and a copy acknowledged before the reset is still read
+  // after it.
   svc_sync #(
     .WIDTH (1)
   ) u_request_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (ring_request),
     .q   (request_sync)
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      request_seen_q <= 1'b0;
-      ack_toggle_q   <= 1'b0;
-    end else begin
-      request_seen_q <= request_sync;
-      ack_toggle_q   <= ack_toggle_q ^ request_edge;
-    end
+    request_seen_q <= request_sync;
   end
 
   assign request_edge = request_sync ^ request_seen_q;
@@ -103,12 +99,14 @@ module svc_top_ring (
   logic ack_seen_q;
   logic ack_edge;
 
+  // The request seen by the core is the acknowledge: it turns in the cycle
+  // in which the snapshot is loaded.
   svc_sync #(
     .WIDTH (1)
   ) u_ack_sync (
     .clk (ring_clk),
     .rst (ring_rst),
-    .d   (ack_toggle_q),
+    .d   (request_seen_q),
     .q   (ack_sync)
   );
 
