@@ -1770,6 +1770,8 @@ module svc_tb;
   task automatic run_fairness();
     logic [39:0] east_flag;
     logic [39:0] flood [64];
+    logic [39:0] west_flag;
+    logic [39:0] east_flood [64];
     int          bound;
 
     set_outputs_open();
@@ -1808,8 +1810,25 @@ module svc_tb;
       quiesce(3000);
     end
 
-    // wait of the eastern bank against the western flood, measured per op
-    measure_east_wait(east_flag, flood);
+    // wait of the eastern bank against the western flood, measured per op,
+    // then of bank 4, later in the rotation, against a longer flood from
+    // banks 3 and 7 with the port at half rate, so that bank 3 always holds
+    // an entry
+    west_flag = address_of(4, 8'h12, 29'h56);
+    for (int slot = 0; slot < 32; slot++) begin
+      east_flood[slot]      = address_of(3, 8'h40 + 8'(slot), 29'h68);
+      east_flood[slot + 32] = address_of(7, 8'h40 + 8'(slot), 29'h69);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        install(1, west_flag, 0);
+        for (int slot = 0; slot < 64; slot++)
+          install(slot / 32, east_flood[slot], 0);
+        quiesce(2000);
+      end
+      measure_east_wait(pass ? west_flag : east_flag, pass ? east_flood : flood,
+                        pass ? 120 : 30, pass ? 50 : 100, pass ? 60 : EAST_WAIT_BOUND);
+    end
     run_case_file("busy_wake");
   endtask
 
@@ -1817,17 +1836,28 @@ module svc_tb;
   // response, whatever the western column offers.
   localparam int EAST_WAIT_BOUND = 40;
 
-  task automatic measure_east_wait(logic [39:0] east_flag, logic [39:0] flood [64]);
+  // Once an entry is queued, at most nine words wait ahead of it in the east
+  // (FIFO and output register) and round robin lets seven other grants pass,
+  // so no more than sixteen others leave before it.
+  localparam int OVERTAKE_BOUND  = 16;
+
+  task automatic measure_east_wait(logic [39:0] east_flag, logic [39:0] flood [64],
+                                   int after_steps, int ready_percent, int bound);
     int worst;
-    worst = 0;
+    int worst_overtaken;
+    worst           = 0;
+    worst_overtaken = 0;
+    wt_ready_percent = ready_percent;
     for (int round = 0; round < 16; round++) begin
       longint responded;
       longint left;
+      int     overtaken;
+      overtaken = 0;
       for (int step = 0; step < 24; step++)
         push_pair(make_request(OP_ADD, flood[below(32)], 1, 0, 0, 0),
                   make_request(OP_ADD, flood[32 + below(32)], 1, 0, 0, 0), 0);
       push_single(1, make_request(OP_ADD, east_flag, 1, 0, 2, 2), 0);
-      for (int step = 0; step < 30; step++)
+      for (int step = 0; step < after_steps; step++)
         push_pair(make_request(OP_ADD, flood[below(32)], 1, 0, 0, 0),
                   make_request(OP_ADD, flood[32 + below(32)], 1, 0, 0, 0), 0);
       responded = -1;
@@ -1839,19 +1869,29 @@ module svc_tb;
           responded = cycle;
         if (wt_valid && wt_ready && wt_data[71:32] == east_flag)
           left = cycle;
+        else if (wt_valid && wt_ready && responded >= 0)
+          overtaken++;
         if (responded >= 0 && cycle - responded > 400)
           break;
       end
       if (responded < 0 || left < 0)
-        fail("eastern write-through not seen");
+        fail($sformatf("write-through of bank %0d not seen", addr_bank(east_flag)));
       else if (left - responded > worst)
         worst = int'(left - responded);
+      if (overtaken > worst_overtaken)
+        worst_overtaken = overtaken;
+      wt_ready_percent = 100;
       quiesce(3000);
+      wt_ready_percent = ready_percent;
     end
-    $display("eastern bank write-through wait %0d cycles at most (bound %0d)", worst,
-             EAST_WAIT_BOUND);
-    if (worst > EAST_WAIT_BOUND)
-      fail($sformatf("eastern bank waited %0d cycles behind the western flood", worst));
+    wt_ready_percent = 100;
+    $display("bank %0d write-through wait %0d cycles and %0d others at most (bounds %0d, %0d)",
+             addr_bank(east_flag), worst, worst_overtaken, bound, OVERTAKE_BOUND);
+    if (worst > bound)
+      fail($sformatf("bank %0d waited %0d cycles behind the flood", addr_bank(east_flag), worst));
+    if (worst_overtaken > OVERTAKE_BOUND)
+      fail($sformatf("%0d write-throughs of other banks left while bank %0d waited",
+                     worst_overtaken, addr_bank(east_flag)));
   endtask
 
   // ==========================================================================
@@ -2076,6 +2116,9 @@ module svc_tb;
     // pauses in both scans, and a data scan with no shift at all
     ring_paused_scans();
 
+    // two requests with events between them: the read shows the second
+    ring_second_snapshot();
+
     // a bank's counters stop at 65,535 while its others keep counting
     ring_counter_saturation();
 
@@ -2096,6 +2139,9 @@ module svc_tb;
       dr_scan(RING_BITS, ring_image(1'b1), ring_captured);
       check_ring("traffic after a snapshot request", 1'b1, 1'b1, 0, 1 << 16);
     end
+
+    // a snapshot taken before a core reset is read after it
+    ring_snapshot_across_core_reset();
   endtask
 
   task automatic ring_paused_scans();
@@ -2137,6 +2183,55 @@ module svc_tb;
 
     ring_settings_reset();
     apply_ring_settings();
+  endtask
+
+  // Each request's acknowledge must load the copy, whichever way the
+  // request and acknowledge toggles have moved before.
+  task automatic ring_second_snapshot();
+    logic [39:0] flags [8];
+    for (int bank = 0; bank < BANKS; bank++)
+      flags[bank] = address_of(bank, 8'h21, 29'h31);
+    for (int round = 0; round < 3; round++) begin
+      for (int extra = 0; extra <= round; extra++) begin
+        for (int bank = 0; bank < BANKS; bank++)
+          push_single(bank % 2, make_request(OP_ADD, flags[bank], 1, 0, 0, 0), 0);
+        quiesce(1000);
+        ring_request_snapshot();
+        tap_idle(6);
+      end
+      freeze_expected_counters();
+      dr_scan(RING_BITS, ring_image(1'b1), ring_captured);
+      check_ring($sformatf("read after %0d requests", round + 1), 1'b1, 1'b1, 0, 1 << 16);
+    end
+  endtask
+
+  // The request is acknowledged before rst_n falls, so the read after the
+  // reset, with no request of its own, must show that snapshot. Both levels
+  // of the request toggle are tried.
+  task automatic ring_snapshot_across_core_reset();
+    logic [39:0] flags [8];
+    for (int bank = 0; bank < BANKS; bank++)
+      flags[bank] = address_of(bank, 8'h21, 29'h31);
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        ring_request_snapshot();
+        tap_idle(6);
+      end
+      for (int bank = 0; bank < BANKS; bank++)
+        install(bank % 2, flags[bank], 32'(round));
+      quiesce(1000);
+      for (int bank = 0; bank < BANKS; bank++)
+        push_single(bank % 2, make_request(OP_ADD, flags[bank], 1, 0, 0, 0), 0);
+      quiesce(1000);
+      ring_request_snapshot();
+      freeze_expected_counters();
+      tap_idle(6);
+      core_reset(RESET_CYCLES, 0.5);
+      wait_ready();
+      dr_scan(RING_BITS, ring_image(1'b1), ring_captured);
+      check_ring($sformatf("snapshot read across a core reset, round %0d", round), 1'b1, 1'b1,
+                 0, 1 << 16);
+    end
   endtask
 
   // Bank 5 takes 65,540 hits and as many misses, so its ops and NOT_RESIDENT
@@ -2272,6 +2367,9 @@ module svc_tb;
     // write-throughs and waiters pending, then nothing leaves
     pending_then_reset();
 
+    // the first and last rows of every bank are free after the sweep
+    edge_rows_after_reset();
+
     // reset sweeps over the crossings
     sweep_core_reset_over_update();
     sweep_ring_reset_over_snapshot();
@@ -2371,6 +2469,26 @@ module svc_tb;
                      wakes_since_reset, wts_sent));
     for (int bank = 0; bank < BANKS; bank++)
       push_single(bank % 2, make_request(OP_LOAD, flags[bank], 0, 0, 0, 0), 0);
+    quiesce(1000);
+  endtask
+
+  task automatic edge_rows_after_reset();
+    logic [39:0] rows [BANKS][3];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      rows[bank][0] = address_of(bank, 8'h00, 29'h7a);
+      rows[bank][1] = address_of(bank, 8'hfe, 29'h7b);
+      rows[bank][2] = address_of(bank, 8'hff, 29'h7c);
+      for (int row = 0; row < 3; row++)
+        install(row % 2, rows[bank][row], 32'h11 + 32'(row));
+    end
+    quiesce(2000);
+    core_reset(RESET_CYCLES, 0.5);
+    wait_ready();
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int row = 0; row < 3; row++) begin
+        push_single(row % 2, make_request(OP_LOAD, rows[bank][row], 0, 0, 0, 0), 0);
+        lines[$].expect_status[row % 2] = ST_NOT_RESIDENT;
+      end
     quiesce(1000);
   endtask
 
@@ -2476,6 +2594,8 @@ module svc_tb;
   initial begin
     errors            = 0;
     cycle             = 0;
+    run_started       = 1'b0;
+    run_finished      = 1'b0;
     rng_state         = 32'h9e37_79b9 ^ (seed * 32'h0101_0101 + 1);
     model             = new();
     in_reset          = 1'b0;
@@ -2540,18 +2660,11 @@ module svc_tb;
     tap_step(1'b0, 1'b0);
     wait_ready();
 
+    run_started = 1'b1;
     case (test_name)
-      "workload":     run_workload();
-      "random":       run_random(6000, 1'b0);
-      "random_strict": run_random(5000, 1'b1);
-      "conflicts":    run_conflicts();
-      "hazards":      run_hazards();
-      "fairness":     run_fairness();
-      "backpressure": run_backpressure();
-      "credits":      run_credits();
-      "ring":         run_ring();
-      "resets":       run_resets();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload", "random", "random_strict", "conflicts", "hazards", "fairness",
+      "backpressure", "credits", "ring", "resets": wait (run_finished);
+      default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("%0d cycles, %0d responses checked, %0d wakes, %0d write-throughs",
@@ -2565,6 +2678,90 @@ module svc_tb;
     else
       $display("BENCH FAIL");
     $finish;
+  end
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  // Each run is a process of its own, so that the compiled bench holds ten
+  // moderate functions instead of one that the C++ compiler takes far too
+  // long over.
+  bit run_started;
+  bit run_finished;
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "random" || test_name == "random_strict") begin
+      if (test_name == "random")
+        run_random(6000, 1'b0);
+      else
+        run_random(5000, 1'b1);
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "conflicts") begin
+      run_conflicts();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "hazards") begin
+      run_hazards();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "fairness") begin
+      run_fairness();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "credits") begin
+      run_credits();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "ring") begin
+      run_ring();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resets") begin
+      run_resets();
+      run_finished = 1'b1;
+    end
   end
 
   // ==========================================================================
