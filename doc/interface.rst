@@ -682,7 +682,8 @@ table says so.
        core loads them after it. A counter read whose snapshot request falls
        within the core reset, or is not yet acknowledged when the reset
        begins, returns counter fields that carry no meaning. The host repeats
-       it after the reset.
+       it after the reset. A snapshot acknowledged before the reset stays in
+       the ring-domain copy and is read unchanged after it.
    * - a ring access against a ring reset
      - The access is abandoned. The TAP returns to Test-Logic-Reset and the
        settings to their defaults.
@@ -1005,8 +1006,9 @@ of the core reset until every row has been cleared. After a core reset no
 wake, write-through or response from before the reset leaves the block, and
 every row is free.
 
-While ``ring_rst_n`` holds the ring in reset, and for the 5 cycles after it
-rises, ``ring_tms`` must be high and ``ring_tdi`` is ignored. A core reset
+While ``ring_rst_n`` holds the ring in reset, and up to and including the
+fifth rising edge of ``ring_clk`` after the edge at which ``ring_rst_n`` is
+first sampled high, ``ring_tms`` must be high and ``ring_tdi`` is ignored. A core reset
 alone leaves the ring usable, with the exception for counter reads given in
 section 8. A ring reset alone leaves the core ports unaffected, and the
 settings return to their defaults.
