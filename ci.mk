@@ -2,7 +2,7 @@
 # ci.mk : checks of every landing
 # ============================================================================
 # Each step runs whatever the others give, and the summary line counts them.
-# The function check draws mutants; coverage joins it at RTL freeze.
+# The function check measures coverage and draws mutants.
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -25,10 +25,10 @@ ci:
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench and mutants of the top's bench
+# Function: lock, design, bench, coverage and mutants of the top's bench
 # ----------------------------------------------------------------------------
 ci-function:
-	$(SIGNOFF) run signoff/svc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run signoff/svc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/ci_function
 
 # ----------------------------------------------------------------------------
