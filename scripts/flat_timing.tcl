@@ -30,6 +30,10 @@ foreach bank $banks {
 # The top's SDC derates the banks' abstracts, which a flat netlist does not
 # have. Derates are set again here: 5% on every cell and wire, 10% on the
 # array macros, whose only timing view is typical.
+# With the tree built, the SDC counts the port budgets from the registers'
+# mean clock arrival, as sign-off does; without it they count from the ideal
+# edge.
+set ::clock_tree_built $::env(PROPAGATED)
 read_sdc $::env(SDC)
 if {$::env(PROPAGATED)} {
     set_propagated_clock [all_clocks]
