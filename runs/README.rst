@@ -86,7 +86,29 @@ estimates. Each run has a record of its own under its number.
      - 0
      - 0
      - 2,163
+   * - 06
+     - 76cfc2d
+     - svc_bank
+     - rebuilt after the ring fix, full sign-off, SIGNOFF PASS
+     - +134
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 2,166
+   * - 07
+     - 76cfc2d
+     - svc_top
+     - rebuilt, full sign-off, SIGNOFF PASS
+     - +82.0
+     - 0
+     - +12.1
+     - 1,515 edges over adjusted capacity, all with free tracks
+     - 0
+     - 3,646
 
 The records are *Run 01: first synthesis and wake depth*, *Run 02: first top
-placements* *Run 03: routed bank and its first sign-off* and *Run 04: routed top and its
-sign-off groups* and *Run 05: the bank passes its sign-off*.
+placements*, *Run 03: routed bank and its first sign-off*, *Run 04: routed top
+and its sign-off groups*, *Run 05: the bank passes its sign-off*, *Run 06:
+ring fix across a core reset and the rebuilt bank* and *Run 07: the top
+passes its sign-off*.

@@ -4,16 +4,35 @@ svc_bank,bench_latency_max_cycles,9
 svc_bank,bench_latency_min_cycles,9
 svc_bank,bench_ops_per_cycle,2
 svc_bank,bench_wakes_per_cycle,1
-svc_bank,cell_area_um2,2163.31
+svc_bank,cell_area_um2,2166.22
 svc_bank,core_area_um2,7421.1
 svc_bank,die_area_um2,7804.62
 svc_bank,excepted_endpoints,280
 svc_bank,exceptions,8
-svc_bank,hold_slack_ns,0.014865
+svc_bank,hold_slack_ns,0.012825
 svc_bank,max_delays_ns,1.176
 svc_bank,period_ns,1.176
-svc_bank,power_mw,49.5612
-svc_bank,setup_slack_ns,0.140729
-svc_bank,synth_cells,9905
-svc_bank,timed_endpoints,17028
-svc_bank,wire_length_um,96437
+svc_bank,power_mw,49.5561
+svc_bank,setup_slack_ns,0.13417
+svc_bank,synth_cells,9892
+svc_bank,timed_endpoints,17024
+svc_bank,wire_length_um,97479.7
+svc_top,bench_cycles,2048
+svc_top,bench_latency_max_cycles,9
+svc_top,bench_latency_min_cycles,9
+svc_top,bench_ops_per_cycle,2
+svc_top,bench_wakes_per_cycle,1
+svc_top,cell_area_um2,3645.7
+svc_top,core_area_um2,97866.3
+svc_top,die_area_um2,99363.9
+svc_top,excepted_endpoints,440
+svc_top,exceptions,16
+svc_top,hold_slack_ns,0.012135
+svc_top,latency_spread_cycles,0
+svc_top,max_delays_ns,1.176
+svc_top,period_ns,1.176
+svc_top,power_mw,402.995
+svc_top,setup_slack_ns,0.081989
+svc_top,synth_cells,11862
+svc_top,timed_endpoints,23226
+svc_top,wire_length_um,1.01724e+06

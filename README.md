@@ -15,49 +15,63 @@ for 850 MHz, with a register ring on its own clock behind a boundary-scan TAP.
 ## Targets and results
 
 The table gives each target of the specification against the figure measured
-and the run that made it (run records in `runs/`). The bank figures come from
-the routed bank of commit da7c9ac, signed off with SIGNOFF PASS in run 05,
-the top's from the routed top of
-commit 68624b9, whose sign-off groups (timing, layout, decks) were run one at a
-time. The macro timing rests on the kit's typical-only view, so every slack is
-an estimate.
+and the run that made it (run records in `runs/`). Every figure comes from the
+layouts built from commit 76cfc2d: the bank signed off in run 06 and the top
+in run 07, both with SIGNOFF PASS. The macro timing rests on the kit's
+typical-only view, so every slack, power and IR figure is an estimate.
 
 | Target | Limit | svc_bank | svc_top |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps | >= 0 | +141 ps | +30.1 ps |
-| Hold at FF (SS) | >= 0 | +14.9 ps (+47 ps) | +12.9 ps (+37.5 ps) |
-| Clock skew / port registers to mean | sign-off window | 19 ps / 7.5 ps | 155 ps / 64.8 ps (check passes) |
-| Response latency, every request | <= 10, identical | 9 cycles, min = max (bench) | same |
+| Setup at SS, 5% OCV, 35 ps | >= 0 | +134.2 ps (run 06) | +82.0 ps (run 07); flat +41.1 ps |
+| Hold at FF (SS) | >= 0 | +12.8 ps (+41.5 ps) (run 06) | +12.1 ps (+34.5 ps) (run 07); flat +12.1 ps (+34.4 ps) |
+| Clock skew / port registers to mean, clk at SS | sign-off window (58.8 ps) | 23.7 ps / 14.9 ps (run 06) | 140.1 ps / 12.7 ps (run 07) |
+| Clock insertion at SS | none | 233.1 ps (run 06) | 511.5 ps (run 07) |
+| Response latency, every request | <= 10, identical | 9 cycles, min = max (bench, run 06) | same (run 07) |
 | Sustained ops, two ports to different banks | 2.0 per cycle | 2.0 (bench workload) | same |
 | Sustained wakes | 1.0 per cycle | 1.0 (bench workload) | same |
-| Partition utilization | 53% | 52.4% | n/a |
-| Channels between partitions, spine included | <= 12 um | n/a | 3.7 um, spine 11.9 um |
-| SLVT share | <= 28% | 0% | 0% |
+| Partition utilization | 53% | 52.4% (run 06) | n/a |
+| Channels between partitions, spine included | <= 12 um | n/a | 3.7 um, spine 11.88 um (run 07) |
+| SLVT share | <= 28% | 0% (run 06) | 0% (run 07) |
 | Routing layers | M1-M6 / M7, M8-M9 power | M2-M6 | to M7, grid to M9 |
-| Static IR drop per rail | 1.5% + 1.5% | 1.01% (VSS) | 1.37% (group run with bump sources) |
-| DRC / LVS | no class beyond stock | pass / pass | pass / pass |
-| Cells | about 19,000 / 14,000 | 11,999 placed | 26,271 placed (122,263 in all) |
+| Static IR drop per rail | 1.5% + 1.5% | 1.01% VSS, 0.59% VDD (run 06) | 1.37% VSS, 1.18% VDD (run 07); 2.38% in all |
+| DRC / LVS | no class beyond stock | pass / pass (run 06) | pass / pass (run 07) |
+| Power at TT, workload | none | 49.6 mW (run 06) | 403 mW (run 07) |
+| Coverage, lines / branches | >= 90% | 100% / 100% (602 / 265 points, run 07) | same |
+| Cells | about 19,000 / 14,000 | 12,068 placed | 26,085 placed (122,629 in all) |
 
-The block has about 122,000 placed cells against the specification's estimate
+The block has about 123,000 placed cells against the specification's estimate
 of 166,000. The wake-queue depth was set to 8, the top of its range, to come
 nearest the estimate; no logic was added to reach a size (run 01).
 
 ## What is closed and what is open
 
-`svc_bank` is signed off: the sign-off command gave SIGNOFF PASS on every
-check (run 05). At the top, closed on the layout named above: setup and hold in both modes at SS, TT and
-FF, clocks, electrical rules, constraints and exceptions, placement, routing,
-DRC and LVS; structure and crossings; the bench and its mutant draw in CI. The array wrapper matches the
-withdrawn 256x192 array cycle for cycle in a lockstep random simulation of
-200,000 cycles with 16% same-row cycles (`make ci-array`).
+Both levels are signed off: the sign-off command gave SIGNOFF PASS on every
+check of `svc_bank` (run 06) and of `svc_top` (run 07), in both modes and at
+every corner. The project's own checks pass on the same layouts: flat timing
+of the top with all eight banks on extracted parasitics, the scan shift
+through all 46 chains, no unknown control output after reset in RTL and in
+the synthesized netlists, and the targets above that sign-off does not
+measure. The array wrapper matches the withdrawn 256x192 array cycle for
+cycle in a lockstep random simulation of 200,000 cycles with 16% same-row
+cycles (`make ci-array`). No item is pending, and the project has no `signoff/pending` list.
 
-Open, and listed in `signoff/pending` with their figures: the top's first full
-sign-off run, its record and its level check,
-flat timing across the hierarchy (misses on scan outputs in function mode and
-hold paths whose cause is not yet found), and the top's clock and IR-split
-figures of the own target check, and an RTL fault in counter reads across a core
-reset that a bench probe found. The top, and so the design, is **not signed off**. RTL freeze
-is not yet declared.
+**RTL freeze** is declared at commit 76cfc2d (run 06). Later RTL changes need
+a reason from a report, a review or a failing test.
+
+Open points and known weaknesses:
+
+- The top's global route ends with 1,515 gcell edges over their adjusted
+  capacity, all with free tracks, at the spine where the channels meet it.
+  Detailed routing is clean, but the margin is small (run 07).
+- Each mutant draw has one survivor that no output shows: a bank's settings
+  seen register reset to 1 (the settings load two cycles early, before the
+  ports are ready), and the reset value of the ring-side acknowledge
+  synchronizer (an extra copy load in the window after a ring reset in which
+  counter fields carry no meaning). Both are listed in run 06.
+- The macro timing, power and IR figures rest on the array's typical-only
+  view and are estimates.
+- DRC ran on a drawn sample of the die's windows (36 of 88 in the bank, 206
+  of 1,029 at the top), as the sign-off command does.
 
 ## Building and checking
 
