@@ -67,7 +67,12 @@ Global route ended with 1,515 gcell edges over their adjusted capacity by
 1,544 tracks, and the router reported free tracks on all of them; the
 tightest spot is 121% of what detailed routing can fill, at the spine where
 the middle channel meets it, and 0.4% of the die is above 100%. Detailed
-routing finished with no violation.
+routing finished with no violation. Most of the excess lies in the spine where
+the banks' pins meet it, and the largest cluster around the middle channel,
+where the mid-block registers of the request buses and lanes stand within
+20 um of the channel. A trial with that reach at 30 um, judged at global
+route, left 1,309 edges over by 1,339 tracks but a tighter spot (128%, 0.7% of
+the die above 100%) and 20.1 ps of setup slack, so it was not taken.
 
 Own checks
 ==========
