@@ -115,7 +115,8 @@ in the *SVC Specification*, section 14.
        arrival.
      - ``clk`` enters at the middle of the south edge, and a designed trunk
        runs along the spine.
-     - Port-skew and clock checks of the top's sign-off (run 04, port registers within 64.8 ps).
+     - Port-skew and clock checks of the top's sign-off (run 04, port registers within
+       64.8 ps; run 07, clk port registers within 12.7 ps of the mean at SS).
    * - S1
      - high
      - INSTALL of a resident address is refused while its own write-through
