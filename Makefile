@@ -15,6 +15,10 @@ BUILD ?= build
 # ----------------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------------
+# The kit is read in place from the flow scripts' installation.
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: it must name the flow scripts' installation that holds platforms/asap7)
+endif
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
