@@ -106,9 +106,20 @@ estimates. Each run has a record of its own under its number.
      - 1,515 edges over adjusted capacity, all with free tracks
      - 0
      - 3,646
+   * - 08
+     - 4822cb0
+     - both
+     - clean checkout to GDS, full sign-off of each level, own checks
+     - +134 / +82.0
+     - 0
+     - +12.8 / +12.1
+     - as runs 06 and 07
+     - 0
+     - as runs 06 and 07
 
 The records are *Run 01: first synthesis and wake depth*, *Run 02: first top
 placements*, *Run 03: routed bank and its first sign-off*, *Run 04: routed top
 and its sign-off groups*, *Run 05: the bank passes its sign-off*, *Run 06:
-ring fix across a core reset and the rebuilt bank* and *Run 07: the top
-passes its sign-off*.
+ring fix across a core reset and the rebuilt bank*, *Run 07: the top
+passes its sign-off* and *Run 08: both levels rebuilt from a clean
+checkout*.

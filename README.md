@@ -25,7 +25,7 @@ typical-only view, so every slack, power and IR figure is an estimate.
 | Setup at SS, 5% OCV, 35 ps | >= 0 | +134.2 ps (run 06) | +82.0 ps (run 07); flat +41.1 ps |
 | Hold at FF (SS) | >= 0 | +12.8 ps (+41.5 ps) (run 06) | +12.1 ps (+34.5 ps) (run 07); flat +12.1 ps (+34.4 ps) |
 | Clock skew / port registers to mean, clk at SS | sign-off window (58.8 ps) | 23.7 ps / 14.9 ps (run 06) | 140.1 ps / 12.7 ps (run 07) |
-| Clock insertion at SS | none | 233.1 ps (run 06) | 511.5 ps (run 07) |
+| Clock insertion at SS, mean at the port registers | none | clk 233.1 ps, ring_clk 156.8 ps (run 06) | clk 463.4 ps, ring_clk 511.5 ps (run 07) |
 | Response latency, every request | <= 10, identical | 9 cycles, min = max (bench, run 06) | same (run 07) |
 | Sustained ops, two ports to different banks | 2.0 per cycle | 2.0 (bench workload) | same |
 | Sustained wakes | 1.0 per cycle | 1.0 (bench workload) | same |
@@ -54,6 +54,11 @@ the synthesized netlists, and the targets above that sign-off does not
 measure. The array wrapper matches the withdrawn 256x192 array cycle for
 cycle in a lockstep random simulation of 200,000 cycles with 16% same-row
 cycles (`make ci-array`). No item is pending, and the project has no `signoff/pending` list.
+
+`make signoff` rebuilt both levels from a clean checkout of commit 4822cb0
+and passed every step (run 08). Both levels' sign-off runs gave the figures
+recorded in runs 06 and 07 again, digit for digit, so the figures in the
+table above stand for that rebuild too.
 
 **RTL freeze** is declared at commit 76cfc2d (run 06). Later RTL changes need
 a reason from a report, a review or a failing test.
