@@ -98,16 +98,22 @@ Coverage and mutants
 The bench reaches 602 of 602 lines and 265 of 265 branches of the top's RTL,
 with no exclusion. The bank's draw caught 29 of 30 and 20 of 20 in control
 logic. Its survivor inverts the reset value of the first stage of the
-acknowledge synchronizer on the ring side. After a ring reset that adds one
-load of the ring-domain copy from the snapshot held in the core, so a read
-before the host has spent four cycles in Run-Test/Idle can show that snapshot
-instead of zeros. The interface gives counter fields no meaning in that
-window, so no bench check can tell the two apart. The top's draw in CI
-caught 29 of 30 and 20 of 20. Its survivor inverts the reset value of a
-bank's settings seen register, which loads the held settings two cycles
-before the reload that follows every core reset, while the request ports
-are not yet ready. That survivor is listed as a weakness of the draw, since
-it changes nothing that an output shows.
+acknowledge synchronizer on the ring side. After a ring reset that loads the
+ring-domain copy from the snapshot held in the core, within the first two
+ring cycles, while the TAP is still held in Test-Logic-Reset. Every
+Capture-DR with RING selected comes only after an instruction scan, at least
+nine ring cycles after the snapshot request raised on entry to
+Run-Test/Idle, and that request's acknowledge loads the copy again about
+three cycles after it. The mutant therefore changes no read that the
+interface allows, as long as ``clk`` runs. With ``clk`` stopped no snapshot is
+acknowledged, and the interface gives the counter fields no meaning. The top's
+draw in CI caught 29 of 30 and 20 of 20. Its survivor inverts the reset
+value of a bank's settings seen register, which loads the held settings two
+cycles before the reload that follows every core reset. The request ports
+stay not ready until every row has been cleared, so no operation and no
+counted event meets the early settings. Both survivors are listed as
+weaknesses of the draw. That neither can be seen at an output rests on this
+reasoning and was not proved.
 
 RTL freeze
 ==========

@@ -68,11 +68,13 @@ Open points and known weaknesses:
 - The top's global route ends with 1,515 gcell edges over their adjusted
   capacity, all with free tracks, at the spine where the channels meet it.
   Detailed routing is clean, but the margin is small (run 07).
-- Each mutant draw has one survivor that no output shows: a bank's settings
-  seen register reset to 1 (the settings load two cycles early, before the
-  ports are ready), and the reset value of the ring-side acknowledge
-  synchronizer (an extra copy load in the window after a ring reset in which
-  counter fields carry no meaning). Both are listed in run 06.
+- Each mutant draw has one survivor that, by reasoning but without a proof,
+  no output shows: a bank's settings seen register reset to 1 (the settings
+  load two cycles early, while the ports are still not ready), and the first
+  stage of the ring-side acknowledge synchronizer reset to 1 (an extra load
+  of the ring-domain copy while the TAP is held in Test-Logic-Reset, which
+  the acknowledge of the next snapshot request overwrites before any
+  Capture-DR can follow). Both are described in run 06.
 - The macro timing, power and IR figures rest on the array's typical-only
   view and are estimates.
 - DRC ran on a drawn sample of the die's windows (36 of 88 in the bank, 206
