@@ -33,3 +33,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 3.0 }
+
+[[goal]]
+figure = "die_area_um2"        # outline at 53% utilization of the frozen netlist's cells and six macros
+max = 8000

@@ -95,3 +95,7 @@ max = 10
 figure = "latency_spread_cycles"       # identical for every request
 value = "bench_latency_max_cycles - bench_latency_min_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"        # eight bank outlines, channels of 12 um at most, result strips, spine and end regions
+max = 102000
