@@ -332,6 +332,7 @@ help:
 	@echo "  power-bank      sign-off power sources of the bank"
 	@echo "  check-bank      floorplan and scan targets on the placed bank"
 	@echo "  ci-flow-bank    the flow through global placement with its checks"
+	@echo "  check-faults    planted faults that the own checks must catch"
 
 # The top's stages, where they exist.
 -include flow/top/top.mk
@@ -342,3 +343,6 @@ help:
 # Continuous integration and the protocol models.
 -include ci.mk
 -include model/murphi/model.mk
+
+# Planted faults that the own checks must catch.
+-include tests/faults/faults.mk

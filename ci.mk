@@ -34,11 +34,20 @@ ci-function:
 # ----------------------------------------------------------------------------
 # Array wrapper against the withdrawn array
 # ----------------------------------------------------------------------------
+# The bench's summary and verdict are printed. A log without them, from a
+# failed build or a crash, is shown by its last lines and fails too.
+ARRAY_SEED ?= 1
+
 ci-array:
 	@mkdir -p $(CI_DIR)
-	@$(call sim_run,tests/cases/array_lockstep.f,svc_array_lockstep_tb,1,+seed=1) \
+	@$(call sim_run,tests/cases/array_lockstep.f,svc_array_lockstep_tb,$(ARRAY_SEED),+seed=$(ARRAY_SEED)) \
 	  > $(CI_DIR)/array_lockstep.log 2>&1; status=$$?; \
-	grep -E "passed|same-row" $(CI_DIR)/array_lockstep.log | tail -3; \
+	if grep -q "^array lockstep summary" $(CI_DIR)/array_lockstep.log; then \
+	  sed -n '/^array lockstep summary/,/^ARRAY LOCKSTEP/p' $(CI_DIR)/array_lockstep.log; \
+	else \
+	  tail -5 $(CI_DIR)/array_lockstep.log; \
+	  echo "ARRAY LOCKSTEP FAIL: no summary in $(CI_DIR)/array_lockstep.log"; \
+	fi; \
 	test $$status -eq 0 && grep -q "^ARRAY LOCKSTEP PASS" $(CI_DIR)/array_lockstep.log
 
 # ----------------------------------------------------------------------------

@@ -121,6 +121,7 @@ module svc_array_lockstep_tb;
   int unsigned passed          = 0;
   int unsigned failed          = 0;
   int unsigned same_row_cycles = 0;
+  int unsigned same_half       = 0;
   int unsigned other_half      = 0;
   int unsigned after_write     = 0;
   int unsigned reads_low       = 0;
@@ -146,6 +147,9 @@ module svc_array_lockstep_tb;
   task automatic count_cycle();
     if (rd_en && wr_en && rd_addr == wr_addr) begin
       same_row_cycles++;
+    end
+    if (rd_en && wr_en && rd_addr[7] == wr_addr[7] && rd_addr[6:0] != wr_addr[6:0]) begin
+      same_half++;
     end
     if (rd_en && wr_en && rd_addr[6:0] == wr_addr[6:0] && rd_addr[7] != wr_addr[7]) begin
       other_half++;
@@ -173,10 +177,31 @@ module svc_array_lockstep_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Summary
+  // ==========================================================================
+
+  logic [63:0] seed;
+
+  task automatic print_summary(input string verdict);
+    real share;
+    share = 100.0 * real'(same_row_cycles) / real'(CYCLES);
+    $display("array lockstep summary");
+    $display("  seed                                         %8d", seed);
+    $display("  cycles                                       %8d", CYCLES);
+    $display("  same-row read and write                      %8d (%0.1f%%)", same_row_cycles, share);
+    $display("  read and write, same half, other row         %8d", same_half);
+    $display("  read and write, same macro row, other half   %8d", other_half);
+    $display("  read of the row written one cycle before     %8d", after_write);
+    $display("  reads of rows 0..127                         %8d", reads_low);
+    $display("  reads of rows 128..255                       %8d", reads_high);
+    $display("  reads compared                               %8d", passed + failed);
+    $display("  mismatches                                   %8d", failed);
+    $display("%s", verdict);
+  endtask
+
   initial begin : main
-    logic [63:0] seed;
-    bit          covered;
-    real         share;
+    bit covered;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 64'd1;
@@ -217,23 +242,17 @@ module svc_array_lockstep_tb;
       compare_read(CYCLES);
     end
 
-    share   = 100.0 * real'(same_row_cycles) / real'(CYCLES);
-    covered = share >= real'(MIN_SHARE_PCT) && other_half > 0 && after_write > 0
-              && reads_low > 0 && reads_high > 0;
-    $display("same-row read and write: %0d of %0d cycles (%0.1f%%)", same_row_cycles, CYCLES, share);
-    $display("same macro row in the other half: %0d, read of the row written one cycle before: %0d",
-             other_half, after_write);
-    $display("reads of rows 0..127: %0d, of rows 128..255: %0d", reads_low, reads_high);
-    if (!covered) begin
-      $display("stimulus missed a required case");
-    end
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed == 0 && passed > 0 && covered) begin
-      $display("ARRAY LOCKSTEP PASS");
-      $finish;
-    end else begin
-      $display("ARRAY LOCKSTEP FAIL");
+    covered = same_row_cycles * 100 >= MIN_SHARE_PCT * CYCLES && same_half > 0 && other_half > 0
+              && after_write > 0 && reads_low > 0 && reads_high > 0;
+    if (failed > 0) begin
+      print_summary("ARRAY LOCKSTEP FAIL: read data differs from the model");
       $fatal(1, "array lockstep failed");
+    end else if (passed == 0 || !covered) begin
+      print_summary("ARRAY LOCKSTEP FAIL: stimulus missed a required case");
+      $fatal(1, "array lockstep failed");
+    end else begin
+      print_summary("ARRAY LOCKSTEP PASS");
+      $finish;
     end
   end
 
@@ -244,8 +263,7 @@ module svc_array_lockstep_tb;
   initial begin : watchdog
     #(WATCHDOG_DELAY);
     $display("watchdog expired after %0d time units", WATCHDOG_DELAY);
-    $display("%0d passed, %0d failed", passed, failed + 1);
-    $display("ARRAY LOCKSTEP FAIL");
+    print_summary("ARRAY LOCKSTEP FAIL: watchdog expired");
     $fatal(1, "array lockstep watchdog");
   end
 
