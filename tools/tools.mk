@@ -28,6 +28,14 @@ VIEWER        := openroad
 VIEWER_RUN     = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash -threads $(THREADS)
 
 # ----------------------------------------------------------------------------
+# Path reports
+# ----------------------------------------------------------------------------
+# laypnr's timer places the port budgets' mean clock arrival up to 4 ps away
+# from sign-off's, so the path reports run in OpenROAD, as sign-off does.
+STA           := openroad
+STA_RUN        = $(STA) -exit -no_init -no_splash -threads $(THREADS)
+
+# ----------------------------------------------------------------------------
 # Stream
 # ----------------------------------------------------------------------------
 STREAM        := klayout
