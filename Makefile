@@ -50,6 +50,28 @@ PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFASRHQN* DFF* ICG*
 export PLATFORM_DIR TECH_LEF THREADS
 
 # ----------------------------------------------------------------------------
+# Array macro corner factors
+# ----------------------------------------------------------------------------
+# The macro's typical view is derated by factors taken from the kit's
+# flip-flops. The file is committed, and check-macro-corners fails when it no
+# longer matches what the kit gives.
+MACRO_CORNERS     := constraints/macro_corners.tcl
+MACRO_CORNERS_GEN := scripts/macro_corner_factors.py
+
+.PHONY: macro-corners check-macro-corners
+macro-corners:
+	$(PYTHON) $(MACRO_CORNERS_GEN) $(LIB_DIR) $(MACRO_CORNERS)
+
+check-macro-corners:
+	@mkdir -p $(BUILD)
+	@$(PYTHON) $(MACRO_CORNERS_GEN) $(LIB_DIR) $(BUILD)/macro_corners.tcl > /dev/null
+	@if cmp -s $(BUILD)/macro_corners.tcl $(MACRO_CORNERS); then \
+	  echo "PASS  check-macro-corners  $(MACRO_CORNERS) matches the kit"; \
+	else \
+	  diff $(MACRO_CORNERS) $(BUILD)/macro_corners.tcl; \
+	  echo "FAIL  check-macro-corners  $(MACRO_CORNERS) differs from what the kit gives"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
 # A stage depends on a stamp that holds the hash of its inputs and settings.
@@ -73,7 +95,8 @@ BANK_RTL     ?= rtl/common/svc_pkg.sv $(filter-out rtl/common/svc_pkg.sv,$(wildc
                 $(wildcard rtl/bank/*.sv)
 BANK_SDC_FUNC  := constraints/svc_bank_func.sdc
 BANK_SDC_SHIFT := constraints/svc_bank_shift.sdc
-BANK_SDC_ALL   := constraints/svc_bank.sdc $(BANK_SDC_FUNC) $(BANK_SDC_SHIFT)
+BANK_SDC_ALL   := constraints/svc_bank.sdc $(BANK_SDC_FUNC) $(BANK_SDC_SHIFT) \
+                  constraints/svc_macro_derate.tcl $(MACRO_CORNERS)
 BANK_SETTINGS  := flow/bank/settings.tcl
 
 bank_env = BANK_DIR=$(BANK_DIR) DESIGN=$(BANK) SETTINGS=$(BANK_SETTINGS) \

@@ -17,10 +17,8 @@ set_clock_uncertainty -hold   8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The array macros have a typical view only, so they carry twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-# late side of the same macro derate
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# array macros, by corner
+source [file join [file dirname [info script]] svc_macro_derate.tcl]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -27,9 +27,9 @@ foreach bank $banks {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The top's SDC derates the banks' abstracts, which a flat netlist does not
-# have. Derates are set again here: 5% on every cell and wire, 10% on the
-# array macros, whose only timing view is typical.
+# Derates are set again here, as in the banks' own SDC: 5% on every cell and
+# wire, and the corner factors of the array macros, whose only timing view is
+# typical.
 # With the tree built, the SDC counts the port budgets from the registers'
 # mean clock arrival, as sign-off does; without it they count from the ideal
 # edge.
@@ -44,12 +44,10 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
-set macro_cells [get_lib_cells */$::env(MACRO)]
-if {![llength $macro_cells]} {
+if {![llength [get_lib_cells */$::env(MACRO)]]} {
     error "flat: no library cell $::env(MACRO)"
 }
-set_timing_derate -early 0.90 -cell_delay $macro_cells
-set_timing_derate -late  1.10 -cell_delay $macro_cells
+source constraints/svc_macro_derate.tcl
 
 # ----------------------------------------------------------------------------
 # Annotation
