@@ -273,8 +273,9 @@ the same index.
      - array
 
 The array read path is the other critical stage. The macro's clock-to-output
-of 218 ps (typical view only, so an estimate at the slow corner) is followed
-by the depth mux, the same-row select and the stage 3 forwarding mux.
+of 218 ps at TT (typical view only, 380 ps at SS with the corner factor of
+section 8, an estimate) is followed by the depth mux, the same-row select and
+the stage 3 forwarding mux.
 
 5.5 Result lanes, grants and acknowledges
 -----------------------------------------
@@ -382,6 +383,75 @@ registers. ``ring_clk`` enters on the west edge next to the TAP controller.
 Clock gates are the kit's ICG cell behind a wrapper, with the test enable on
 ``scan_en``. A gate is held open while the logic behind it is in reset, so
 that every gated flip-flop sees its synchronous reset.
+
+Every cell and wire is derated by 5%, early and late. The array macro has a
+typical view only, so its delays and checks are scaled to each corner by
+factors taken from the kit's own flip-flops. For the ``DFFHQN`` cells of drive
+1, 2 and 3 in the RVT and LVT libraries, each clock-to-output table entry at
+SS and FF is divided by the same entry at TT, and each setup and hold table's
+largest entry at SS and FF by its largest at TT (tables under 5 ps at TT are
+left out, because their entries sit near zero and change sign). The ratios
+are given in the following table, from ``scripts/macro_corner_factors.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Arc
+     - SS against TT
+     - FF against TT
+     - Tables or entries
+   * - Clock to output
+     - 1.351 to 1.585
+     - 0.673 to 0.785
+     - 588 entries
+   * - Setup
+     - 1.073 to 1.689
+     - 0.541 to 0.967
+     - 12 tables
+   * - Hold
+     - 1.368 to 2.047
+     - 0.436 to 0.823
+     - 9 tables
+
+The macro takes the slowest ratio at SS and the fastest at FF, each widened by
+the 10% that a typical-only view carries, as the derates of the following
+table. A delay or check is never below its typical value at SS nor above it at
+FF, so the other side of each corner keeps the typical view's 10%. The macro's
+218 ps clock-to-output thus counts as 380 ps late at SS and 132 ps early at
+FF, and its 50 ps setup and hold as 93 ps and 113 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Macro derate
+     - SS
+     - TT
+     - FF
+   * - Delay, late
+     - 1.743
+     - 1.100
+     - 1.100
+   * - Delay, early
+     - 0.900
+     - 0.900
+     - 0.606
+   * - Setup check (late)
+     - 1.857
+     - 1.100
+     - 1.100
+   * - Hold check (early)
+     - 2.252
+     - 1.100
+     - 1.100
+
+The layout times SS and FF in one session under one constraint set, so it
+takes the late delay and setup factors of SS, the early delay factor of FF and
+the hold factor of FF. The sign-off and the flat timing check take each
+corner's own factors. The banks' timing views hold only port registers and
+the clock tree, since no macro lies on a bank's port path, so the top derates
+them by the cells' 5%.
 
 9. Resets
 =========
