@@ -116,10 +116,33 @@ estimates. Each run has a record of its own under its number.
      - as runs 06 and 07
      - 0
      - as runs 06 and 07
+   * - 09
+     - 0bf6535
+     - svc_bank (array wrapper)
+     - RTL lockstep against the withdrawn array, seeds 1 to 5 of 200,000
+       cycles, 0 mismatches; fails with the same-row forwarding removed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 10
+     - 4822cb0
+     - both
+     - sustained workload from run 08's bench and gate-level runs: 2.0
+       operations and 1.0 wake per cycle, latency 9 to 9 cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The records are *Run 01: first synthesis and wake depth*, *Run 02: first top
 placements*, *Run 03: routed bank and its first sign-off*, *Run 04: routed top
 and its sign-off groups*, *Run 05: the bank passes its sign-off*, *Run 06:
 ring fix across a core reset and the rebuilt bank*, *Run 07: the top
-passes its sign-off* and *Run 08: both levels rebuilt from a clean
-checkout*.
+passes its sign-off*, *Run 08: both levels rebuilt from a clean
+checkout*, *Run 09: the array wrapper in lockstep with the withdrawn array*
+and *Run 10: sustained workload on the RTL and routed netlists*.
