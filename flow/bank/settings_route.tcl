@@ -24,11 +24,10 @@ set clock_max_slew       45
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# Slack kept in hand for routing and extraction. Sign-off's extraction took
-# about 4 ps of the hold margin, and flat timing of the top takes 4 to 6 ps
-# more, so the margin of 30 ps leaves about 20 ps at the top's sign-off.
+# Slack kept in hand for routing and extraction. The hold margin leaves about
+# 10 ps at sign-off, of which flat timing of the top takes 4 to 6 ps.
 set setup_margin         20
-set hold_margin          30
+set hold_margin          17
 
 # The kit's delay cells, barred with the other thin cells, give three times a
 # small buffer's delay in the same area. They are freed for hold padding
