@@ -97,3 +97,19 @@ reason = "the counter snapshot is held in clk from its request until the acknowl
 scheme = "qualified"
 from   = ["u_ring.settings_ring"]
 reason = "settings held in ring_clk from an update until the settings toggle has crossed and loads them in clk"
+
+# -----------------------------------------------------------------------------
+# Faults of the own checks
+# -----------------------------------------------------------------------------
+[[fault]]
+name    = "array_no_forward"
+patch   = "tests/faults/array_no_forward.patch"
+command = "make ci-array"
+says    = "ARRAY LOCKSTEP FAIL: read data differs from the model"
+
+[[fault]]
+name    = "scan_link_cut"
+build   = "tclsh tests/faults/scan_link.tcl cut build/svc_bank/final/svc_bank.v"
+command = "make check-scan-bank"
+says    = "does not return the pattern"
+needs   = ["build/svc_bank/final/svc_bank.v"]

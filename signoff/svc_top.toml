@@ -103,3 +103,52 @@ reason = "toggles from the core: the acknowledge of a counter snapshot in the to
 scheme = "qualified"
 from   = ["u_ring_west.snapshot_q", "u_ring_east.snapshot_q"]
 reason = "each counter snapshot is held in clk from its request until the acknowledge toggle has crossed and loads the ring copy"
+
+# -----------------------------------------------------------------------------
+# Faults of the own checks
+# -----------------------------------------------------------------------------
+# The flat check reads both levels' sign-off exports, or else their routed
+# databases. The faults check copies a sign-off folder as its report.json
+# alone, whatever needs lists, so the clean copy falls back to the databases
+# and fails on the bank's unannotated drivers.
+[[fault]]
+name    = "flat_slow_bank_outputs"
+build   = "tclsh tests/faults/slow_outputs.tcl build/signoff/svc_bank/layout/final.v 'rsp_*' HB4xp67_ASAP7_75t_R"
+command = "make check-flat-timing"
+says    = "SS setup: WNS -"
+needs   = ["build/signoff/svc_bank/layout/final.v", "build/signoff/svc_bank/parasitics/SS.spef",
+           "build/signoff/svc_bank/parasitics/FF.spef", "build/signoff/svc_top/layout/final.v",
+           "build/signoff/svc_top/parasitics/SS.spef", "build/signoff/svc_top/parasitics/FF.spef",
+           "build/svc_bank/8_route.odb", "build/svc_top/7_route.odb", "build/svc_bank/views/svc_bank_ss.lib"]
+
+[[fault]]
+name    = "scan_link_bypass"
+build   = "tclsh tests/faults/scan_link.tcl bypass build/svc_top/final/svc_top.v"
+command = "make check-scan-top"
+says    = "delays the pattern by"
+needs   = ["build/svc_bank/final/svc_bank.v", "build/svc_top/final/svc_top.v"]
+
+[[fault]]
+name    = "xprop_unreset_count"
+patch   = "tests/faults/xprop_unreset_count.patch"
+command = "make check-xprop"
+says    = "xprop: unknown control output"
+needs   = ["build/svc_bank/synth/svc_bank.v", "build/svc_top/synth/svc_top.v"]
+
+# check-targets reads both levels' report.json, so the next two faults are
+# judged only by a run whose output folder is not build/signoff/svc_top. The
+# outline fault reroutes the bank in the copy, which takes under a minute.
+[[fault]]
+name    = "targets_loose_outline"
+patch   = "tests/faults/bank_loose_outline.patch"
+build   = "make route-bank"
+command = "make check-targets"
+says    = "FAIL  check-targets  utilization"
+needs   = ["build/svc_bank/synth/svc_bank.v", "build/svc_bank/8_route.odb", "build/svc_top/7_route.odb"]
+
+[[fault]]
+name    = "targets_ir_split"
+build   = "python3 tests/faults/ir_figure.py build/signoff/svc_bank/report.json 1.70"
+command = "make check-targets"
+says    = "FAIL  check-targets  ir_split"
+needs   = ["build/svc_bank/8_route.odb", "build/svc_top/7_route.odb"]
