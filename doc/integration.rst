@@ -9,26 +9,117 @@ One ``svc_top`` serves one L2 slice, and the GPU has 96 slices, so the chip
 holds 96 instances. Each instance connects to the SMs through its request,
 response and wake ports, to the L2 data pipeline of its slice through its
 write-through port, and to a ring host through its TAP. The rules below keep
-the block's copy of every synchronization variable consistent with the L2 and
-keep every waiter awake. The ports and their timing are specified in the *SVC
-Interface Specification*, and the port budgets in the *SVC Specification*,
-section 3.
+the block's copy of every synchronization variable consistent with the L2,
+keep every waiter awake, and give the physical data that the chip's floorplan,
+clock tree, power grid and timing need. The ports and words are specified in
+the *SVC Interface Specification*, and the targets in the *SVC
+Specification*, section 3.
 
-2. Reset contract
-=================
+The block's main physical figures are given in the following table, from the
+routed layout of run 07.
 
-``rst_n`` must be asserted together with the resets of the L2 data pipeline of
-the slice, the wake consumer and every SM that the block serves. A core reset
-discards the queued write-throughs, the queued wakes and every waiter, and
-these may already have been reported to warps. For example, an ADD that takes
-a semaphore from 1 to 0 grants a lock while its write-through still waits for
-``wt_ready``. If the block alone were reset, the next ADD would go to the L2,
-find 1 and grant the lock a second time.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Value
+   * - Kit
+     - ASAP7, one supply domain (``VDD``, ``VSS``)
+   * - Outline
+     - 489.381 x 203.040 um, origin at the south-west corner
+   * - Signal pins
+     - 776, on the west, east and south edges (section 7)
+   * - Routing layers
+     - M1 to M7 for signals, M8 and M9 for power only
+   * - Hardened partitions
+     - eight ``svc_bank``, each 106.272 x 73.440 um, with six array macros
+   * - Clocks
+     - ``clk`` at 850 MHz and ``ring_clk`` at 100 MHz, asynchronous
+   * - Power at TT, sustained workload
+     - 403 mW (estimate, section 9)
+
+2. Resets
+=========
+
+2.1 Reset contract
+------------------
+
+``rst_n`` must be asserted together with the resets of the L2 data pipeline,
+the wake consumer and the SMs served, because a core reset discards
+write-throughs and waiters already reported to warps. The queued wakes are
+discarded as well. For example, an
+ADD that takes a semaphore from 1 to 0 grants a lock while its write-through
+still waits for ``wt_ready``. If the block alone were reset, the next ADD
+would go to the L2, find 1 and grant the lock a second time.
 
 After a core reset no response, wake or write-through from before the reset
 leaves the block, and both request ports stay not ready until the array has
-been cleared. The minimum length of the reset is given in the *SVC
-Specification*, section 9.
+been cleared.
+
+2.2 Reset inputs
+----------------
+
+The block has two reset pins and no TAP reset pin. Both pins are
+asynchronous and active low. Each passes a two-stage synchronizer in its own
+clock domain and a registered tree of two levels, so assertion and release
+are both synchronous. Every flip-flop resets synchronously, so ``clk`` must
+run through a core reset and ``ring_clk`` through a ring reset. The resets are
+given in the following table, with the lengths of the *SVC Specification*,
+section 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 44
+
+   * - Reset
+     - Clock
+     - Minimum assertion
+     - End and first access
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles
+     - Ends at the rising edge of ``clk`` at which ``rst_n`` is first
+       sampled high. A request may be presented in the next cycle and is
+       taken when ready rises.
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 8 ``ring_clk`` cycles, with ``ring_tms`` high
+     - Ends at the fifth rising edge of ``ring_clk`` after the edge at which
+       ``ring_rst_n`` is first sampled high. ``ring_tms`` stays high up to and
+       including that edge, and the first TAP access may start in the next
+       cycle.
+   * - TAP reset
+     - ``ring_clk``
+     - five rising edges with ``ring_tms`` high
+     - The controller reaches Test-Logic-Reset from any state and the
+       instruction becomes BYPASS. Settings and counters are kept.
+
+The assertion of ``rst_n`` reaches every core flip-flop within 7 ``clk``
+cycles (sampling, two synchronizer stages, two tree levels, the clock gates
+and the clearing edge), and the 16 cycles leave more than twice that. Once
+the reset has reached the ports, the request ports are not ready, the
+response, wake and write-through ports are not valid, and ``rsp0_ready``,
+``rsp1_ready``, ``wt_ready`` and ``wake_credit`` are ignored. After the end of
+the core reset the internal reset is released within 5 cycles, the settings
+held by the ring are reloaded 4 cycles after the end, and each bank clears
+its 256 rows in a sweep of 256 cycles. The request ports become ready once
+every sweep has finished and the response queues are empty. The testbench
+fails a run in which ready rises earlier than 256 or later than 600 cycles
+after the end of reset, and the sign-off runs of both levels (runs 06 and 07)
+passed it.
+
+A ring reset returns the TAP to Test-Logic-Reset, the instruction to BYPASS
+and every setting to its default, and the core loads the defaults a few
+``clk`` cycles later. The core's counters keep counting. Both resets may be
+asserted together in any order, and the settings agree whichever ends first.
+
+2.3 Timing of the reset pins
+----------------------------
+
+Each reset pin is bounded to one core period (1,176 ps) from the pin to its
+synchronizer, without clock latency and without a hold check, in both modes.
+The chip's reset tree therefore needs no balance against either clock.
 
 3. INSTALL contract
 ===================
@@ -62,12 +153,25 @@ come from the L2's ordering point instead of the port.
 4. Wake port
 ============
 
-``WAKE_CREDITS`` is 8, the depth of the wake consumer's buffer. The credit
-counter reloads it at every core reset, and ``wake_credit`` is ignored while
-the core is in reset. The consumer resets with the block, so it holds no wake
-and owes no credit when the reset ends. It must take every wake that the block
-sends and pulse ``wake_credit`` for one cycle for each buffer entry that it
-frees.
+4.1 Credits
+-----------
+
+``WAKE_CREDITS`` is 8, the depth of the wake consumer's buffer. The block's
+credit counter is loaded with 8 by every core reset, a wake takes one credit,
+and each cycle with ``wake_credit`` high returns one, so no more than 8 wakes
+are ever outstanding. ``wake_credit`` is ignored while the core is in reset.
+The consumer resets with the block, so it holds no wake and owes no credit
+when the reset ends.
+
+4.2 Protocol
+------------
+
+The wake port has no ready. ``wake_valid`` is high for one cycle for each
+wake, possibly in consecutive cycles, and ``wake_data`` carries meaning only
+in those cycles (*SVC Interface Specification*, section 4.3). The consumer
+must take every wake that the block sends and pulse ``wake_credit`` for one
+cycle for each buffer entry that it frees, never more often than it has taken
+wakes.
 
 A wake can reach an SM before the WAITING response that registered the wait.
 The SM must therefore keep a wake for an address on which its wait has not yet
@@ -76,95 +180,681 @@ arrives. A woken wait completes if the wake's value meets its condition, and
 otherwise the SM issues it again. The bitmap names SMs, so each SM wakes its
 own waiting warps for the address.
 
+4.3 Sustained rate
+------------------
+
 The consumer's turnaround from taking a wake to returning its credit adds to
 the credit round trip, which bounds the sustained wake rate (*SVC Interface
 Specification*, section 7). A credit returned in the cycle the wake is taken
 is counted two cycles later, and a granted wake reaches the port six cycles
 after its grant, so eight credits sustain one wake per cycle only when the
-consumer returns each credit in the cycle it takes the wake. Each further
+consumer returns each credit in the cycle it takes the wake. The sustained
+workload with such a consumer gave 1.0 wake per cycle (run 10). Each further
 cycle of consumer turnaround needs one more credit, that is a deeper buffer
 and a larger ``WAKE_CREDITS``.
 
-5. Ring host
-============
+5. Register ring access
+=======================
 
-The register ring port has no ready signal, so the host follows these rules:
+5.1 Host rules
+--------------
+
+The ring is reached through a TAP with the sixteen states of the
+boundary-scan controller, clocked by ``ring_clk`` (*SVC Specification*,
+section 7, and *SVC Interface Specification*, section 9). The port has no
+ready signal, so the host follows these rules:
 
 - It holds ``ring_tms`` high through every ring reset and for 5 ``ring_clk``
   cycles after ``ring_rst_n`` rises, and starts its first access after that.
 - It spends at least 4 ``ring_clk`` cycles in Run-Test/Idle between a snapshot
   request and the Capture-DR that reads the counters.
-- It shifts back the settings it captured whenever it passes Update-DR without
-  meaning to change them.
+- It keeps ``clk`` running while it reads counters, because the snapshot is
+  taken in the core domain.
+- It keeps a copy of the settings it last wrote (both bits 1 after a ring
+  reset) and shifts them back in at every pass of the ring, because every
+  pass ends in Update-DR, which writes them.
 - It repeats a counter read whose snapshot overlapped a core reset.
 
-The access sequences are given in the *SVC Interface Specification*,
-section 10.
+5.2 Instruction and data registers
+----------------------------------
 
-6. Clocks and pin sides
-=======================
-
-``clk`` is the core clock at 850 MHz and ``ring_clk`` the ring clock at
-100 MHz, asynchronous to each other. In the scan shift mode both run at
-100 MHz. The pins lie on the edges given in the following table.
+The instruction register has two bits, bit 0 nearest ``ring_tdo``, and
+Capture-IR loads its shift stage with 01. The data registers are given in the following
+table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 18 14 14 54
+
+   * - Instruction
+     - Code
+     - DR length
+     - Content
+   * - RING
+     - 01
+     - 672 bits
+     - ten segments, top east segment nearest ``ring_tdo``
+   * - BYPASS
+     - 00, 10, 11
+     - 1 bit
+     - captures 0, selected after a ring reset and in Test-Logic-Reset
+
+``ring_tdi`` is sampled at the rising edge of ``ring_clk``, and ``ring_tdo``
+changes on the falling edge, so the host samples it at the next rising edge.
+Ring position *p* is the *p*-th bit shifted out after Capture-DR, and the
+*p*-th bit shifted in lands there. The segment order and fields are given in
+the *SVC Interface Specification*, sections 10.1 to 10.3. For example, bank
+0's ``count_enable`` and ``coalesce_enable`` are at positions 552 and 553.
+
+5.3 Selecting the ring
+----------------------
+
+From Run-Test/Idle, the host selects RING with the edges given in the
+following table. Each row is one rising edge of ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - State left
+     - TMS
+     - TDI
+     - Effect
+   * - Run-Test/Idle
+     - 1
+     -
+     -
+   * - Select-DR-Scan
+     - 1
+     -
+     -
+   * - Select-IR-Scan
+     - 0
+     -
+     -
+   * - Capture-IR
+     - 0
+     -
+     - shift stage loaded with 01
+   * - Shift-IR
+     - 0
+     - 1
+     - bit 0 of the instruction shifted in
+   * - Shift-IR
+     - 1
+     - 0
+     - bit 1 shifted in
+   * - Exit1-IR
+     - 1
+     -
+     -
+   * - Update-IR
+     - 0
+     -
+     - instruction RING loaded, snapshot request raised on entry to
+       Run-Test/Idle
+
+5.4 Reading counters and writing settings
+-----------------------------------------
+
+A counter read and a settings write are one pass of the ring, from
+Run-Test/Idle with RING selected, with the edges given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - State left
+     - TMS
+     - Effect
+   * - Run-Test/Idle
+     - 0 for at least 3 edges, then 1
+     - the pending snapshot reaches the ring-domain copy
+   * - Select-DR-Scan
+     - 0
+     -
+   * - Capture-DR
+     - 0
+     - the copy and the settings in force are captured
+   * - Shift-DR
+     - 0 for 671 edges, then 1
+     - 672 bits move out on ``ring_tdo`` and 672 move in on ``ring_tdi``,
+       with the settings to write at their positions and any value elsewhere
+   * - Exit1-DR
+     - 1
+     - snapshot request raised on entry to Update-DR
+   * - Update-DR
+     - 0
+     - every bank's settings written at once
+
+The entry to Run-Test/Idle straight from this Update-DR raises no second
+request. Every other entry to Run-Test/Idle raises one. The core applies new
+settings a few ``clk`` cycles after Update-DR, and operations in that window
+see the old or the new value. Counters count only while their bank's
+``count_enable`` is 1, stop at 65,535 and are cleared by a core reset. After a
+ring reset, the counter fields carry meaning only once the host has spent the
+cycles above in Run-Test/Idle.
+
+The shortest access after a ring reset is therefore: ``ring_tms`` high
+through the reset and 5 edges after it, one edge with ``ring_tms`` low into
+Run-Test/Idle, the selection of section 5.3, then the pass of this section.
+
+6. Clocks
+=========
+
+6.1 Clock inputs
+----------------
+
+``clk`` enters at the middle of the south edge on M5 and rises through the
+channel between the second and third bank columns to the spine, where a
+designed trunk runs to both ends. Each bank builds its own tree from its clock
+pin, and the top balances the bank pins against its own registers.
+``ring_clk`` enters on the west edge next to the TAP controller. Both clock
+pins are timed with a ``BUFx4_ASAP7_75t_R`` driver. The clocks are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 20 16 28
+
+   * - Clock
+     - Pin
+     - Mode ``func``
+     - Mode ``shift``
+     - Relation
+   * - ``clk``
+     - south, x = 229.356 um, M5
+     - 1.176 ns (850 MHz)
+     - 10 ns (100 MHz)
+     - asynchronous to ``ring_clk``
+   * - ``ring_clk``
+     - west, y = 127.884 um, M4
+     - 10 ns (100 MHz)
+     - 10 ns (100 MHz)
+     - asynchronous to ``clk``
+
+Every crossing between the two clocks is a two-stage synchronizer or held
+data qualified by a synchronized toggle, bounded to one core period. The chip
+needs no phase relation between them.
+
+6.2 Insertion delay and skew
+----------------------------
+
+Every port budget of section 7 counts from the mean clock arrival at the port
+registers, not from the clock pin. The mean arrivals and the spread of the
+port registers about them are given in the following table (run 07).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - Mean arrival at the port registers, SS / TT / FF
+     - Farthest port register from the mean, SS / TT / FF
+     - Sign-off window
+   * - ``clk``
+     - 463.4 / 340.7 / 268.6 ps
+     - 12.7 / 14.6 / 16.0 ps, 743 registers
+     - 58.8 ps (5% of 1.176 ns) in ``func``, 500 ps in ``shift``
+   * - ``ring_clk``
+     - 511.5 / 367.5 / 285.2 ps
+     - 77.6 / 50.7 / 35.9 ps, 14 registers
+     - 500 ps (5% of 10 ns)
+
+The chip's clock tree should deliver ``clk`` to the pin earlier than to its
+own registers by the insertion at the corner in question, so that the
+registers on both sides of a port clock together. The Liberty views of the
+block time the ports from the clock pins with this insertion included. The
+whole ``clk`` tree of the top, banks included, spans 140.1 ps at SS, and the
+slew at the clock pins is 26.8 ps at TT against a limit of 60 ps (run 07).
+
+Inside the top, each bank's own tree adds a mean of 233.1 ps on ``clk`` and
+156.8 ps on ``ring_clk`` at SS from its pins to its port registers, whose
+spread is 14.9 ps and 2.5 ps (run 06). These figures matter only to a user of
+the ``svc_bank`` views.
+
+7. Pins and port timing
+=======================
+
+7.1 Pin placement
+-----------------
+
+The pins lie on three edges, in data-flow order, with the requests entering
+on the west and every result leaving on the east. West and east pins are on
+M4, 0.084 um deep and 0.024 um wide, and ``clk`` is on M5. Positions are pin
+centres from the routed layout of run 07, with the spine's centre line at
+y = 101.52 um. The pins of each edge are given in the following table from
+south to north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 26 22
 
    * - Edge
-     - Pins
+     - Pins, south to north
+     - y (um)
+     - Pitch
    * - west
-     - ``rst_n``, ``req0_*``, ``req1_*``, ``ring_clk``, ``ring_rst_n``,
-       ``ring_tms``, ``ring_tdi``, ``scan_en``, ``scan_in``
-   * - south
-     - ``clk``, at the middle of the edge
+     - ``scan_in[45:0]``, bit 45 southmost
+     - 66.540 to 75.180
+     - 0.192 um
+   * -
+     - ``scan_en``, ``req1_ready``
+     - 75.372, 75.564
+     -
+   * -
+     - ``req1_data[127:0]``, bit 127 southmost
+     - 75.756 to 100.140
+     -
+   * -
+     - ``req1_valid``
+     - 100.332
+     -
+   * -
+     - ``req0_valid``
+     - 102.540
+     -
+   * -
+     - ``req0_data[0:127]``, bit 0 southmost
+     - 102.732 to 127.116
+     -
+   * -
+     - ``req0_ready``, ``rst_n``, ``ring_rst_n``, ``ring_clk``,
+       ``ring_tms``, ``ring_tdi``
+     - 127.308 to 128.268
+     -
    * - east
-     - ``rsp0_*``, ``rsp1_*``, ``wake_*``, ``wt_*``, ``ring_tdo``,
-       ``scan_out``
+     - ``scan_out[45:0]``, bit 45 southmost
+     - 34.860 to 47.820
+     - 0.288 um
+   * -
+     - ``wt_ready``, ``wt_valid``
+     - 48.108, 48.396
+     -
+   * -
+     - ``wt_data[79:0]``, bit 79 southmost
+     - 48.684 to 71.436
+     -
+   * -
+     - ``rsp1_ready``, ``rsp1_valid``
+     - 71.724, 72.012
+     -
+   * -
+     - ``rsp1_data[63:0]``, bit 63 southmost
+     - 72.300 to 90.444
+     -
+   * -
+     - ``rsp0_data[0:63]``, bit 0 southmost
+     - 90.732 to 108.876
+     -
+   * -
+     - ``rsp0_valid``, ``rsp0_ready``
+     - 109.164, 109.452
+     -
+   * -
+     - ``wake_data[0:199]``, bit 0 southmost
+     - 109.740 to 167.052
+     -
+   * -
+     - ``wake_valid``, ``wake_credit``, ``ring_tdo``
+     - 167.340 to 167.916
+     -
+   * - south
+     - ``clk`` at x = 229.356 um
+     - 0
+     -
    * - north
      - none
+     -
+     -
 
-The request ports face the SMs' request network on the west, and every result
-leaves toward the east. ``clk`` is driven at the middle of the south edge,
-where the block's own trunk begins. The wake outputs have the larger budget
-because the wake network crosses the die.
+The west pins touch x = 0 and the east pins x = 489.381 um. The two request
+words are mirrored about the spine with bit 0 nearest it, and the two
+response words about their common boundary with their bits 0 adjacent. The
+east pins span the height of the bank rows, because a pin beside a result
+strip would have its wire cross the lanes that turn into the east region.
 
-7. Scan
+7.2 Timing budgets
+------------------
+
+Every input delay is the latest time after the mean clock arrival at which
+the chip presents the input, and every output delay is the part of the period
+that the block leaves to the receiving side. The minimum delays are 0, so an
+input may change at the mean arrival and an output holds its value until it.
+The budgets are given in the following table in ps, in each mode against the
+clock named. The uncertainty is 35 ps for setup and 8 ps for hold, and every
+cell and wire is derated by 5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 7 9 13 16 16
+
+   * - Port group
+     - Edge
+     - Dir
+     - Width
+     - Clock
+     - ``func`` max / min
+     - ``shift`` max / min
+   * - ``req0_valid``, ``req0_data``, ``req1_valid``, ``req1_data``
+     - west
+     - in
+     - 1 + 128 each
+     - ``clk``
+     - 530 / 0
+     - 530 / 0
+   * - ``req0_ready``, ``req1_ready``
+     - west
+     - out
+     - 1 each
+     - ``clk``
+     - 470 / 0
+     - 470 / 0
+   * - ``rsp0_ready``, ``rsp1_ready``
+     - east
+     - in
+     - 1 each
+     - ``clk``
+     - 530 / 0
+     - 530 / 0
+   * - ``rsp0_valid``, ``rsp0_data``, ``rsp1_valid``, ``rsp1_data``
+     - east
+     - out
+     - 1 + 64 each
+     - ``clk``
+     - 470 / 0
+     - 470 / 0
+   * - ``wt_ready``
+     - east
+     - in
+     - 1
+     - ``clk``
+     - 530 / 0
+     - 530 / 0
+   * - ``wt_valid``, ``wt_data``
+     - east
+     - out
+     - 1 + 80
+     - ``clk``
+     - 470 / 0
+     - 470 / 0
+   * - ``wake_credit``
+     - east
+     - in
+     - 1
+     - ``clk``
+     - 645 / 0
+     - 645 / 0
+   * - ``wake_valid``, ``wake_data``
+     - east
+     - out
+     - 1 + 200
+     - ``clk``
+     - 645 / 0
+     - 645 / 0
+   * - ``ring_tms``, ``ring_tdi``
+     - west
+     - in
+     - 1 each
+     - ``ring_clk``
+     - 4,000 / 0
+     - 4,000 / 0
+   * - ``ring_tdo``
+     - east
+     - out
+     - 1
+     - ``ring_clk``
+     - 4,000 / 0
+     - 4,000 / 0
+   * - ``scan_in``
+     - west
+     - in
+     - 46
+     - by chain
+     - 530 / 0
+     - 4,000 / 0
+   * - ``scan_out``
+     - east
+     - out
+     - 46
+     - by chain
+     - 470 / 0
+     - 4,000 / 0
+   * - ``scan_en``
+     - west
+     - in
+     - 1
+     - ``clk``
+     - held low
+     - 4,000 / 0
+   * - ``rst_n``, ``ring_rst_n``
+     - west
+     - in
+     - 1 each
+     - none
+     - asynchronous
+     - asynchronous
+
+The wake port has the larger budget in both directions because the wake
+network crosses the die. In ``func`` the block keeps 611 ps of the period for
+a request input (1,176 less 530 and 35), of which the hash and the bank
+compare ahead of the port register take about 300 ps (estimate), 671 ps for
+a response or write-through output and 496 ps for the wake port. Every output
+is driven from a register. The worst setup path of the top at SS is an input
+path, from ``req1_data[25]`` to its port register, with +82.0 ps (run 07).
+``ring_tdo`` is launched on the falling edge of ``ring_clk``. The reset pins
+have no budget against a clock (section 2.3).
+
+7.3 Drivers and loads
+---------------------
+
+The budgets hold for a ``BUFx4_ASAP7_75t_R`` driving every input, clocks
+included, and a load of 5 fF on every output. A chip that drives a pin more
+weakly, or loads an output more heavily, must time that pin with the block's
+Liberty view at its own driver and load.
+
+8. Scan
 =======
 
 The block has 46 scan chains, each from ``scan_in[k]`` to ``scan_out[k]``,
 with ``scan_en`` high in the shift mode and low in the functional mode. Chain
 45 and every chain whose number leaves 4 when divided by 5 (4, 9 and so on up
-to 39) are clocked by ``ring_clk``, and all others by ``clk``. Each chain
-holds at most 1,000 flip-flops. The allocation of chains to the levels is
-given in the *SVC Specification*, section 13.
+to 39) are clocked by ``ring_clk``, and all others by ``clk``. Both clocks run
+at 100 MHz in the shift mode. Each chain stays in one clock domain and holds
+at most 1,000 flip-flops, and the macros are outside the chains. The
+allocation of chains to the levels is given in the *SVC Specification*,
+section 13. The scan shift simulation passed through all 46 chains and
+35,174 flip-flops with 987 shift cycles (run 07).
 
-8. Hand-off views
-=================
+9. Power supply
+===============
 
-The repository's Makefile builds the hand-off views in the following table
-from a clean checkout with the installed tools.
+9.1 Grid
+--------
+
+The top's grid rises from the M1 and M2 rails through M5 and M6 straps at a
+5.4 um pitch and M7 straps at a 10 um pitch to M8 and M9, which carry power
+only. The banks bring their supplies out on M6 straps, and the top's M7
+straps over each bank stand at fixed places from the bank's west edge (VDD at
+2.5 um and 9.0 um, VSS at 4.0 um and 7.5 um, in every 10 um) and join the M6
+straps where they cross. The upper straps, where the chip's supply enters,
+are given in the following table for the routed layout of run 07, as
+coordinates of strap centres.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 10 16 10 32 32
+
+   * - Layer
+     - Direction
+     - Width
+     - VDD
+     - VSS
+   * - M7
+     - vertical
+     - 0.544 um
+     - every 10 um, as above over the banks
+     - 5 um from each VDD strap
+   * - M8
+     - horizontal
+     - 2.0 um
+     - y = 3.08 + 6\ *k* um, 34 straps to y = 201.08
+     - y = 6.08 + 6\ *k* um, 33 straps to y = 198.08
+   * - M9
+     - vertical
+     - 2.0 um
+     - x = 3.08 + 6\ *k* um, 81 straps to x = 483.08
+     - x = 6.08 + 6\ *k* um, 81 straps to x = 486.08
+
+The M8 and M9 straps of the two nets alternate every 3 um with 1 um between
+them, so the two layers are nearly covered by the supply.
+
+9.2 Bumps
+---------
+
+The top takes its supply only on M9, from a regular bump array that the
+chip must provide. The sign-off of the top used the array given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Pitch
+     - 24 um in both directions
+   * - Bump centres
+     - x = 12 + 24\ *i* um (*i* = 0 to 19), y = 12 + 24\ *j* um (*j* = 0 to 7)
+   * - Nets
+     - VDD where *i* + *j* is even and VSS where it is odd, 80 bumps each
+   * - Pad
+     - 16 um square, centred on the nearest M9 strap of the other net, so
+       that two M9 straps of its own net pass under it, 3 um to either side
+   * - Supply points at sign-off
+     - every 2 um along those two straps under each pad, 1,440 points per net
+
+For example, the VDD bump at (12, 12) um sits on the VSS strap at
+x = 12.08 um and feeds the VDD straps at x = 9.08 um and 15.08 um from
+y = 4 um to 20 um. A chip that feeds the block differently must analyse the
+block's drop again, because the top's share below holds only for these
+points.
+
+9.3 IR drop
+-----------
+
+The static drop limit of 3% per rail is split between the levels, because
+their drops add. The bank takes 1.5%, with its sources at the crossings of
+the top's M7 straps with its M6 straps, and the top takes 1.5%, with its
+sources at the bumps. The measured drops are given in the following table. Each macro is
+counted at 3 mW, and the logic's activity comes from the sustained-workload
+run of the testbench. The macros' power rests on their typical-only view, so
+every figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - Level
+     - Limit
+     - VSS
+     - VDD
+   * - ``svc_bank``
+     - 1.5%
+     - 1.01%, 7.10 mV (run 06)
+     - 0.59%, 4.15 mV (run 06)
+   * - ``svc_top``
+     - 1.5%
+     - 1.37%, 9.57 mV (run 07)
+     - 1.18%, 8.24 mV (run 07)
+   * - Sum
+     - 3%
+     - 2.38% (runs 06 and 07)
+     - 1.77% (runs 06 and 07)
+
+The top drew 403 mW at TT on the sustained workload, of which 396 mW in the
+eight banks at 49.56 mW each (runs 06 and 07, estimates).
+
+10. Hand-off views
+==================
+
+``make views`` builds the hand-off views of both levels into
+``build/views/svc_bank/`` and ``build/views/svc_top/``. The views are given
+in the following table. Each view is read back once by the tool that
+consumes it, named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 40 26
 
    * - View
+     - Corners or modes
      - Content
+     - Consumer
    * - GDS
-     - layout of ``svc_top`` with the eight banks merged in
+     - none
+     - the layout of the level, the top with its eight banks merged in
+     - KLayout
    * - LEF
-     - abstract of ``svc_top`` with its pins, routing obstructions up to M7
-       and the power pins
+     - none
+     - abstract with outline, pins, routing obstructions (to M6 in the bank,
+       to M7 in the top) and supply pins
+     - OpenROAD, with a netlist that instantiates the level
    * - Liberty
-     - timing model of ``svc_top`` at the slow and fast corners
-   * - netlist
-     - Verilog netlists of ``svc_top`` and ``svc_bank`` after the last ECO
+     - SS, TT, FF
+     - port arcs and clock insertion from the routed layout, written without
+       the input driver
+     - OpenROAD, with the LEF, one timing run per corner
+   * - Verilog netlist
+     - none
+     - final netlist written from the routed layout
+     - OpenSTA, linked with the kit's cells and the level's macros
    * - SPEF
-     - parasitics extracted from the routed top and banks
+     - slow, fast
+     - parasitics extracted from the routed layout
+     - OpenSTA, with the netlist
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - ``func``, ``shift``
+     - constraints of each mode, readable without the sign-off command
+     - OpenSTA, with the netlist and SPEF
 
-The macros have typical-only timing views, so every figure of the Liberty
-model that passes through an array is an estimate.
+**Read back in run <nn> from commit <commit>: <figures>.**
+
+The port arcs of the Liberty views pass through no array macro, because no
+macro lies on a port path of either level.
+
+11. Known limits
+================
+
+The following points bound what the figures above can be taken for.
+
+- The array macro ``fakeregfile_128x64`` has a typical-only view. Its delays
+  and checks are scaled to each corner by factors derived from the kit's
+  ``DFFHQN`` flip-flops (*SVC Specification*, section 8): 1.743 on the late
+  delay, 1.857 on setup and 2.252 on hold at SS, and 0.606 on the early delay
+  at FF. Every figure that touches a macro (internal slack, power and IR
+  drop) is an estimate.
+- The figures of runs 06 and 07 were made before these factors were adopted,
+  with the typical view's 10% at every corner. No sign-off run with the
+  corner factors is recorded yet.
+- DRC ran on the sign-off command's drawn sample of windows, 36 of 88 in the
+  bank (run 06) and 206 of 1,029 at the top (run 07). At the top, 258,257
+  markers in 14 rules that stock blocks also break were not judged.
+- The top's global route ended with 1,515 gcell edges over their adjusted
+  capacity, all with free tracks, at the spine where the channels meet it.
+  Detailed routing is clean, but the margin is small (run 07).
+- The kit has one set of extraction rules, so the slow and fast SPEF carry
+  the same wire parasitics.
+- The IR drop is static, with ideal supplies at the points of section 9.2.
+  The power comes from a simulation without cell delays, so glitch power is
+  left out.
+- The hold slack at FF is +12.8 ps in the bank (run 06) and +12.1 ps at the
+  top (run 07). Flat timing of the top with all eight banks gave +41.1 ps of
+  setup at SS and +12.1 ps of hold at FF, with 130 tie cells driving nets
+  without parasitics (run 07).
+- Each mutant draw has one survivor that, by reasoning but without a proof,
+  no output shows: a bank's settings seen register reset to 1, and the first
+  stage of the ring-side acknowledge synchronizer reset to 1 (run 06).
+- The number of cycles from the end of a core reset to ready is bounded by
+  the testbench's check (256 to 600 cycles) but not recorded in a run.
