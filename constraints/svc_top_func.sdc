@@ -18,9 +18,8 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The banks' views are abstracts whose array macros have a typical view only, so the banks take 10%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */svc_bank]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */svc_bank]
+# The banks' views hold each corner's own arcs: port registers and clock
+# tree only, with no array macro on any port path. They take the cells' 5%.
 
 # Scan shift is off in this mode.
 set_case_analysis 0 [get_ports scan_en]
