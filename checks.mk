@@ -10,7 +10,8 @@ CHECKS_DIR   ?= $(BUILD)/checks
 SIGNOFF_DIR  ?= $(BUILD)/signoff
 KIT_VERILOG  := $(PLATFORM_DIR)/verilog/stdcell
 
-.PHONY: checks ci-checks check-flat-timing check-scan check-xprop check-targets check-equiv check-floorplan-targets
+.PHONY: checks ci-checks check-flat-timing check-scan check-xprop check-targets check-targets-layout check-equiv \
+        check-floorplan-targets
 
 # Every check runs, whatever the others give, and the target fails if one
 # does. CI runs the flow through global placement first.
@@ -161,11 +162,18 @@ exit $$status
 endef
 
 check-targets:
+	@status=0; \
+	$(checks_make) check-targets-layout || status=1; \
+	python3 scripts/targets_signoff.py --signoff $(SIGNOFF_DIR) $(BANK) $(TOP) || status=1; \
+	exit $$status
+
+# The layout's targets alone, without the sign-off figures, for a planted
+# fault that sign-off runs while its own report is not yet written.
+check-targets-layout:
 	@mkdir -p $(CHECKS_DIR)/targets
 	@status=0; \
 	( $(call targets_db,bank,$(BANK_TARGET_DB),final) ) || status=1; \
 	( $(call targets_db,top,$(TOP_TARGET_DB),final) ) || status=1; \
-	python3 scripts/targets_signoff.py --signoff $(SIGNOFF_DIR) $(BANK) $(TOP) || status=1; \
 	exit $$status
 
 # The CI flow places the bank only.

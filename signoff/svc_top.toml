@@ -135,20 +135,14 @@ command = "make check-xprop"
 says    = "xprop: unknown control output"
 needs   = ["build/svc_bank/synth/svc_bank.v", "build/svc_top/synth/svc_top.v"]
 
-# check-targets reads both levels' report.json, so the next two faults are
-# judged only by a run whose output folder is not build/signoff/svc_top. The
-# outline fault reroutes the bank in the copy, which takes under a minute.
+# The targets of the layout alone, since a whole run empties this level's
+# sign-off folder before its faults are planted. The outline fault reroutes the
+# bank in the copy, which takes under a minute. The IR split, which reads both
+# levels' sign-off reports, has its planted fault in the own checks.
 [[fault]]
 name    = "targets_loose_outline"
 patch   = "tests/faults/bank_loose_outline.patch"
 build   = "make route-bank"
-command = "make check-targets"
+command = "make check-targets-layout"
 says    = "FAIL  check-targets  utilization"
 needs   = ["build/svc_bank/synth/svc_bank.v", "build/svc_bank/8_route.odb", "build/svc_top/7_route.odb"]
-
-[[fault]]
-name    = "targets_ir_split"
-build   = "python3 tests/faults/ir_figure.py build/signoff/svc_bank/report.json 1.70"
-command = "make check-targets"
-says    = "FAIL  check-targets  ir_split"
-needs   = ["build/svc_bank/8_route.odb", "build/svc_top/7_route.odb"]

@@ -4,9 +4,9 @@
 
 FAULTS_DIR := $(BUILD)/faults
 
-.PHONY: check-faults check-array-fault
+.PHONY: check-faults check-array-fault check-ir-split-fault
 
-check-faults: check-array-fault
+check-faults: check-array-fault check-ir-split-fault
 
 # ----------------------------------------------------------------------------
 # Array wrapper without same-row forwarding
@@ -34,4 +34,31 @@ check-array-fault:
 	else \
 	  tail -5 $$log; \
 	  echo "FAIL  check-array-fault  ci-array failed without '$(ARRAY_FAULT_WORDS)' (see $$log)"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# IR split over the supply
+# ----------------------------------------------------------------------------
+# The split reads both levels' sign-off reports, which a whole sign-off run
+# empties before it plants its own faults, so this fault is planted here: the
+# bank's static drop is raised in a copy of the reports to 1.70%.
+IR_FAULT_DIR   := $(FAULTS_DIR)/ir_split
+IR_FAULT_WORDS := FAIL  check-targets  ir_split
+
+check-ir-split-fault:
+	@rm -rf $(IR_FAULT_DIR)
+	@for level in $(BANK) $(TOP); do \
+	  test -s $(SIGNOFF_DIR)/$$level/report.json || { echo "FAIL  check-ir-split-fault  no sign-off report of $$level"; exit 1; }; \
+	  mkdir -p $(IR_FAULT_DIR)/$$level; cp $(SIGNOFF_DIR)/$$level/report.json $(IR_FAULT_DIR)/$$level/; \
+	done
+	@python3 scripts/targets_signoff.py --signoff $(IR_FAULT_DIR) $(BANK) $(TOP) > /dev/null || \
+	  { echo "FAIL  check-ir-split-fault  the split fails before the fault is planted"; exit 1; }
+	@python3 tests/faults/ir_figure.py $(IR_FAULT_DIR)/$(BANK)/report.json 1.70
+	@log=$(IR_FAULT_DIR)/targets.log; \
+	if python3 scripts/targets_signoff.py --signoff $(IR_FAULT_DIR) $(BANK) $(TOP) > $$log 2>&1; then \
+	  cat $$log; echo "FAIL  check-ir-split-fault  the split passed with the bank's drop at 1.70%"; exit 1; \
+	elif grep -q "^$(IR_FAULT_WORDS)" $$log; then \
+	  echo "PASS  check-ir-split-fault  expected failure: $$(grep -m1 '^$(IR_FAULT_WORDS)' $$log)"; \
+	else \
+	  cat $$log; echo "FAIL  check-ir-split-fault  no '$(IR_FAULT_WORDS)' line (see $$log)"; exit 1; \
 	fi
