@@ -360,6 +360,9 @@ help:
 # The top's stages, where they exist.
 -include flow/top/top.mk
 
+# Worst paths and the known-risk paths of each level.
+-include flow/paths.mk
+
 # The project's own checks beside sign-off.
 -include checks.mk
 
