@@ -4,19 +4,19 @@ svc_bank,bench_latency_max_cycles,9
 svc_bank,bench_latency_min_cycles,9
 svc_bank,bench_ops_per_cycle,2
 svc_bank,bench_wakes_per_cycle,1
-svc_bank,cell_area_um2,2166.22
+svc_bank,cell_area_um2,2147.44
 svc_bank,core_area_um2,7421.1
 svc_bank,die_area_um2,7804.62
 svc_bank,excepted_endpoints,280
 svc_bank,exceptions,8
-svc_bank,hold_slack_ns,0.012825
+svc_bank,hold_slack_ns,0.013671
 svc_bank,max_delays_ns,1.176
 svc_bank,period_ns,1.176
-svc_bank,power_mw,49.5561
-svc_bank,setup_slack_ns,0.13417
-svc_bank,synth_cells,9892
+svc_bank,power_mw,49.5658
+svc_bank,setup_slack_ns,0.138254
+svc_bank,synth_cells,9687
 svc_bank,timed_endpoints,17024
-svc_bank,wire_length_um,97479.7
+svc_bank,wire_length_um,94556.6
 svc_top,bench_cycles,2048
 svc_top,bench_latency_max_cycles,9
 svc_top,bench_latency_min_cycles,9
