@@ -3,5 +3,6 @@
 # ============================================================================
 
 EQUIV         := eqcheck
-EQUIV_RUN      = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) tools/equiv.sh
+EQUIV_SCRIPT  := tools/equiv.sh
+EQUIV_RUN      = SYNTH=$(SYNTH) EQUIV=$(EQUIV) THREADS=$(THREADS) $(EQUIV_SCRIPT)
 EQUIV_WALL_S  ?= 900

@@ -54,16 +54,27 @@ rm -f "$run/in/layout_full.v"
 # ----------------------------------------------------------------------------
 # Synthesis stages and reference
 # ----------------------------------------------------------------------------
-SYNTH_OUT_DIR="$run/in/synth" SYNTH_STAGES="$run/in/stages" \
-    $SYNTH tools/equiv_synth.tcl > "$run/synth.log" 2>&1 \
-    || fail "synthesis with stages failed (see $run/synth.log)"
+# With EQUIV_REF_NETLIST the reference is that netlist, the synthesized one,
+# in place of the RTL. Its registers keep their names through the layout, so
+# the proof needs no stages from a new synthesis.
+ref_sources=$EQUIV_RTL
+reference=RTL
+if [ -n "${EQUIV_REF_NETLIST:-}" ]; then
+    [ -s "$EQUIV_REF_NETLIST" ] || fail "no reference netlist '$EQUIV_REF_NETLIST'"
+    ref_sources=$EQUIV_REF_NETLIST
+    reference="synthesized netlist"
+else
+    SYNTH_OUT_DIR="$run/in/synth" SYNTH_STAGES="$run/in/stages" \
+        $SYNTH tools/equiv_synth.tcl > "$run/synth.log" 2>&1 \
+        || fail "synthesis with stages failed (see $run/synth.log)"
+fi
 
 ref_libs=()
 for lib in $EQUIV_LIBS; do
     ref_libs+=(--lib "$lib")
 done
 $SYNTH ref --top "$EQUIV_TOP" "${ref_libs[@]}" --remove-port "$EQUIV_SCAN_OUT" \
-    --findings "$run/in/ref.findings" -o "$run/in/ref.v" $EQUIV_RTL > "$run/ref.log" 2>&1 \
+    --findings "$run/in/ref.findings" -o "$run/in/ref.v" $ref_sources > "$run/ref.log" 2>&1 \
     || fail "reference not written (see $run/ref.log)"
 
 # An x or undriven finding would need golden_x: dont_care, which says less.
@@ -96,7 +107,7 @@ quoted() {
     echo "clock: $(quoted $EQUIV_CLOCKS)"
     echo "control_rule: off"
     echo "constants: {$EQUIV_SCAN_EN: 0}"
-    echo "hints: ['in/stages']"
+    [ -n "${EQUIV_REF_NETLIST:-}" ] || echo "hints: ['in/stages']"
     echo "threads: ${THREADS:-4}"
     echo "budget_wall_s: $EQUIV_WALL_S"
     echo "report_json: report.json"
@@ -113,7 +124,7 @@ status=$?
 seconds=$(( $(date +%s) - start ))
 summary=$(grep -m1 'Verdict:' "$run/run.log" | sed 's/.*Verdict: //' | cut -c1-120)
 if [ $status -eq 0 ]; then
-    echo "PASS  check-equiv  $EQUIV_TOP layout netlist equals the RTL, exit 0 in ${seconds} s: $summary"
+    echo "PASS  check-equiv  $EQUIV_TOP layout netlist equals the $reference, exit 0 in ${seconds} s: $summary"
     exit 0
 fi
 tail -15 "$run/run.log"

@@ -18,6 +18,7 @@ SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
 PNR           := laypnr
 PNR_RUN        = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 LOG_CHECK     := tools/log_check.sh
+VIEWS_LOG_CHECK := tools/views_log_check.sh
 # Router-only settings, sourced by the top's layout stages
 PNR_HOOK      ?= tools/pnr_hook.tcl
 
