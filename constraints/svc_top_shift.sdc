@@ -25,7 +25,11 @@ set_timing_derate -late  1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views of each corner are written without the driver, whose cell
+# would come from the slow library in every corner.
+if {![info exists abstract_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
