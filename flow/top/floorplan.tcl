@@ -106,14 +106,19 @@ if {[array size bank_column] != 8} {
 # ============================================================================
 # Regions
 # ============================================================================
-# The mid-block registers of the request buses and of the lanes stand within middle_reach of the
-# channel between the second and third columns. At 12 um the request buses crowded the spine there.
-# Cells of no group (the rest of the spine logic, the reset leaves, the glue at the top level) are
-# placed in the spine and channels.
+# The mid-block registers of the lanes stand within middle_reach of the channel between the second
+# and third columns. At 12 um the request buses crowded the spine there. The request buses' register
+# takes a span of the same length in the spine, but from just west of the channel eastwards, over
+# the input pins of banks 2 and 6: west of the channel the spine also carries the result wires of
+# banks 1 and 5 that run sideways to free M7 tracks, and with the register there as well that
+# stretch overflowed. Cells of no group (the rest of the spine logic, the reset leaves, the glue at
+# the top level) are placed in the spine and channels.
 set middle_x     [expr {$bank_column(1) + $bank_width + $channel / 2}]
 set middle_reach 20.0
 set mid_west     [expr {$middle_x - $middle_reach}]
 set mid_east     [expr {$middle_x + $middle_reach}]
+set spine_west   [expr {$middle_x - 2.0}]
+set spine_east   [expr {$spine_west + 2 * $middle_reach}]
 set core_top     [expr {$core_y + $core_height}]
 set banks_end    [expr {$bank_column(3) + $bank_width}]
 set spine_y      [expr {$lower_y + $bank_height}]
@@ -126,7 +131,7 @@ set region_boxes [list \
     lane_lower  [list [list $mid_west $core_y $mid_east $lower_y]] \
     strip_upper [list [list $banks_x $upper_strip $mid_west $core_top] [list $mid_east $upper_strip $banks_end $core_top]] \
     lane_upper  [list [list $mid_west $upper_strip $mid_east $core_top]] \
-    spine_mid   [list [list $mid_west $spine_y $mid_east [expr {$spine_y + $spine_height}]]]]
+    spine_mid   [list [list $spine_west $spine_y $spine_east [expr {$spine_y + $spine_height}]]]]
 
 foreach {name boxes} $region_boxes {
     set region [odb::dbRegion_create $block $name]

@@ -80,11 +80,34 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # each net, VDD at 9 um and VSS at 4 um in each pitch, puts a crossing of either net within a micron
 # of the bank's middle: sign-off feeds a hardened block there on one of its M6 straps, and with the
 # first straps alone that point lay 5.6 um from a VSS crossing and dropped 2.7%.
+#
+# The second pair ends west of the bank's first result pin. The result wires leave the bank on M5
+# pins at its spine edge, four to a routing cell, and rise on M7 over the bank. A pin under a strap
+# has its wire run sideways along the spine to a free track, and with the second pair over the
+# whole bank half of the 2,728 result wires did so, on top of the request buses, and the spine
+# overflowed by 1,544 tracks.
+set strap_width  0.544
+set second_x     [expr {$bank_vdd_x + 6.5}]
+set bank_master  [[ord::get_db] findMaster svc_bank]
+set result_start [expr {[$bank_master getWidth] / double($dbu)}]
+foreach mterm [$bank_master getMTerms] {
+    if {[$mterm getIoType] ne "OUTPUT" || ![regexp {^(rsp|wake|wt)_} [$mterm getName]]} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set result_start [expr {min($result_start, [$box xMin] / double($dbu))}]
+        }
+    }
+}
+set second_pairs [expr {int(floor(($result_start - $second_x - $strap_pitch / 2 - $strap_width / 2) / $strap_pitch)) + 1}]
+
 define_pdn_grid -name bank -macro -cells {^svc_bank$} -voltage_domains CORE -starts_with POWER
-add_pdn_stripe  -grid bank -layer M7 -width 0.544 -pitch $strap_pitch \
-    -spacing [expr {$strap_pitch / 2 - 0.544}] -offset $bank_vdd_x
-add_pdn_stripe  -grid bank -layer M7 -width 0.544 -pitch $strap_pitch \
-    -spacing [expr {$strap_pitch / 2 - 0.544}] -offset [expr {$bank_vdd_x + 6.5}]
+add_pdn_stripe  -grid bank -layer M7 -width $strap_width -pitch $strap_pitch \
+    -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $bank_vdd_x
+add_pdn_stripe  -grid bank -layer M7 -width $strap_width -pitch $strap_pitch \
+    -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $second_x -number_of_straps $second_pairs
+puts [format "bank grid: second strap pairs %d, the last ending %.3f um west of the first result pin at %.3f um" \
+          $second_pairs [expr {$result_start - ($second_x + ($second_pairs - 1) * $strap_pitch + $strap_pitch / 2 + $strap_width / 2)}] \
+          $result_start]
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid bank -layers {M7 M8}
 
