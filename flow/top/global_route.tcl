@@ -52,3 +52,4 @@ estimate_parasitics -global_routing
 report_stage $reports/6_global_route.rpt
 
 write_db $results/6_global_route.odb
+write_def $results/6_global_route.def

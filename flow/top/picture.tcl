@@ -1,10 +1,38 @@
 # ============================================================================
-# picture.tcl : layout picture of a placed top
+# picture.tcl : layout and congestion pictures of the top
 # ============================================================================
 
 source flow/common/kit.tcl
 read_def $::env(PICTURE_DEF)
 
+# ----------------------------------------------------------------------------
+# Congestion
+# ----------------------------------------------------------------------------
+# Given the router's congestion report, each square of four routing cells that holds an edge over
+# its capacity is drawn as a placement blockage. At the width of a picture of the whole die a
+# routing cell is about two pixels, too small to show, and the hatched squares stay visible.
+if {[info exists ::env(PICTURE_CONGESTION)]} {
+    set block   [ord::get_db_block]
+    set dbu     [$block getDbUnitsPerMicron]
+    set squares {}
+    set channel [open $::env(PICTURE_CONGESTION)]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} continue
+        set side [expr {round(4 * ($x1 - $x0) * $dbu)}]
+        set column [expr {round(($x0 + $x1) / 2 * $dbu) / $side}]
+        set row    [expr {round(($y0 + $y1) / 2 * $dbu) / $side}]
+        if {[dict exists $squares $column,$row]} continue
+        dict set squares $column,$row 1
+        odb::dbBlockage_create $block [expr {$column * $side}] [expr {$row * $side}] \
+            [expr {($column + 1) * $side}] [expr {($row + 1) * $side}]
+    }
+    close $channel
+    puts "picture: [dict size $squares] squares over capacity"
+}
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
 # Cells, banks and regions; the supply grid would cover them.
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2000}]
 save_image -width $width \

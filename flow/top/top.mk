@@ -130,6 +130,14 @@ $(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).def $(TOP_DIR)/klayout.lyt $(TOP_BA
 	@if grep -E "ERROR|WARN" $(TOP_LOGS)/8_gds.log | grep -v "Matches GDS_ALLOW_EMPTY"; then \
 	  echo "gds: the merge reported the faults above"; rm -f $@; exit 1; fi
 
+# The router's congestion after the repair on global routes.
+$(TOP_REPORTS)/$(TOP)_congestion.png: $(TOP_DIR)/6_global_route.odb flow/top/picture.tcl
+	@echo "top: congestion picture"
+	@$(top_env) PICTURE_DEF=$(TOP_DIR)/6_global_route.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 \
+	  PICTURE_CONGESTION=$(TOP_REPORTS)/6_congestion_repair.rpt \
+	  $(VIEWER_RUN) flow/top/picture.tcl < /dev/null > $(TOP_LOGS)/picture_congestion.log 2>&1 \
+	  || { tail -30 $(TOP_LOGS)/picture_congestion.log; exit 1; }
+
 $(TOP_DIR)/$(TOP)_routed.png: $(TOP_FINAL)/$(TOP).def flow/top/picture.tcl
 	@echo "top: routed picture"
 	@$(top_env) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
@@ -140,7 +148,7 @@ $(TOP_DIR)/$(TOP)_routed.png: $(TOP_FINAL)/$(TOP).def flow/top/picture.tcl
 # Targets
 # ============================================================================
 .PHONY: synth-top floorplan-top pdn-top place-top report-top picture-top cts-top groute-top route-top \
-        gds-top top
+        congestion-top gds-top top
 synth-top:     $(TOP_NETLIST)
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 pdn-top:       $(TOP_DIR)/3_pdn.odb
@@ -149,6 +157,7 @@ report-top:    $(TOP_REPORTS)/timing.txt
 picture-top:   $(TOP_REPORTS)/$(TOP).png
 cts-top:       $(TOP_DIR)/5_cts.odb
 groute-top:    $(TOP_DIR)/6_global_route.odb
+congestion-top: $(TOP_REPORTS)/$(TOP)_congestion.png
 route-top:     $(TOP_FINAL)/$(TOP).def
 gds-top:       $(TOP_FINAL)/$(TOP).gds $(TOP_DIR)/$(TOP)_routed.png
 top:           report-top picture-top gds-top
