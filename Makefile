@@ -366,6 +366,9 @@ help:
 # The project's own checks beside sign-off.
 -include checks.mk
 
+# Hand-off views of both levels and their readback.
+-include flow/views.mk
+
 # Continuous integration and the protocol models.
 -include ci.mk
 -include model/murphi/model.mk
