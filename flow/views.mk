@@ -8,8 +8,8 @@ HANDOFF_TOP   := $(HANDOFF_DIR)/$(TOP)
 READBACK_DIR  := $(HANDOFF_DIR)/checks
 TOP_ROUTED    := $(TOP_DIR)/7_route.odb
 
-# Largest difference, in ps, between an arc of the top's slow Liberty view and
-# the routed top's own timing of it. It is the specification's hold
+# Largest difference, in ps, between an arc of a level's slow Liberty view and
+# the routed level's own timing of it. It is the specification's hold
 # uncertainty, as the integration notes derive.
 LIBERTY_MARGIN ?= 8
 
@@ -137,9 +137,9 @@ handoff-top: $(TOP_HANDOFF_FILES)
 # lists. A check that fails leaves no file and stops make (make -k runs the
 # others).
 READBACK_LEVELS := $(BANK) $(TOP)
-READBACK_CHECKS := abstract netlist spef sdc
+READBACK_CHECKS := abstract netlist spef sdc liberty_timing
 READBACK_FILES  := $(foreach level,$(READBACK_LEVELS),$(foreach check,$(READBACK_CHECKS), \
-                     $(READBACK_DIR)/$(level)/$(check).pass)) $(READBACK_DIR)/$(TOP)/liberty_timing.pass
+                     $(READBACK_DIR)/$(level)/$(check).pass))
 
 # readback_pass: level, check, figure
 readback_pass = echo "PASS  views  $(1) $(2): $(3)" | tee $(READBACK_DIR)/$(1)/$(2).pass
@@ -280,21 +280,36 @@ $(READBACK_DIR)/$(TOP)/sdc.pass: $(addprefix $(HANDOFF_TOP)/$(TOP),.v _slow.spef
 	@$(call readback_sdc,$(TOP),$(call kit_libs,SS) $(HANDOFF_BANK)/$(BANK)_ss.lib,$(call kit_libs,FF) $(HANDOFF_BANK)/$(BANK)_ff.lib,$(HANDOFF_BANK)/$(BANK).lef)
 
 # ----------------------------------------------------------------------------
-# Top Liberty against the routed top
+# Slow Liberty against the routed block
 # ----------------------------------------------------------------------------
+# readback_liberty: level, session settings
+define readback_liberty
+$(PYTHON) scripts/liberty_arcs.py $(HANDOFF_DIR)/$(1)/$(1)_ss.lib $(1) $(READBACK_DIR)/$(1)/liberty_arcs.txt \
+  > /dev/null || { echo "FAIL  views  $(1) liberty_timing: no arcs read"; exit 1; }; \
+NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v $(2) DESIGN=$(1) CORNER=SS SPEF=$(HANDOFF_DIR)/$(1)/$(1)_slow.spef \
+ARCS=$(READBACK_DIR)/$(1)/liberty_arcs.txt MARGIN=$(LIBERTY_MARGIN) REPORT=$(READBACK_DIR)/$(1)/liberty_timing.rpt \
+  $(PNR_RUN) -log $(READBACK_DIR)/$(1)/liberty_timing.log scripts/liberty_vs_routed.tcl < /dev/null > /dev/null; \
+status=$$?; \
+if [ $$status -ne 0 ]; then grep -h -E '^liberty check|rror' $(READBACK_DIR)/$(1)/liberty_timing.log; \
+  grep "over the margin" $(READBACK_DIR)/$(1)/liberty_timing.rpt | head -10; \
+  echo "FAIL  views  $(1) liberty_timing (see $(READBACK_DIR)/$(1)/liberty_timing.rpt)"; exit 1; fi; \
+$(call readback_pass,$(1),liberty_timing,$$(grep -h 'arcs compared' $(READBACK_DIR)/$(1)/liberty_timing.log | sed 's/^liberty check: //'))
+endef
+
+bank_liberty_env = $(bank_env) SDC_FILE=$(BANK_SDC_FUNC)
+top_liberty_env  = $(top_env) LIBS="$(call top_corner_libs,SS)" SDC_FILE=$(TOP_SDC_FUNC)
+
+$(READBACK_DIR)/$(BANK)/liberty_timing.pass: $(addprefix $(HANDOFF_BANK)/$(BANK),_ss.lib _slow.spef .v) \
+                                             scripts/liberty_arcs.py scripts/liberty_vs_routed.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(call readback_liberty,$(BANK),$(bank_liberty_env))
+
 $(READBACK_DIR)/$(TOP)/liberty_timing.pass: $(addprefix $(HANDOFF_TOP)/$(TOP),_ss.lib _slow.spef .v) \
                                             scripts/liberty_arcs.py scripts/liberty_vs_routed.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
-	@$(PYTHON) scripts/liberty_arcs.py $(HANDOFF_TOP)/$(TOP)_ss.lib $(TOP) $(@D)/liberty_arcs.txt
-	@NETLIST=$(HANDOFF_TOP)/$(TOP).v $(top_env) LIBS="$(call top_corner_libs,SS)" DESIGN=$(TOP) \
-	SDC_FILE=$(TOP_SDC_FUNC) CORNER=SS SPEF=$(HANDOFF_TOP)/$(TOP)_slow.spef ARCS=$(@D)/liberty_arcs.txt \
-	MARGIN=$(LIBERTY_MARGIN) REPORT=$(@D)/liberty_timing.rpt \
-	  $(PNR_RUN) -log $(@D)/liberty_timing.log scripts/liberty_vs_routed.tcl < /dev/null > /dev/null; \
-	status=$$?; grep -h '^liberty check' $(@D)/liberty_timing.log; \
-	if [ $$status -ne 0 ]; then grep "over the margin" $(@D)/liberty_timing.rpt | head -10; \
-	  echo "FAIL  views  $(TOP) liberty_timing (see $(@D)/liberty_timing.rpt)"; exit 1; fi
-	@$(call readback_pass,$(TOP),liberty_timing,$$(grep -h 'arcs compared' $(@D)/liberty_timing.log | sed 's/^liberty check: //'))
+	@$(call readback_liberty,$(TOP),$(top_liberty_env))
 
 # ============================================================================
 # Targets

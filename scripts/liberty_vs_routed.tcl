@@ -134,11 +134,27 @@ foreach pass {check delay} {
                           $pin $clock $kind $side $edge $value $routed $difference $verdict]
     }
 }
+
+# Ports that the routed block times but the view gives no arc
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set without {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[dict exists $related $name] || $name in $clock_ports} {
+        continue
+    }
+    set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    if {[llength [find_timing_paths $direction $port -path_delay min_max -group_path_count 1]]} {
+        lappend without $name
+        puts $report [format "%-18s timed on the routed block, no arc in the view" $name]
+    }
+}
 close $report
 
+puts "liberty check: [llength $without] timed ports without an arc: [lrange $without 0 9]"
 puts [format "liberty check: %d arcs compared, largest difference %.2f ps (%s), margin %.2f ps, %d over it" \
           $compared $worst $worst_arc $margin $failed]
 puts "liberty check: [llength $bounded] arcs bounded by exceptions, not compared: [lsort -unique [lmap item $bounded {lindex $item 0}]]"
-if {$failed || !$compared} {
+if {$failed || !$compared || [llength $without]} {
     error "liberty check: the view's arcs differ from the routed block's timing"
 }
