@@ -44,18 +44,18 @@ endef
 # arcs, which the scan enable's case analysis would otherwise turn off in
 # shift mode, and keeps its edited copies beside its reports. A copy is read
 # in place of the kit's file wherever one exists.
-signoff_libs    = $(foreach lib,$(2),$(firstword $(wildcard $(PATHS_SIGNOFF)/$(1)/liberty$(lib)) $(lib)))
+paths_signoff_libs    = $(foreach lib,$(2),$(firstword $(wildcard $(PATHS_SIGNOFF)/$(1)/liberty$(lib)) $(lib)))
 
-lower          = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+paths_lower          = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 # files of each level: SDC by mode, Liberty by corner, LEF
 bank_sdc_func  = $(BANK_SDC_FUNC)
 bank_sdc_shift = $(BANK_SDC_SHIFT)
-bank_libs      = $(call signoff_libs,$(BANK),$(LIBS_$(1)))
+paths_bank_libs      = $(call paths_signoff_libs,$(BANK),$(LIBS_$(1)))
 bank_lefs      = $(CELL_LEFS) $(MACRO_LEFS)
 top_sdc_func   = $(TOP_SDC_FUNC)
 top_sdc_shift  = $(TOP_SDC_SHIFT)
-top_libs       = $(call signoff_libs,$(TOP),$(LIBS_$(1))) $(BANK_VIEWS)/$(BANK)_$(call lower,$(1)).lib
+paths_top_libs       = $(call paths_signoff_libs,$(TOP),$(LIBS_$(1))) $(BANK_VIEWS)/$(BANK)_$(call paths_lower,$(1)).lib
 top_lefs       = $(CELL_LEFS) $(MACRO_LEFS) $(TOP_BANK_LEF)
 
 # paths_all: level, prefix of its files
