@@ -137,12 +137,34 @@ handoff-top: $(TOP_HANDOFF_FILES)
 # lists. A check that fails leaves no file and stops make (make -k runs the
 # others).
 READBACK_LEVELS := $(BANK) $(TOP)
-READBACK_CHECKS := abstract netlist spef sdc liberty_timing
+READBACK_CHECKS := gds abstract netlist spef sdc liberty_timing
 READBACK_FILES  := $(foreach level,$(READBACK_LEVELS),$(foreach check,$(READBACK_CHECKS), \
                      $(READBACK_DIR)/$(level)/$(check).pass))
 
 # readback_pass: level, check, figure
 readback_pass = echo "PASS  views  $(1) $(2): $(3)" | tee $(READBACK_DIR)/$(1)/$(2).pass
+
+# ----------------------------------------------------------------------------
+# GDS read by the stream tool against the LEF
+# ----------------------------------------------------------------------------
+# readback_gds: level, blocks as NAME:COUNT or NAME:COUNT:LEF
+define readback_gds
+$(STREAM_RUN) -r scripts/read_gds.py -rd gds=$(HANDOFF_DIR)/$(1)/$(1).gds -rd lef=$(HANDOFF_DIR)/$(1)/$(1).lef \
+  -rd design=$(1) -rd blocks="$(2)" > $(READBACK_DIR)/$(1)/gds.log 2>&1 \
+  || { cat $(READBACK_DIR)/$(1)/gds.log; echo "FAIL  views  $(1) gds"; exit 1; }; \
+$(call readback_pass,$(1),gds,$$(grep -h '^gds: ' $(READBACK_DIR)/$(1)/gds.log | sed 's/^gds: //'))
+endef
+
+$(READBACK_DIR)/$(BANK)/gds.pass: $(addprefix $(HANDOFF_BANK)/$(BANK),.gds .lef) scripts/read_gds.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(call readback_gds,$(BANK),fakeregfile_128x64:6)
+
+$(READBACK_DIR)/$(TOP)/gds.pass: $(addprefix $(HANDOFF_TOP)/$(TOP),.gds .lef) $(HANDOFF_BANK)/$(BANK).lef \
+                                 scripts/read_gds.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(call readback_gds,$(TOP),$(BANK):8:$(HANDOFF_BANK)/$(BANK).lef)
 
 # ----------------------------------------------------------------------------
 # LEF and Liberty linked in a netlist that instantiates the block
