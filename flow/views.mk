@@ -304,30 +304,40 @@ $(READBACK_DIR)/$(TOP)/sdc.pass: $(addprefix $(HANDOFF_TOP)/$(TOP),.v _slow.spef
 # ----------------------------------------------------------------------------
 # Slow Liberty against the routed block
 # ----------------------------------------------------------------------------
+# The typical and fast views must hold the same arcs as the slow one.
 # readback_liberty: level, session settings
 define readback_liberty
-$(PYTHON) scripts/liberty_arcs.py $(HANDOFF_DIR)/$(1)/$(1)_ss.lib $(1) $(READBACK_DIR)/$(1)/liberty_arcs.txt \
-  > /dev/null || { echo "FAIL  views  $(1) liberty_timing: no arcs read"; exit 1; }; \
+for corner in ss tt ff; do \
+  $(PYTHON) scripts/liberty_arcs.py $(HANDOFF_DIR)/$(1)/$(1)_$$corner.lib $(1) \
+    $(READBACK_DIR)/$(1)/liberty_arcs_$$corner.txt > /dev/null \
+    || { echo "FAIL  views  $(1) liberty_timing: no arcs read at $$corner"; exit 1; }; \
+  cut -d' ' -f1-5 $(READBACK_DIR)/$(1)/liberty_arcs_$$corner.txt | sort > $(READBACK_DIR)/$(1)/liberty_keys_$$corner.txt; \
+done; \
+for corner in tt ff; do \
+  cmp -s $(READBACK_DIR)/$(1)/liberty_keys_ss.txt $(READBACK_DIR)/$(1)/liberty_keys_$$corner.txt \
+    || { diff $(READBACK_DIR)/$(1)/liberty_keys_ss.txt $(READBACK_DIR)/$(1)/liberty_keys_$$corner.txt | head -5; \
+         echo "FAIL  views  $(1) liberty_timing: the $$corner view's arcs differ from the ss view's"; exit 1; }; \
+done; \
 NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v $(2) DESIGN=$(1) CORNER=SS SPEF=$(HANDOFF_DIR)/$(1)/$(1)_slow.spef \
-ARCS=$(READBACK_DIR)/$(1)/liberty_arcs.txt MARGIN=$(LIBERTY_MARGIN) REPORT=$(READBACK_DIR)/$(1)/liberty_timing.rpt \
+ARCS=$(READBACK_DIR)/$(1)/liberty_arcs_ss.txt MARGIN=$(LIBERTY_MARGIN) REPORT=$(READBACK_DIR)/$(1)/liberty_timing.rpt \
   $(PNR_RUN) -log $(READBACK_DIR)/$(1)/liberty_timing.log scripts/liberty_vs_routed.tcl < /dev/null > /dev/null; \
 status=$$?; \
 if [ $$status -ne 0 ]; then grep -h -E '^liberty check|rror' $(READBACK_DIR)/$(1)/liberty_timing.log; \
   grep "over the margin" $(READBACK_DIR)/$(1)/liberty_timing.rpt | head -10; \
   echo "FAIL  views  $(1) liberty_timing (see $(READBACK_DIR)/$(1)/liberty_timing.rpt)"; exit 1; fi; \
-$(call readback_pass,$(1),liberty_timing,$$(grep -h 'arcs compared' $(READBACK_DIR)/$(1)/liberty_timing.log | sed 's/^liberty check: //'))
+$(call readback_pass,$(1),liberty_timing,$$(grep -h 'arcs compared' $(READBACK_DIR)/$(1)/liberty_timing.log | sed 's/^liberty check: //'); same arcs at tt and ff)
 endef
 
 bank_liberty_env = $(bank_env) SDC_FILE=$(BANK_SDC_FUNC)
 top_liberty_env  = $(top_env) LIBS="$(call top_corner_libs,SS)" SDC_FILE=$(TOP_SDC_FUNC)
 
-$(READBACK_DIR)/$(BANK)/liberty_timing.pass: $(addprefix $(HANDOFF_BANK)/$(BANK),_ss.lib _slow.spef .v) \
+$(READBACK_DIR)/$(BANK)/liberty_timing.pass: $(addprefix $(HANDOFF_BANK)/$(BANK),_ss.lib _tt.lib _ff.lib _slow.spef .v) \
                                              scripts/liberty_arcs.py scripts/liberty_vs_routed.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@$(call readback_liberty,$(BANK),$(bank_liberty_env))
 
-$(READBACK_DIR)/$(TOP)/liberty_timing.pass: $(addprefix $(HANDOFF_TOP)/$(TOP),_ss.lib _slow.spef .v) \
+$(READBACK_DIR)/$(TOP)/liberty_timing.pass: $(addprefix $(HANDOFF_TOP)/$(TOP),_ss.lib _tt.lib _ff.lib _slow.spef .v) \
                                             scripts/liberty_arcs.py scripts/liberty_vs_routed.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
