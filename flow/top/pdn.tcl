@@ -81,12 +81,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # of the bank's middle: sign-off feeds a hardened block there on one of its M6 straps, and with the
 # first straps alone that point lay 5.6 um from a VSS crossing and dropped 2.7%.
 #
-# The second pair ends west of the bank's first result pin. The result wires leave the bank on M5
-# pins at its spine edge, four to a routing cell, and rise on M7 over the bank. A pin under a strap
-# has its wire run sideways along the spine to a free track, and with the second pair over the
-# whole bank half of the 2,728 result wires did so, on top of the request buses, and the spine
-# overflowed by 1,544 tracks.
+# Over the bank's result pins the top keeps its M7 as free as the bank's supply points allow. The
+# result wires leave the bank on M5 pins at its spine edge, four to a routing cell, and rise on M7
+# over the bank. A pin under a strap has its wire run sideways along the spine to a free track, and
+# with both pairs at full width over the whole bank half of the 2,728 result wires did so, on top of
+# the request buses, and the spine overflowed by 1,544 tracks. So the second pair ends west of the
+# first result pin, and east of it the first pair keeps its places but narrows to 0.288 um, the
+# width of the M6 straps, which covers about one routing cell of M7 instead of two. The straps
+# nearest the bank's middle keep their full width.
 set strap_width  0.544
+set narrow_width 0.288
 set second_x     [expr {$bank_vdd_x + 6.5}]
 set bank_master  [[ord::get_db] findMaster svc_bank]
 set result_start [expr {[$bank_master getWidth] / double($dbu)}]
@@ -98,16 +102,18 @@ foreach mterm [$bank_master getMTerms] {
         }
     }
 }
+set first_pairs  [expr {int(floor(($result_start - $bank_vdd_x - $strap_width / 2) / $strap_pitch)) + 1}]
 set second_pairs [expr {int(floor(($result_start - $second_x - $strap_pitch / 2 - $strap_width / 2) / $strap_pitch)) + 1}]
 
 define_pdn_grid -name bank -macro -cells {^svc_bank$} -voltage_domains CORE -starts_with POWER
 add_pdn_stripe  -grid bank -layer M7 -width $strap_width -pitch $strap_pitch \
-    -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $bank_vdd_x
+    -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $bank_vdd_x -number_of_straps $first_pairs
+add_pdn_stripe  -grid bank -layer M7 -width $narrow_width -pitch $strap_pitch \
+    -spacing [expr {$strap_pitch / 2 - $narrow_width}] -offset [expr {$bank_vdd_x + $first_pairs * $strap_pitch}]
 add_pdn_stripe  -grid bank -layer M7 -width $strap_width -pitch $strap_pitch \
     -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $second_x -number_of_straps $second_pairs
-puts [format "bank grid: second strap pairs %d, the last ending %.3f um west of the first result pin at %.3f um" \
-          $second_pairs [expr {$result_start - ($second_x + ($second_pairs - 1) * $strap_pitch + $strap_pitch / 2 + $strap_width / 2)}] \
-          $result_start]
+puts [format "bank grid: first result pin at %.3f um, %d full first pairs, %d second pairs" \
+          $result_start $first_pairs $second_pairs]
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid bank -layers {M7 M8}
 
