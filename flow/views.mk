@@ -141,6 +141,9 @@ READBACK_CHECKS := gds abstract netlist spef sdc liberty_timing
 READBACK_FILES  := $(foreach level,$(READBACK_LEVELS),$(foreach check,$(READBACK_CHECKS), \
                      $(READBACK_DIR)/$(level)/$(check).pass))
 
+# A change of the rules or of the log check reads every view again.
+$(READBACK_FILES): flow/views.mk $(VIEWS_LOG_CHECK)
+
 # readback_pass: level, check, figure
 readback_pass = echo "PASS  views  $(1) $(2): $(3)" | tee $(READBACK_DIR)/$(1)/$(2).pass
 
