@@ -3,8 +3,9 @@
 # ============================================================================
 # The hand-off SDC is the committed mode file with its sourced files put in
 # line and the port budgets' reference registers written out, so that it
-# reads without the sign-off helpers and keeps every exception's reason.
-# write_sdc is not used: the router's drops derates on library cells.
+# reads without the sign-off command's SDC procedures and keeps every
+# exception's reason. The router's write_sdc is not used, because it drops
+# derates on library cells.
 
 # The session is the timer that sign-off runs, on the hand-off netlist and
 # SPEF, so that the references are the registers sign-off takes.
@@ -33,7 +34,7 @@ proc sdc_lines {path} {
             lappend result {*}[sdc_lines [file join $folder $name]]
             lappend result "# ---- end of $name"
         } elseif {[regexp {^\s*source\s} $line]} {
-            lappend result "# $line (helpers resolved below)"
+            lappend result "# $line (procedures resolved below)"
         } else {
             lappend result $line
         }
@@ -45,7 +46,7 @@ proc sdc_lines {path} {
 # Port budget references
 # ----------------------------------------------------------------------------
 # Each clock's reference is the register nearest its tree's mean arrival, as
-# the helper finds it on this layout.
+# the sign-off procedure finds it on this layout.
 set text [join [sdc_lines $::env(SDC_FILE)] "\n"]
 foreach clock [get_clocks *] {
     set name [get_name $clock]
@@ -58,7 +59,7 @@ foreach clock [get_clocks *] {
     set text [string map [list "\[at_mean_arrival $name\]" $resolved] $text]
 }
 if {[regexp -line {^[^#]*(at_mean_arrival|mean_clock_arrival|/opt/signoff).*$} $text line]} {
-    error "sdc: a helper call is left unresolved: $line"
+    error "sdc: a sign-off procedure is left unresolved: $line"
 }
 
 set channel [open $::env(OUTPUT_SDC) w]
