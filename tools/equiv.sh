@@ -69,9 +69,13 @@ else
         || fail "synthesis with stages failed (see $run/synth.log)"
 fi
 
+# The job runs in its own folder, so every library is named by its real path.
 ref_libs=()
+job_libs=()
 for lib in $EQUIV_LIBS; do
+    [ -s "$lib" ] || fail "no library '$lib'"
     ref_libs+=(--lib "$lib")
+    job_libs+=("$(realpath "$lib")")
 done
 $SYNTH ref --top "$EQUIV_TOP" "${ref_libs[@]}" --remove-port "$EQUIV_SCAN_OUT" \
     --findings "$run/in/ref.findings" -o "$run/in/ref.v" $ref_sources > "$run/ref.log" 2>&1 \
@@ -100,7 +104,7 @@ quoted() {
     echo "  - ['in/layout.v', 'in/ref.v.boxes']"
     echo "verilog_design1_top: '$EQUIV_TOP'"
     echo "verilog_design2_top: '$EQUIV_TOP'"
-    echo "liberty_files: $(quoted $EQUIV_LIBS)"
+    echo "liberty_files: $(quoted "${job_libs[@]}")"
     echo "mode: replace"
     echo "golden_x: free"
     echo "coarse_cells: true"
