@@ -325,8 +325,8 @@ estimate_parasitics -placement
 # Repair
 # ============================================================================
 repair_design
-repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 15
+repair_timing -setup -setup_margin 60
+repair_timing -hold -hold_margin 15 -setup_margin 60
 detailed_placement
 check_placement -verbose
 global_connect

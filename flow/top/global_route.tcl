@@ -38,8 +38,8 @@ report_stage $reports/6_global_route_before.rpt
 # ============================================================================
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 12
+repair_timing -setup -setup_margin 50
+repair_timing -hold -hold_margin 12 -setup_margin 50
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
 check_placement -verbose
