@@ -185,7 +185,7 @@ check-floorplan-targets:
 # Flat timing across the hierarchy
 # ============================================================================
 check-flat-timing:
-	@PNR_RUN="$(PNR_RUN)" TOP=$(TOP) BANK=$(BANK) CHECKS_DIR=$(CHECKS_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	@PNR_RUN="$(PNR_RUN)" TOP=$(TOP) BANK=$(BANK) CHECKS_DIR=$(CHECKS_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) VIEWS_DIR=$(HANDOFF_DIR) \
 	BANK_DB=$(call latest_db,$(BANK_DIR)) TOP_DB=$(call latest_db,$(TOP_DIR)) \
 	LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_ESTIMATE="$(LIBS_SS) $(TOP_BANK_LIB)" \
 	SDC=$(TOP_SDC_FUNC) MACRO=fakeregfile_128x64 PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -87,9 +87,12 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The hand-off views come before sign-off, whose planted flat-timing fault
+# reads them.
 signoff-build:
 	$(MAKE) --no-print-directory gds-bank views-bank power-bank
 	$(MAKE) --no-print-directory gds-top
+	$(MAKE) --no-print-directory views
 
 signoff-bank:
 	$(SIGNOFF) run signoff/svc_bank.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/svc_bank

@@ -18,11 +18,17 @@ notes=()
 # ----------------------------------------------------------------------------
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
-# A level that sign-off has run gives its exported netlist and extracted
-# parasitics. Otherwise its latest database stands in, with parasitics
-# estimated from the placement.
+# A level's hand-off views give its netlist and extracted parasitics, as
+# chip integration takes them. Without them, a level that sign-off has run
+# gives sign-off's export, and otherwise its latest database stands in, with
+# parasitics estimated from the placement.
 level_inputs() {
     local name=$1 db=$2
+    local views=$VIEWS_DIR/$name
+    if [ -s "$views/$name.v" ] && [ -s "$views/${name}_slow.spef" ] && [ -s "$views/${name}_fast.spef" ]; then
+        echo "$views/$name.v $views/${name}_slow.spef $views/${name}_fast.spef views"
+        return
+    fi
     local exported=$SIGNOFF_DIR/$name/layout/final.v
     local spef=$SIGNOFF_DIR/$name/parasitics
     if [ -s "$exported" ] && [ -s "$spef/SS.spef" ] && [ -s "$spef/FF.spef" ]; then
@@ -47,6 +53,7 @@ if [ "$top_kind" = estimated ] && ! [[ "$(basename "$TOP_DB")" =~ cts|route|fina
     propagated=0
     notes+=("ideal clocks: $TOP has no clock tree yet")
 fi
+notes+=("netlists and parasitics from: $BANK $bank_kind, $TOP $top_kind")
 [ "$bank_kind" = estimated ] && notes+=("$BANK parasitics estimated from $BANK_DB")
 [ "$top_kind" = estimated ] && notes+=("$TOP parasitics estimated from $TOP_DB")
 

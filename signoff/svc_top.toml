@@ -107,18 +107,17 @@ reason = "each counter snapshot is held in clk from its request until the acknow
 # -----------------------------------------------------------------------------
 # Faults of the own checks
 # -----------------------------------------------------------------------------
-# The flat check reads both levels' sign-off exports, or else their routed
-# databases. The faults check copies a sign-off folder as its report.json
-# alone, whatever needs lists, so the clean copy falls back to the databases
-# and fails on the bank's unannotated drivers.
+# The flat check reads both levels' hand-off netlists and parasitics, which
+# lie outside the sign-off folders that a faults copy holds as their report
+# alone.
 [[fault]]
 name    = "flat_slow_bank_outputs"
-build   = "tclsh tests/faults/slow_outputs.tcl build/signoff/svc_bank/layout/final.v 'rsp_*' HB4xp67_ASAP7_75t_R"
+build   = "tclsh tests/faults/slow_outputs.tcl build/views/svc_bank/svc_bank.v 'rsp_*' HB4xp67_ASAP7_75t_R"
 command = "make check-flat-timing"
 says    = "SS setup: WNS -"
-needs   = ["build/signoff/svc_bank/layout/final.v", "build/signoff/svc_bank/parasitics/SS.spef",
-           "build/signoff/svc_bank/parasitics/FF.spef", "build/signoff/svc_top/layout/final.v",
-           "build/signoff/svc_top/parasitics/SS.spef", "build/signoff/svc_top/parasitics/FF.spef",
+needs   = ["build/views/svc_bank/svc_bank.v", "build/views/svc_bank/svc_bank_slow.spef",
+           "build/views/svc_bank/svc_bank_fast.spef", "build/views/svc_top/svc_top.v",
+           "build/views/svc_top/svc_top_slow.spef", "build/views/svc_top/svc_top_fast.spef",
            "build/svc_bank/8_route.odb", "build/svc_top/7_route.odb", "build/svc_bank/views/svc_bank_ss.lib"]
 
 [[fault]]
