@@ -96,6 +96,7 @@ status=$?
 seconds=$(( $(date +%s) - start ))
 verdict=$(grep -m1 'Verdict:' "$run/run.log" | sed 's/.*Verdict: //' | cut -c1-160)
 where=$(grep -m1 'Found difference for PO' "$run/run.log" | sed 's/.*Found difference for PO: //')
+where=${where%% (*}
 
 if [ "$MUTANT_EXPECT" = equivalent ] && [ $status -eq 0 ]; then
     echo "PASS  $MUTANT_CHECK  equivalent from reset, exit 0 in ${seconds} s: $verdict"
