@@ -59,7 +59,7 @@ check-mutant-settings-fault: $(MUTANTS_DIR)/settings_reload_lost/rtl.done
 # Ring-side acknowledge capture stage set by reset
 # ----------------------------------------------------------------------------
 # The TAP and one bank segment, with at least 8 core edges between ring
-# edges. Without core resets after the first the mutant is proved equal.
+# edges. Without core resets after the first no difference is expected.
 check-mutant-ring-capture: $(MUTANTS_DIR)/ring_capture_set/rtl.done
 	@$(call mutant_check,$@,ring_capture_set,svc_ring_path,$(MUTANT_RING_RTL),$(MUTANT_RING_HARNESS),RATIO=8 CORE_RESETS=0,8,equivalent)
 
