@@ -508,8 +508,10 @@ the core reloads them 4 cycles after its reset ends. The core's event counters
 are cleared. A counter read whose snapshot overlaps the core reset returns
 counter fields that carry no meaning (*SVC Interface Specification*,
 section 8). The snapshot request and its acknowledge keep their state through
-a core reset, so a snapshot acknowledged before the reset is still read after
-it.
+a core reset, so a snapshot whose acknowledge has loaded the ring-domain copy
+before the reset is still read after it. The core raises the acknowledge up to
+three ring cycles before that copy loads, and a core reset that begins in
+between clears the snapshot first.
 
 ``rst_n`` must be asserted together with the resets of the L2 data pipeline,
 the wake consumer and the SMs served, because a core reset discards
