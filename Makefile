@@ -366,6 +366,9 @@ help:
 # The project's own checks beside sign-off.
 -include checks.mk
 
+# Bench tests and proofs aimed at the mutants that the bench leaves alive.
+-include tests/mutants/mutants.mk
+
 # Hand-off views of both levels and their readback.
 -include flow/views.mk
 

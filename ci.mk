@@ -94,11 +94,14 @@ signoff-build:
 	$(MAKE) --no-print-directory gds-top
 	$(MAKE) --no-print-directory views
 
+# The release bars: every check, and nothing may stay open.
+SIGNOFF_RELEASE ?= --release
+
 signoff-bank:
-	$(SIGNOFF) run signoff/svc_bank.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/svc_bank
+	$(SIGNOFF) run signoff/svc_bank.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/svc_bank
 
 signoff-top:
-	$(SIGNOFF) run signoff/svc_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/svc_top
+	$(SIGNOFF) run signoff/svc_top.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/svc_top
 
 # ============================================================================
 # Pictures for the documents

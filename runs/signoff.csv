@@ -22,17 +22,17 @@ svc_top,bench_latency_max_cycles,9
 svc_top,bench_latency_min_cycles,9
 svc_top,bench_ops_per_cycle,2
 svc_top,bench_wakes_per_cycle,1
-svc_top,cell_area_um2,3645.7
+svc_top,cell_area_um2,3705.7
 svc_top,core_area_um2,97866.3
-svc_top,die_area_um2,99363.9
+svc_top,die_area_um2,99367.8
 svc_top,excepted_endpoints,440
 svc_top,exceptions,16
-svc_top,hold_slack_ns,0.012135
+svc_top,hold_slack_ns,0.013524
 svc_top,latency_spread_cycles,0
 svc_top,max_delays_ns,1.176
 svc_top,period_ns,1.176
-svc_top,power_mw,402.995
-svc_top,setup_slack_ns,0.081989
-svc_top,synth_cells,11862
+svc_top,power_mw,403.104
+svc_top,setup_slack_ns,0.095108
+svc_top,synth_cells,11896
 svc_top,timed_endpoints,23226
-svc_top,wire_length_um,1.01724e+06
+svc_top,wire_length_um,985657
