@@ -8,7 +8,8 @@ Runs
 
 Each row is one run that decided something, in the order they were made. The
 commit is the one whose files the run read. Slack is in ps at the slow corner
-(SS) with 5% derates and 35 ps setup uncertainty. Hold is at the fast corner
+(SS) with 5% derates and 35 ps setup uncertainty; from run 13 on, the array
+macros carry the corner factors of the specification, section 8. Hold is at the fast corner
 (FF) where a clock tree exists, otherwise ideal. Area is the placed cell area
 without macros. Figures that rest on the macros' typical-only view are
 estimates. Each run has a record of its own under its number.
@@ -138,6 +139,48 @@ estimates. Each run has a record of its own under its number.
      - n/a
      - n/a
      - n/a
+   * - 11
+     - 13fb74f
+     - svc_bank (mutants)
+     - proofs from reset of the two mutant survivors: neither closed, one
+       without an answer, one visible only in counter fields without meaning
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 12
+     - e31b432
+     - svc_top
+     - global route with the result wires out of the spine, trials to
+       detailed routing
+     - +44.8
+     - 0
+     - +13.7
+     - 8 edges, all with free tracks
+     - 0
+     - 24,962 cells
+   * - 13
+     - df19da0
+     - svc_bank
+     - rebuilt on the macro corner factors, full sign-off, SIGNOFF PASS
+     - +138.3
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 2,147
+   * - 14
+     - 705e5b7
+     - svc_top
+     - rebuilt on run 13's bank, full sign-off, SIGNOFF PASS
+     - +95.1
+     - 0
+     - +13.5
+     - 23 edges, all with free tracks
+     - 0
+     - 3,706
 
 The records are *Run 01: first synthesis and wake depth*, *Run 02: first top
 placements*, *Run 03: routed bank and its first sign-off*, *Run 04: routed top
@@ -145,4 +188,8 @@ and its sign-off groups*, *Run 05: the bank passes its sign-off*, *Run 06:
 ring fix across a core reset and the rebuilt bank*, *Run 07: the top
 passes its sign-off*, *Run 08: both levels rebuilt from a clean
 checkout*, *Run 09: the array wrapper in lockstep with the withdrawn array*
-and *Run 10: sustained workload on the RTL and routed netlists*.
+*Run 10: sustained workload on the RTL and routed netlists*, *Run 11: the
+two survivors of the sign-off's mutants check*, *Run 12: result wires and the
+spine at the top's global route*, *Run 13: the bank re-closed on the macro's
+corner factors* and *Run 14: the top re-closed on the new bank views and
+result straps*.
