@@ -40,37 +40,48 @@ Integration Notes*. The review of the plan is kept in the *SVC Design Review*.
 2. Size
 =======
 
-The planned size is given in the following table. The cell counts are
-estimates until the first synthesis run.
+The size is given in the following table, as measured on the layouts of
+runs 13 and 14. Placed cells leave out taps, end caps and fill. The plan
+estimated 19,000 cells for each bank and 14,000 for the top's own logic,
+166,000 in all, before the first synthesis run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 16 14 16 16
+   :widths: 26 10 16 16 16 16
 
    * - Level
      - Copies
-     - Cells each
-     - Macros each
-     - Cells in all
+     - Synthesized cells each
+     - Placed cells each
+     - Placed cells in all
      - Macros in all
    * - ``svc_bank``
      - 8
-     - 19,000
-     - 6
-     - 152,000
+     - 9,687
+     - 11,929
+     - 95,432
      - 48
    * - ``svc_top`` (own logic)
      - 1
-     - 14,000
-     - 0
-     - 14,000
+     - 11,896
+     - 26,404
+     - 26,404
      - 0
    * - Block
      -
      -
      -
-     - 166,000
+     - 121,836
      - 48
+
+The bank is about 37% under the estimate with every function in place. Its
+atomic, queues and ring segment map onto the kit's compound cells more
+densely than the estimate assumed, and ``WAKE_DEPTH`` already stands at 8,
+the top of its range (section 12). The top's own logic synthesizes close to
+its estimate, and placement adds 14,500 cells to it: 5,380 hold buffers,
+mostly on scan links and port paths, one repeater on each of the 2,728
+result wires in the strips, about 2,900 timing buffers on the 490 um buses,
+and the clock and scan-enable trees. No logic was added to reach a size.
 
 The macro is ``fakeregfile_128x64``, a two-port register file of 128 words of
 64 bits, 8.36 um wide and 33.60 um tall, taken from the kit's released list.
