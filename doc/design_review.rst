@@ -150,3 +150,63 @@ in the *SVC Specification*, section 14.
        bank is signed off with sources only at the M7-to-M6 crossings.
      - The bank's IR check with those sources in the first full sign-off run
        (run 03, 1.01% on VSS and 0.59% on VDD).
+
+2. Closure findings
+===================
+
+A reading of the signed-off design before hand-off found margins that rested
+on assumptions kinder than the kit. The findings that changed the design or
+its constraints are given in the following table, with the run that covers
+each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - C1
+     - high
+     - The typical-only array view took 0.90 and 1.10 at every corner, but
+       the kit's own flip-flops are 1.35 to 1.59 times slower at SS than at
+       TT and 0.67 to 0.79 times as fast at FF, so the macro's 218 ps
+       clock-to-output and its setup and hold were counted too kindly at
+       both corners.
+     - Derive the macro's factors from the kit's flip-flop tables by a
+       committed generator, and apply them by corner (SS late 1.743 on delay,
+       1.857 on setup and 2.252 on hold; FF early 0.606 on delay), as the
+       specification's section 8 states.
+     - Run 13, bank SIGNOFF PASS with the factors; the macro read path
+       keeps +607.2 ps at SS and +94.4 ps of hold at FF.
+   * - C2
+     - medium
+     - The top derated the banks' views by 10% as if they held the macros'
+       typical view, but a bank's view holds only port registers and its
+       clock tree at each corner.
+     - The banks' views take the cells' 5%, with the reason in the
+       constraints.
+     - Run 14, top SIGNOFF PASS; no port path of the bank passes a macro
+       (run 13).
+   * - C3
+     - medium
+     - The top's global route ended 1,515 gcell edges over capacity in the
+       spine, because the top's M7 straps covered the columns of the banks'
+       result pins and about half of the result wires ran sideways in the
+       spine.
+     - The second M7 strap pair stops west of the result pins and the first
+       pair narrows over them; the request buses' mid-block register region
+       starts at the middle channel.
+     - Run 12 (8 edges after the change) and run 14 (23 edges, all with free
+       tracks, detailed routing clean).
+   * - C4
+     - medium
+     - With the new bank, the flat timing of the top failed by 6.7 ps on a
+       ready input into the response queue, whose register's clock arrives
+       80 ps ahead of the port budgets' reference, with hold buffers on the
+       path.
+     - The top repairs setup to 60 ps at the clock tree and 50 ps at global
+       route, and hold repair keeps that margin.
+     - Run 14, flat timing +41.0 ps setup and +14.1 ps hold at FF.
