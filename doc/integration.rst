@@ -16,7 +16,7 @@ the *SVC Interface Specification*, and the targets in the *SVC
 Specification*, section 3.
 
 The block's main physical figures are given in the following table, from the
-routed layout of run 07.
+routed layout of run 14.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ routed layout of run 07.
    * - Kit
      - ASAP7, one supply domain (``VDD``, ``VSS``)
    * - Outline
-     - 489.381 x 203.040 um, origin at the south-west corner
+     - 489.400 x 203.040 um, origin at the south-west corner
    * - Signal pins
      - 776, on the west, east and south edges (section 7)
    * - Routing layers
@@ -383,7 +383,7 @@ needs no phase relation between them.
 
 Every port budget of section 7 counts from the mean clock arrival at the port
 registers, not from the clock pin. The mean arrivals and the spread of the
-port registers about them are given in the following table (run 07).
+port registers about them are given in the following table (run 14).
 
 .. list-table::
    :header-rows: 1
@@ -394,24 +394,24 @@ port registers about them are given in the following table (run 07).
      - Farthest port register from the mean, SS / TT / FF
      - Sign-off window
    * - ``clk``
-     - 463.4 / 340.7 / 268.6 ps
-     - 12.7 / 14.6 / 16.0 ps, 743 registers
+     - 465.5 / 342.7 / 270.6 ps
+     - 13.6 / 13.7 / 14.0 ps, 743 registers
      - 58.8 ps (5% of 1.176 ns) in ``func``, 500 ps in ``shift``
    * - ``ring_clk``
-     - 511.5 / 367.5 / 285.2 ps
-     - 77.6 / 50.7 / 35.9 ps, 14 registers
+     - 508.1 / 367.1 / 285.8 ps
+     - 67.8 / 46.1 / 34.2 ps, 14 registers
      - 500 ps (5% of 10 ns)
 
 The chip's clock tree should deliver ``clk`` to the pin earlier than to its
 own registers by the insertion at the corner in question, so that the
 registers on both sides of a port clock together. The Liberty views of the
 block time the ports from the clock pins with this insertion included. The
-whole ``clk`` tree of the top, banks included, spans 140.1 ps at SS, and the
-slew at the clock pins is 26.8 ps at TT against a limit of 60 ps (run 07).
+whole ``clk`` tree of the top, banks included, spans 139.3 ps at SS, and the
+slew at the clock pins is 25.3 ps at TT against a limit of 60 ps (run 14).
 
-Inside the top, each bank's own tree adds a mean of 233.1 ps on ``clk`` and
-156.8 ps on ``ring_clk`` at SS from its pins to its port registers, whose
-spread is 14.9 ps and 2.5 ps (run 06). These figures matter only to a user of
+Inside the top, each bank's own tree adds a mean of 209.9 ps on ``clk`` and
+145.8 ps on ``ring_clk`` at SS from its pins to its port registers, whose
+spread is 10.2 ps and 1.4 ps (run 13). These figures matter only to a user of
 the ``svc_bank`` views.
 
 7. Pins and port timing
@@ -423,7 +423,7 @@ the ``svc_bank`` views.
 The pins lie on three edges, in data-flow order, with the requests entering
 on the west and every result leaving on the east. West and east pins are on
 M4, 0.084 um deep and 0.024 um wide, and ``clk`` is on M5. Positions are pin
-centres from the routed layout of run 07, with the spine's centre line at
+centres from the routed layout of run 14, with the spine's centre line at
 y = 101.52 um. The pins of each edge are given in the following table from
 south to north.
 
@@ -509,7 +509,7 @@ south to north.
      -
      -
 
-The west pins touch x = 0 and the east pins x = 489.381 um. The two request
+The west pins touch x = 0 and the east pins x = 489.400 um. The two request
 words are mirrored about the spine with bit 0 nearest it, and the two
 response words about their common boundary with their bits 0 adjacent. The
 east pins span the height of the bank rows, because a pin beside a result
@@ -639,10 +639,12 @@ cell and wire is derated by 5%.
 The wake port has the larger budget in both directions because the wake
 network crosses the die. In ``func`` the block keeps 611 ps of the period for
 a request input (1,176 less 530 and 35), of which the hash and the bank
-compare ahead of the port register take about 300 ps (estimate), 671 ps for
+compare ahead of the port register take about 420 ps (run 14), 671 ps for
 a response or write-through output and 496 ps for the wake port. Every output
-is driven from a register. The worst setup path of the top at SS is an input
-path, from ``req1_data[25]`` to its port register, with +82.0 ps (run 07).
+is driven from a register. The worst setup path of the top at SS carries a
+bank's write-through word into the east region's FIFO, with +95.1 ps, and the
+worst input path, from ``req0_valid`` to its port register, has +99.7 ps
+(run 14).
 ``ring_tdo`` is launched on the falling edge of ``ring_clk``. The reset pins
 have no budget against a clock (section 2.3).
 
@@ -665,7 +667,7 @@ at 100 MHz in the shift mode. Each chain stays in one clock domain and holds
 at most 1,000 flip-flops, and the macros are outside the chains. The
 allocation of chains to the levels is given in the *SVC Specification*,
 section 13. The scan shift simulation passed through all 46 chains and
-35,174 flip-flops with 987 shift cycles (run 07).
+35,174 flip-flops with 987 shift cycles (run 14).
 
 9. Power supply
 ===============
@@ -678,9 +680,12 @@ The top's grid rises from the M1 and M2 rails through M5 and M6 straps at a
 only. The banks bring their supplies out on M6 straps, and the top's M7
 straps over each bank stand at fixed places from the bank's west edge (VDD at
 2.5 um and 9.0 um, VSS at 4.0 um and 7.5 um, in every 10 um) and join the M6
-straps where they cross. The upper straps, where the chip's supply enters,
-are given in the following table for the routed layout of run 07, as
-coordinates of strap centres.
+straps where they cross. Over a bank's result pins the second pair (9.0 and
+4.0 um) is left out and the first pair narrows to 0.288 um, except the straps
+nearest the bank's middle, so that the result wires rise to M7 above their
+pins. The upper straps, where the chip's supply enters, are given in the
+following table for the routed layout of run 14, as coordinates of strap
+centres.
 
 .. list-table::
    :header-rows: 1
@@ -694,7 +699,7 @@ coordinates of strap centres.
    * - M7
      - vertical
      - 0.544 um
-     - every 10 um, as above over the banks
+     - every 10 um, as above over the banks (0.288 um over result pins)
      - 5 um from each VDD strap
    * - M8
      - horizontal
@@ -762,16 +767,16 @@ every figure is an estimate.
      - VDD
    * - ``svc_bank``
      - 1.5%
-     - 1.01%, 7.10 mV (run 06)
-     - 0.59%, 4.15 mV (run 06)
+     - 1.02%, 7.11 mV (run 13)
+     - 0.59%, 4.15 mV (run 13)
    * - ``svc_top``
      - 1.5%
-     - 1.37%, 9.57 mV (run 07)
-     - 1.18%, 8.24 mV (run 07)
+     - 1.38%, 9.67 mV (run 14)
+     - 1.22%, 8.57 mV (run 14)
    * - Sum
      - 3%
-     - 2.38% (runs 06 and 07)
-     - 1.77% (runs 06 and 07)
+     - 2.40% (runs 13 and 14)
+     - 1.81% (runs 13 and 14)
 
 The top drew 403 mW at TT on the sustained workload, of which 396 mW in the
 eight banks at 49.56 mW each (runs 06 and 07, estimates).
@@ -779,50 +784,129 @@ eight banks at 49.56 mW each (runs 06 and 07, estimates).
 10. Hand-off views
 ==================
 
-``make views`` builds the hand-off views of both levels into
-``build/views/svc_bank/`` and ``build/views/svc_top/``. The views are given
-in the following table. Each view is read back once by the tool that
-consumes it, named in the last column.
+``make views`` writes the hand-off views of both levels into
+``build/views/svc_bank/`` and ``build/views/svc_top/`` from the routed layouts
+that the build holds, and reads each view back once. ``make check-views``
+repeats the readback alone. No view is committed.
+
+10.1 Views
+----------
+
+The views of each level are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 40 26
+   :widths: 14 30 56
 
    * - View
-     - Corners or modes
+     - Files
      - Content
-     - Consumer
    * - GDS
-     - none
-     - the layout of the level, the top with its eight banks merged in
-     - KLayout
+     - ``<level>.gds``
+     - merged layout; the top holds its eight banks, and the array macros
+       stay empty cells because the kit has no layout for them
    * - LEF
-     - none
-     - abstract with outline, pins, routing obstructions (to M6 in the bank,
-       to M7 in the top) and supply pins
-     - OpenROAD, with a netlist that instantiates the level
+     - ``<level>.lef``
+     - abstract with outline, pins and obstructions of the used layers
    * - Liberty
-     - SS, TT, FF
-     - port arcs and clock insertion from the routed layout, written without
-       the input driver
-     - OpenROAD, with the LEF, one timing run per corner
-   * - Verilog netlist
-     - none
-     - final netlist written from the routed layout
-     - OpenSTA, linked with the kit's cells and the level's macros
+     - ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - port arcs of the routed level on extracted wires, one session a
+       corner, from the functional SDC without the input driver
+   * - Netlist
+     - ``<level>.v``
+     - routed netlist without taps and fill; the top instantiates
+       ``svc_bank`` eight times
    * - SPEF
-     - slow, fast
-     - parasitics extracted from the routed layout
-     - OpenSTA, with the netlist
+     - ``<level>_slow.spef``, ``_fast.spef``
+     - extraction of the routed level with the kit's rule set
    * - SDC
-     - ``func``, ``shift``
-     - constraints of each mode, readable without the sign-off command
-     - OpenSTA, with the netlist and SPEF
+     - ``<level>_func.sdc``, ``_shift.sdc``
+     - committed mode file with its sourced files in line and each port
+       budget's reference register resolved
 
-**Read back in run <nn> from commit <commit>: <figures>.**
+The kit has one set of extraction rules, so the slow and fast SPEF are the
+same extraction and the files are equal; the corner is named by the file
+name only. Names that hold a slash (the modules kept whole in synthesis) are
+escaped in the SPEF, so the file matches the Verilog netlist.
 
-The port arcs of the Liberty views pass through no array macro, because no
-macro lies on a port path of either level.
+The SDC of each mode is the committed file rather than one written back by
+the timer, because it keeps the written reason of every exception and
+because the router's ``write_sdc`` drops derates on library cells. The
+register that each port budget counts from is the one that the sign-off's
+mean-arrival helper chooses on the routed level at SS, written as
+``-reference_pin``, so the file reads without the sign-off command. The
+bank's files select the array macro's corner factors by ``::SIGNOFF_CORNER``
+(``SS``, ``TT`` or ``FF``), which the reader must set; without it they take
+the layout's set (*SVC Specification*, section 8). With ``abstract_views`` unset the inputs are
+driven by ``BUFx4_ASAP7_75t_R``.
+
+The Liberty delay arcs carry no derate, which the reader applies to the
+cell; the check arcs carry the SDC's derates. Neither carries the clock
+uncertainty. The reset inputs ``rst_n`` and ``ring_rst_n`` of the top and
+``ring_request`` of the bank are bounded by ``set_max_delay
+-ignore_clock_latency``, which an arc cannot hold; their setup arcs count the
+clock latency, so the bound must be taken from the SDC. The bounds between
+``clk`` and ``ring_clk`` are left out of the arcs too. The port arcs pass
+through no array macro, because no macro lies on a port path of either
+level.
+
+10.2 Readback
+-------------
+
+Each view is read by the tool that consumes it, as the following table
+shows, with the figures of the readback on the routed layouts of runs 13 and
+14 (commit 705e5b7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - View
+     - Check
+     - Result
+   * - GDS
+     - KLayout: one top cell named as the level, outline equal to the LEF,
+       six array macros (bank), eight banks with a layout of the bank's LEF
+       outline (top)
+     - bank 106.272 x 73.440 um, top 489.400 x 203.040 um
+   * - LEF, Liberty
+     - router's timer with three corners: the bank's views linked in the
+       top's netlist, the top's in a one-instance wrapper; LEF pins equal to
+       Liberty pins at each corner, every pin connected, a path through the
+       block timed at each corner, no warning
+     - no fault at either level
+   * - Netlist
+     - equivalence checker against the synthesized netlist, ``scan_en`` held
+       at 0 and ``scan_out`` removed; macros and banks compared at their pins
+     - equal at both levels
+   * - SPEF
+     - both timers read each file on the netlist without a warning; every
+       driver is annotated except those without a load
+     - bank 12,618 nets, top 29,533 nets; 10 and 24 drivers without a load
+       (unused carry outputs of full adders)
+   * - SDC
+     - both timers read each mode at SS and FF on the netlist and SPEF
+       without a warning or an unmatched name
+     - func at SS: bank +137.0 ps setup, +36.5 ps hold; top +88.8 ps, +40.6 ps
+   * - Liberty
+     - every port arc of the SS view against the same path timed on the
+       routed netlist and slow SPEF, within 8 ps; TT and FF views hold the
+       same arcs
+     - bank 2,476 arcs, largest 0.90 ps; top 3,020 arcs, largest 1.77 ps
+
+The Liberty arcs are compared at their tables' first entry, no slew at the
+port and no load beyond the pin's own, where the view's value is a table
+entry and no interpolation enters, and on the same extraction that the view
+was written from. The margin is the hold uncertainty of the specification,
+8 ps, which every hold check at the chip adds. The six arcs bounded by the
+reset exceptions are not compared, and the TT and FF views are compared with
+the SS view's arcs only, not timed against the routed level.
+
+Each check was seen to fail on a planted fault: the bank's GDS given as the
+top's, a LEF outline 0.2 um taller, a Liberty pin removed, a LEF pin removed,
+a cell swapped in each netlist, a SPEF net removed or renamed, an SDC port or
+reference pin misnamed, an arc shifted by 10 or 20 ps, and a pin's arcs
+removed from the SS or FF view.
 
 11. Known limits
 ================
@@ -835,26 +919,24 @@ The following points bound what the figures above can be taken for.
   delay, 1.857 on setup and 2.252 on hold at SS, and 0.606 on the early delay
   at FF. Every figure that touches a macro (internal slack, power and IR
   drop) is an estimate.
-- The figures of runs 06 and 07 were made before these factors were adopted,
-  with the typical view's 10% at every corner. No sign-off run with the
-  corner factors is recorded yet.
-- DRC ran on the sign-off command's drawn sample of windows, 36 of 88 in the
-  bank (run 06) and 206 of 1,029 at the top (run 07). At the top, 258,257
-  markers in 14 rules that stock blocks also break were not judged.
-- The top's global route ended with 1,515 gcell edges over their adjusted
-  capacity, all with free tracks, at the spine where the channels meet it.
-  Detailed routing is clean, but the margin is small (run 07).
+- DRC ran on the sign-off command's drawn sample of windows, in the bank and
+  at the top. Markers in rules that stock blocks also break were not judged.
+- The top's global route ends with 23 gcell edges over their adjusted
+  capacity by one track each, all with free tracks, at the east mouth of the
+  spine, at the result strips' edges and in the spine (run 14). Detailed
+  routing is clean.
 - The kit has one set of extraction rules, so the slow and fast SPEF carry
   the same wire parasitics.
 - The IR drop is static, with ideal supplies at the points of section 9.2.
   The power comes from a simulation without cell delays, so glitch power is
   left out.
-- The hold slack at FF is +12.8 ps in the bank (run 06) and +12.1 ps at the
-  top (run 07). Flat timing of the top with all eight banks gave +41.1 ps of
-  setup at SS and +12.1 ps of hold at FF, with 130 tie cells driving nets
-  without parasitics (run 07).
-- Each mutant draw has one survivor that, by reasoning but without a proof,
-  no output shows: a bank's settings seen register reset to 1, and the first
-  stage of the ring-side acknowledge synchronizer reset to 1 (run 06).
+- The hold slack at FF is +13.7 ps in the bank (run 13) and +13.5 ps at the
+  top (run 14), on scan links in both. Flat timing of the top with all eight
+  banks gave +41.0 ps of setup at SS and +14.1 ps of hold at FF (run 14).
+- Each mutant draw has one survivor that run 11 could not close: a bank's
+  settings seen register reset to 1, unproved, and the first stage of the
+  ring-side acknowledge synchronizer reset to 1, which shows only in the
+  counter fields of a read whose snapshot overlaps a core reset, fields that
+  the *SVC Interface Specification* (section 8) leaves without meaning.
 - The number of cycles from the end of a core reset to ready is bounded by
   the testbench's check (256 to 600 cycles) but not recorded in a run.
