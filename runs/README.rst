@@ -181,6 +181,17 @@ estimates. Each run has a record of its own under its number.
      - 23 edges, all with free tracks
      - 0
      - 3,706
+   * - 15
+     - 7dce733
+     - both
+     - release 1.0: clean checkout to GDS and views, sign-off at the release
+       bars of each level, own checks
+     - +138.3 / +95.1
+     - 0
+     - +13.7 / +13.5
+     - as runs 13 and 14
+     - 0
+     - as runs 13 and 14
 
 The records are *Run 01: first synthesis and wake depth*, *Run 02: first top
 placements*, *Run 03: routed bank and its first sign-off*, *Run 04: routed top
@@ -192,4 +203,4 @@ checkout*, *Run 09: the array wrapper in lockstep with the withdrawn array*
 two survivors of the sign-off's mutants check*, *Run 12: result wires and the
 spine at the top's global route*, *Run 13: the bank re-closed on the macro's
 corner factors* and *Run 14: the top re-closed on the new bank views and
-result straps*.
+result straps* and *Run 15: release 1.0 from a clean checkout*.
