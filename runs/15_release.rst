@@ -43,12 +43,13 @@ those records stand for the release.
 
 The clone had no copy of the locked limits beside it, so its lock check had
 nothing to compare (not applicable). The same ``signoff run --release`` of
-the bank in the working copy, on the same layouts and with the lock beside
-it, gave the following line, with the lock compared and passed.
+each level in the working copy, on the same layouts and with the lock beside
+it, gave the following lines, with the lock compared and passed.
 
 ::
 
     SIGNOFF PASS svc_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS svc_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
 The workload figures of run 10 came out unchanged at both levels, on the RTL
 and on the routed netlists: 2.0 operations and 1.0 wake per cycle, latency 9

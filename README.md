@@ -96,8 +96,9 @@ passed `signoff run --release` on each level and passed every own check
     4 passed, 0 failed
 
 The clean checkout had no copy of the locked limits beside it, so its lock
-check had nothing to compare; the same release runs in this working copy
-compare the lock (run 15). Later commits change only documents and add one CI
+check had nothing to compare. The same release runs on the same layouts with
+the lock beside them passed it too: `SIGNOFF PASS svc_bank: 30 passed` and
+`SIGNOFF PASS svc_top: 31 passed` (run 15). Later commits change only documents and add one CI
 step.
 
 ## Building and checking
