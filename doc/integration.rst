@@ -134,11 +134,29 @@ Under this contract an address that is resident in the block is updated only
 by the block, and an address that is not resident has no write-through
 pending. The requesters follow these rules:
 
-- After NOT_RESIDENT, an update is performed as one atomic operation on the L2
-  copy, and a wait polls the L2 copy by loads.
+- After NOT_RESIDENT, an update other than ACQUIRE is performed as one atomic
+  operation on the L2 copy, and a wait polls the L2 copy by loads.
+- After NOT_RESIDENT, an ACQUIRE polls the L2 copy by loads while it holds 0.
+  It then makes a CAS on the L2 copy from the value loaded (*old*) to
+  *old* - 1, and starts again with the loads when the CAS fails.
 - An INSTALL that returns NOT_RESIDENT, because its row is occupied, is
   performed as a STORE through the L2, and the variable is kept there.
 - A request that returns BUSY is repeated.
+
+An ACQUIRE is never performed on the L2 copy as one ADD of 0xFFFFFFFF. An ADD
+cannot wait at 0 and decrements 0 like any other value, so three SMs doing so
+on a copy that holds 1 would all take the unit and leave the copy at
+0xFFFFFFFE. A semaphore reaches the L2 in this way when a release has left its
+row resident and an INSTALL of another address on the same index has then
+replaced it.
+
+A semaphore is released by an ADD, which releases nothing until it returns
+DONE. An ADD that returns BUSY has changed nothing, so an ACQUIRE that meets
+it in the same cycle, or follows it, finds the old value and waits when that
+value is 0 (*SVC Interface Specification*, section 8). The releasing SM must
+repeat a BUSY release until it is performed, as it repeats every BUSY
+request, because the waiters are woken only then. A 1.0 block executes opcode
+12 as LOAD, so SMs issue ACQUIRE only to a 1.1 block.
 
 The outcomes of INSTALL are listed in the *SVC Interface Specification*,
 section 6.3.
@@ -149,6 +167,13 @@ block may evict a row as soon as the write-through of its index has left the
 port, and a requester that then misses goes to the L2 for the value. If an L2
 cannot promise this order, the acknowledge that releases the eviction must
 come from the L2's ordering point instead of the port.
+
+The L2 writes the value field of every write-through to its copy and takes
+the opcode field only as a record of the operation that made the value. It
+never performs that operation on its copy (*SVC Interface Specification*,
+section 4.4). The write-through of an ACQUIRE carries opcode 12, which a 1.0
+block never sends, and the decremented value, so an L2 that decodes the
+field must accept 12 and write the value as for any other opcode.
 
 4. Wake port
 ============
@@ -174,11 +199,22 @@ cycle for each buffer entry that it frees, never more often than it has taken
 wakes.
 
 A wake can reach an SM before the WAITING response that registered the wait.
-The SM must therefore keep a wake for an address on which its wait has not yet
-been answered, and treat the wait as woken with the wake's value when WAITING
-arrives. A woken wait completes if the wake's value meets its condition, and
-otherwise the SM issues it again. The bitmap names SMs, so each SM wakes its
-own waiting warps for the address.
+The SM must therefore keep a wake for every address on which it has a wait or
+an ACQUIRE not yet answered, and treat the request as woken when WAITING
+arrives. A woken WAIT_EQ or WAIT_NE completes if the wake's value meets its
+condition, and otherwise the SM issues it again. The bitmap names SMs, so each
+SM wakes its own waiting warps for the address.
+
+A woken ACQUIRE is always issued again and is never completed from the wake's
+value, because the unit that the wake reports can already have been taken.
+For example, a one-unit semaphore is at 0 with SMs 5 and 9 waiting. In one
+cycle port 0 carries a release (ADD of 1) and port 1 an ACQUIRE of SM 30. The
+ADD wakes SMs 5 and 9 with value 1, and the ACQUIRE right behind it takes the
+unit. Were SMs 5 and 9 to complete from the wake, three SMs would hold one
+unit. The early wake must be kept for an ACQUIRE as for a wait. An SM that
+kept it only for WAIT_EQ and WAIT_NE would drop the wake of an ACQUIRE whose
+WAITING response was held back by ``rsp_ready``, and sleep with the unit
+free.
 
 4.3 Sustained rate
 ------------------

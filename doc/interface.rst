@@ -334,6 +334,14 @@ The write-through word is given in the following table.
      - reserved
      - driven 0, because the port is wider than the fields it carries
 
+The L2 writes the value field to the address whatever the opcode. The opcode
+field only records which operation made the value, and the L2 must never
+perform that operation on its copy, because the value is already its result.
+Write-throughs carry opcodes 1 to 8, 11 and 12. The write-through of an
+ACQUIRE carries opcode 12 and the new value (*old* - 1) in the value field, as
+every changing update does, so an L2 that checks the opcode field must accept
+12 as a valid code.
+
 5. Opcodes and statuses
 =======================
 
@@ -341,7 +349,8 @@ The write-through word is given in the following table.
 -----------
 
 The opcodes are given in the following table. MAX and MIN compare unsigned
-values, and ADD wraps modulo 2\ :sup:`32`.
+values, and ADD wraps modulo 2\ :sup:`32`. ACQUIRE takes one unit of a
+semaphore in one request. It ignores the operand and expected fields.
 
 .. list-table::
    :header-rows: 1
@@ -386,9 +395,16 @@ values, and ADD wraps modulo 2\ :sup:`32`.
    * - 11
      - INSTALL
      - operand, and places the address on a miss
-   * - 12 to 15
+   * - 12
+     - ACQUIRE
+     - old - 1 if old is not 0, otherwise unchanged, and waits while old is 0
+   * - 13 to 15
      - reserved
      - executed as LOAD, with the opcode echoed as received
+
+The opcode is decoded on all four bits, so codes 13 to 15 are never taken as
+ACQUIRE. Release 1.0 has no ACQUIRE and executes opcode 12 as a reserved code,
+that is as LOAD.
 
 5.2 Statuses
 ------------
@@ -464,8 +480,8 @@ A request hits when the row at its index is valid and holds its tag. A row is
 free when it is not valid, resident when it is valid with an empty bitmap, and
 occupied when it is valid with at least one waiter. After a core reset every
 row is free. The bitmap records SMs, not warps, so an SM keeps its own list of
-the warps that wait. A second failing wait of an SM leaves its bit set, and
-one wake serves both.
+the warps that wait. A second failing wait or ACQUIRE of an SM leaves its bit
+set, and one wake serves both.
 
 6.3 Outcome of each operation
 -----------------------------
@@ -503,9 +519,22 @@ table.
    * - hit, WAIT_EQ or WAIT_NE whose condition fails
      - bitmap bit of the SM set
      - WAITING, old
+   * - hit, ACQUIRE, old not 0, the entries it needs are free
+     - value updated to *old* - 1, wake and write-through as in section 6.4
+     - DONE, old
+   * - hit, ACQUIRE, old 0
+     - bitmap bit of the SM set, as for a failing wait
+     - WAITING, old (0)
    * - hit, update that needs a queue entry that is not free
      - nothing changes
      - BUSY, value 0
+   * - hit, ACQUIRE, old not 0, a needed wake entry or new write-through
+       entry not free
+     - nothing changes
+     - BUSY, value 0
+
+An ACQUIRE that misses returns NOT_RESIDENT with value 0, as every operation
+in the table does, and registers nothing.
 
 The outcome of INSTALL is given in the following table. The conditions are
 taken in the order listed, and the first that applies decides.
@@ -559,7 +588,8 @@ changes a value has the following effects, all or none of them:
 
 If a needed wake entry is not free, or a new write-through entry is needed and
 none is free, the operation is not performed and returns BUSY. A merge needs
-no new entry. Registering a wait needs no entry, so a wait never returns BUSY.
+no new entry. Registering a wait needs no entry, so a wait never returns BUSY,
+and neither does an ACQUIRE that finds 0.
 
 These decisions, and the replacement guard of INSTALL, are taken on the queues
 as they stand when the operation enqueues. That view holds every entry added
@@ -572,6 +602,23 @@ order, with the grants of the east region as inputs.
 
 Merging is controlled by the ``coalesce_enable`` setting of each bank (section
 10.2). When it is 0, every write-through takes a new entry.
+
+6.5 Woken requests
+------------------
+
+A wake tells every SM in its bitmap that the value has changed. A woken
+WAIT_EQ or WAIT_NE may complete when the wake's value meets its condition,
+and is otherwise issued again. A woken ACQUIRE must be issued again and is
+never completed from the wake's value, because an operation performed after
+the update that sent the wake can already have taken the unit. For example,
+an ADD of 1 on port 0 wakes the waiters of a semaphore at 0, and an ACQUIRE
+on port 1 in the same cycle takes the unit before any of them (section 8).
+
+A wake can reach an SM before the WAITING response that registered its bit
+(section 8). The SM keeps such a wake for every address on which it has a
+wait or an ACQUIRE outstanding, and applies it when the response arrives. An
+ACQUIRE whose response is WAITING is then issued again at once. A wake dropped
+here would leave the SM asleep with the unit free.
 
 7. Latency and throughput
 =========================
@@ -637,6 +684,47 @@ table says so.
    * - WAIT and an update of its address in one cycle
      - Port 0 goes first. A failing wait on port 0 is woken by a changing
        update on port 1, and a wait on port 1 sees the value left by port 0.
+   * - ACQUIRE right behind another ACQUIRE of one semaphore, at a distance
+       of 1, 2 or 3 cycles
+     - Each ACQUIRE sees the value left by the one ahead, with no idle cycle.
+       From a value of 2, three ACQUIREs return DONE with old 2, DONE with
+       old 1 and WAITING with old 0, and the value ends at 0. Their
+       write-throughs merge as section 6.4 sets out.
+   * - ADD of 1 on port 0 and ACQUIRE on port 1, one address, one cycle, the
+       ADD performed
+     - The ACQUIRE sees the value left by the ADD. From 0 with waiters, the
+       ADD returns DONE with old 0 and queues a wake with value 1, and the
+       ACQUIRE returns DONE with old 1 and leaves 0. The woken SMs issue
+       their ACQUIREs again and find 0 (section 6.5). The ACQUIRE can itself
+       return BUSY by the rules of section 6.4, and the value then stays 1.
+   * - ACQUIRE on port 0 and ADD of 1 on port 1, one address, one cycle, the
+       ADD performed
+     - The ADD sees the value left by the ACQUIRE. From 0, the ACQUIRE returns
+       WAITING with its SM's bit set, and the ADD returns DONE with old 0 and
+       queues a wake with value 1 for every waiter, that SM included, which
+       issues the ACQUIRE again. From a value *v* other than 0, the ACQUIRE
+       returns DONE with old *v* and the ADD DONE with old *v* - 1.
+   * - ACQUIRE and ADD of 1, one address, one cycle, the ADD not performed
+     - The two rows above hold only when the ADD is performed. The ADD
+       returns BUSY and changes nothing when it needs a wake entry and the
+       wake queue is full, or needs a new write-through entry and the
+       write-through queue is full with no entry of its index to merge into.
+       The ACQUIRE then finds the value as it was before the ADD, in either
+       port order, so from 0 it returns WAITING. The unit is released only
+       when the ADD is repeated and performed.
+   * - ACQUIRE right behind an INSTALL of its address
+     - The ACQUIRE sees the row that the INSTALL left, at every distance.
+       After an INSTALL that returned DONE it finds the INSTALL's operand as
+       the value. After an INSTALL that missed and returned BUSY or
+       NOT_RESIDENT it misses as well and returns NOT_RESIDENT. The INSTALL
+       contract still applies (*SVC Integration Notes*, section 3).
+   * - INSTALL of another address on the index of a semaphore
+     - While an ACQUIRE waits on the semaphore, the row is occupied and the
+       INSTALL returns NOT_RESIDENT. While a write-through of the semaphore is
+       queued or in transit, the INSTALL returns BUSY. Otherwise it replaces
+       the row as section 6.3 sets out, and a later ACQUIRE of the semaphore
+       returns NOT_RESIDENT and continues on the L2 copy (*SVC Integration
+       Notes*, section 3).
    * - INSTALL that misses, against a queued or in-transit write-through of its
        index
      - The INSTALL returns BUSY and changes nothing. The requester repeats
@@ -645,10 +733,12 @@ table says so.
      - The INSTALL is performed as STORE. Its write-through is merged into the
        queued one, or queued behind it when merging is off or that entry is
        leaving the queue.
-   * - a wake against the WAITING response that registered the wait
+   * - a wake against the WAITING response that registered a wait or an
+       ACQUIRE
      - The order is free. The wake can overtake the response, for example
-       while ``rsp_ready`` is low, so the SM must keep a wake for a wait whose
-       response it has not yet received and apply it when WAITING arrives.
+       while ``rsp_ready`` is low, so the SM must keep a wake for every
+       address on which it has a wait or an ACQUIRE outstanding and apply it
+       when WAITING arrives. A woken ACQUIRE is issued again (section 6.5).
    * - INSTALL against another SM's request, wait or poll on its address
      - Not allowed by the INSTALL contract (*SVC Integration Notes*, section
        3). The block performs both in acceptance order, but the L2 copy can

@@ -150,11 +150,13 @@ is valid with waiters.
 A bank executes one operation per cycle, in the order of acceptance. An
 operation that hits performs its atomic and returns the old value. A wait
 whose condition holds completes at once. Otherwise the wait sets the SM's bit
-and returns WAITING. An update that changes a value with waiters clears the bitmap
-and queues a wake that carries the address, the new value and the old bitmap.
-Every change of a value, and every successful INSTALL, queues a write-through.
-An operation that would need a full queue is not performed and returns BUSY,
-so a bank never stalls.
+and returns WAITING. An ACQUIRE takes one unit of a semaphore in one request.
+It decrements a value that is not 0, and at 0 it sets the SM's bit and
+returns WAITING like a failing wait. An update that changes a value with
+waiters clears the bitmap and queues a wake that carries the address, the new
+value and the old bitmap. Every change of a value, and every successful
+INSTALL, queues a write-through. An operation that would need a full queue is
+not performed and returns BUSY, so a bank never stalls.
 
 Each bank has a wake queue of ``WAKE_DEPTH`` entries and a write-through queue
 of ``WT_DEPTH`` = 4 entries. The write-through queue merges a new value into a
@@ -282,6 +284,17 @@ the same index.
      - same-row read of the array wrapper, which returns the row being written
    * - 4 or more
      - array
+
+Release 1.0 executes opcode 12 as LOAD. ACQUIRE is made in release 1.1 as an
+ECO on the routed 1.0 bank, so it adds no register, adder or comparator. At
+the inputs of the row register in stage 3, the operand of an ACQUIRE is
+forced to all ones and its expected value to 0. Stage 4 then reuses the adder
+and the expected-value compare. The sum
+(*old* + 0xFFFFFFFF, that is *old* - 1) is the new value, the row changes
+when the operand is not 0 and the value differs from the expected value, and
+the SM sleeps, as for WAIT_NE, when the value equals the expected value. The
+opcode is decoded on all four bits, so opcodes 13 to 15 still execute as
+LOAD.
 
 The array read path is the other critical stage. The macro's clock-to-output
 of 218 ps at TT (typical view only, 380 ps at SS with the corner factor of
@@ -944,13 +957,13 @@ a timing risk in the stage that holds the atomic.
 The models rest on the following decisions, which the *SVC Integration Notes*
 and the *SVC Interface Specification* state as rules:
 
-- After NOT_RESIDENT, an update is performed as one atomic operation on the L2
-  copy, and a wait polls the L2 copy by loads.
+- After NOT_RESIDENT, an update other than ACQUIRE is performed as one atomic
+  operation on the L2 copy, and a wait polls the L2 copy by loads.
 - An INSTALL that gets NOT_RESIDENT is performed as a STORE through the L2,
   and a request that gets BUSY is repeated.
-- A woken SM completes its wait if the wake's value meets its condition, and
-  otherwise issues the wait again. A wake that arrives before the WAITING
-  response is kept and applied when the response arrives.
+- A woken SM completes a WAIT_EQ or WAIT_NE if the wake's value meets its
+  condition, and otherwise issues the wait again. A wake that arrives before
+  the WAITING response is kept and applied when the response arrives.
 - Software installs an address only while no other SM has a request, wait,
   wake or poll outstanding on it, and no SM uses the address until the
   INSTALL has returned.
@@ -960,3 +973,27 @@ and the *SVC Interface Specification* state as rules:
 - The array is written from the result register in the cycle after stage 4,
   which makes distance 3 the same-row read.
 - A wait by an SM whose bit is already set writes nothing.
+
+ACQUIRE rests on three further decisions, which the same documents state as
+rules. The *SVC Design Review* gives the failing case of each as findings E1
+to E3.
+
+- A woken ACQUIRE is always issued again and never completed from the wake's
+  value, because an ACQUIRE performed after the release, such as one on the
+  other port in the same cycle, can take the unit first. An SM keeps a wake
+  that overtakes the WAITING response for every address on which it has an
+  ACQUIRE outstanding, because dropping it would leave the SM asleep with the
+  unit free (E1).
+- After NOT_RESIDENT, an ACQUIRE polls the L2 copy by loads while it is 0,
+  then makes a CAS on the L2 copy from *old* to *old* - 1 and starts again
+  when the CAS fails. It is never one ADD of 0xFFFFFFFF, because an ADD
+  cannot wait and would decrement a copy at 0, so several SMs could take one
+  unit (E2).
+- An ADD that releases a semaphore and an ACQUIRE that meets it on the other
+  port behave as the *SVC Interface Specification*, section 8, gives only
+  when the ADD is performed. With the wake queue full, or the write-through
+  queue full and nothing to merge into, the ADD returns BUSY and changes
+  nothing, and the ACQUIRE finds the old value. The release is repeated as
+  every BUSY request is. An ACQUIRE that needs an entry that is not free
+  returns BUSY with value 0, as the *SVC Interface Specification*, section
+  6.3, gives (E3).
