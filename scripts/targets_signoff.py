@@ -5,7 +5,8 @@
 """Each level's sign-off report gives its own static drop, judged there
 against its share. The specification's limit holds for the sum of the drops
 of both levels, which no single run sees. Clock skew and insertion delay are
-printed for each level; sign-off judges them against its port window.
+printed for each level and each clock, in mode func at the slow corner;
+sign-off judges them against its port window.
 A level without a whole sign-off run fails as not run."""
 
 import argparse
@@ -25,6 +26,28 @@ def report(folder, name):
     except (OSError, ValueError) as error:
         return None, f"{name}: {path} unreadable ({error})"
     return data, ""
+
+
+def clock_lines(data):
+    """Insertion and port skew of each clock in mode func at the slow corner."""
+    figures = data.get("figures", {})
+    items = data.get("checks", {}).get("clocks", {}).get("items", [])
+    lines = []
+    for item in items:
+        parts = item.get("name", "").split("/")
+        if len(parts) != 4 or parts[0] != "port_skew" or parts[1] != "func" or parts[2] != "SS":
+            continue
+        clock = parts[3]
+        insertion = figures.get(f"clock_arrival_{clock}_func_SS_ns")
+        text = item.get("text", "")
+        try:
+            skew = float(text.split()[0])
+        except (IndexError, ValueError):
+            return []
+        if insertion is None:
+            return []
+        lines.append(f"{clock} insertion {1000 * insertion:.1f} ps, port skew {1000 * skew:.1f} ps")
+    return sorted(lines)
 
 
 def line(ok, item, text):
@@ -57,11 +80,11 @@ def main():
             missing.append(f"{name}: ir not run")
 
         # Clock tree
-        if "clock_skew_ns" in figures and "clock_latency_ns" in figures:
-            passed &= line(True, "clock", f"{name}: skew {1000 * figures['clock_skew_ns']:.1f} ps, "
-                           f"insertion {1000 * figures['clock_latency_ns']:.1f} ps, port skew "
-                           f"{1000 * figures.get('port_skew_ns', float('nan')):.1f} ps; "
-                           f"limit: sign-off's port window")
+        clocks = clock_lines(data)
+        if clocks and "clock_skew_ns" in figures:
+            passed &= line(True, "clock", f"{name}: " + "; ".join(clocks)
+                           + f"; largest skew of any clock {1000 * figures['clock_skew_ns']:.1f} ps;"
+                           f" limit: sign-off's port window")
         else:
             passed &= line(False, "clock", f"{name}: no clock figures, timing not run")
 
