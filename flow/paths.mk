@@ -60,7 +60,7 @@ top_lefs       = $(CELL_LEFS) $(MACRO_LEFS) $(TOP_BANK_LEF)
 
 # paths_all: level, prefix of its files
 paths_all = $(foreach mode,$(PATHS_MODES),$(foreach corner,$(PATHS_CORNERS), \
-              $(call paths_session,$(1),$(mode),$(corner),$($(2)_sdc_$(mode)),$(call $(2)_libs,$(corner)),$($(2)_lefs));))
+              $(call paths_session,$(1),$(mode),$(corner),$($(2)_sdc_$(mode)),$(call paths_$(2)_libs,$(corner)),$($(2)_lefs));))
 
 paths-bank:
 	@$(call paths_all,$(BANK),bank)
