@@ -7,12 +7,29 @@
 -- for its stage 4. Responses, wakes and write-throughs travel on separate
 -- paths and may overtake each other.
 
+-- With SEMAPHORE, A is a semaphore of UNITS units that starts in the L2 only.
+-- An SM that holds no unit takes one with ACQUIRE, a holder gives it back
+-- with ADD 1, and A is installed with its current count. Other rows of the
+-- bank can take wake and write-through entries, so that a release meets a
+-- full queue. Their entries are limited in number so that a deadlock is still
+-- a state without successors. Without SEMAPHORE both addresses take every op
+-- of the 1.0 mix.
+
+-- The semaphore run gives B only INSTALL, STORE 1 and WAIT_NE 0, because the
+-- full mix on B as well takes the run past 14 million states. With two SMs and
+-- one unit, a grant to two SMs shows as a waiter that completes from the
+-- wake while the releaser or the L2 copy still counts the unit.
+
 const
   SM_COUNT      : 2;
   VALUE_COUNT   : 4;
   WT_DEPTH      : 2;
   TRANSIT_DEPTH : 1;
   WAKE_DEPTH    : 2;
+  SEMAPHORE     : true;
+  UNITS         : 1;
+  OTHER_WAKES   : 2;      -- wake entries that other rows queue in a run
+  OTHER_WRITES  : 2;      -- write-through entries of other indexes in a run
 
   -- Design rules, each true in the design
   COALESCE      : true;   -- coalesce_enable setting
@@ -21,13 +38,22 @@ const
   INSTALL_QUIET : true;   -- software installs an address only while no other SM uses it
   KEEP_EARLY    : true;   -- an SM keeps a wake that overtakes its WAITING response
 
+  -- Rules of the ACQUIRE change, each true in the design
+  ACQUIRE_REISSUE    : true;   -- a woken ACQUIRE is issued again, never completed from the wake
+  KEEP_EARLY_ACQUIRE : true;   -- an early wake is kept for an outstanding ACQUIRE too
+  L2_CAS_ACQUIRE     : true;   -- after NOT_RESIDENT an ACQUIRE polls the L2 copy, then makes a CAS
+
+  SEMAPHORE_ADDR : 0;
+  OTHER          : 2;   -- queue entry of another row or index
+
 type
   sm_t     : 0..SM_COUNT-1;
   value_t  : 0..VALUE_COUNT-1;
   addr_t   : 0..1;
-  op_t     : enum { LOAD, STORE, ADD, WAIT_EQ, WAIT_NE, INSTALL };
+  entry_t  : 0..2;
+  op_t     : enum { LOAD, STORE, ADD, WAIT_EQ, WAIT_NE, INSTALL, ACQUIRE };
   status_t : enum { DONE, WAITING, NOT_RESIDENT, BUSY };
-  phase_t  : enum { IDLE, SENT, REPLIED, ASLEEP, AT_L2, POLLING };
+  phase_t  : enum { IDLE, SENT, REPLIED, ASLEEP, AT_L2, POLLING, SWAPPING };
 
   sm_state_t : record
     phase       : phase_t;
@@ -37,6 +63,7 @@ type
     status      : status_t;
     woken       : boolean;
     woken_value : value_t;
+    holding     : boolean;
   end;
 
   row_t : record
@@ -47,12 +74,12 @@ type
   end;
 
   wt_t : record
-    addr  : addr_t;
+    addr  : entry_t;
     value : value_t;
   end;
 
   wake_t : record
-    addr    : addr_t;
+    addr    : entry_t;
     value   : value_t;
     targets : array [sm_t] of boolean;
   end;
@@ -75,6 +102,8 @@ var
   wake_queue    : array [0..WAKE_DEPTH-1] of wake_t;
   wake_count    : 0..WAKE_DEPTH;
   note          : array [sm_t] of note_t;
+  wakes_left    : 0..OTHER_WAKES;
+  writes_left   : 0..OTHER_WRITES;
   l2            : array [addr_t] of value_t;
   truth         : array [addr_t] of value_t;
 
@@ -82,12 +111,24 @@ var
 -- Functions
 -- ============================================================================
 
+-- An ACQUIRE is satisfied by any value but 0.
 function satisfied(op : op_t; expected : value_t; value : value_t) : boolean;
 begin
-  if op = WAIT_EQ then
-    return value = expected;
+  switch op
+    case WAIT_EQ : return value = expected;
+    case ACQUIRE : return value != 0;
   end;
   return value != expected;
+end;
+
+function is_wait(op : op_t) : boolean;
+begin
+  return op = WAIT_EQ | op = WAIT_NE;
+end;
+
+function is_semaphore(a : addr_t) : boolean;
+begin
+  return SEMAPHORE & a = SEMAPHORE_ADDR;
 end;
 
 -- Operands and expected values that the SMs use
@@ -98,6 +139,7 @@ begin
     case WAIT_EQ : return arg = 1;
     case WAIT_NE : return arg = 0;
     case INSTALL : return arg = 0;
+    case ACQUIRE : return false;
   end;
   return arg = 0;
 end;
@@ -114,7 +156,8 @@ end;
 
 function index_write_pending() : boolean;
 begin
-  return wt_count > 0 | transit_count > 0;
+  return (exists i : 0..WT_DEPTH-1 do i < wt_count & wt_queue[i].addr != OTHER end)
+       | (exists i : 0..TRANSIT_DEPTH-1 do i < transit_count & transit[i].addr != OTHER end);
 end;
 
 function drained(a : addr_t) : value_t;
@@ -202,6 +245,26 @@ begin
   sm[s].status := status;
 end;
 
+function holders() : 0..SM_COUNT;
+var count : 0..SM_COUNT;
+begin
+  count := 0;
+  for s : sm_t do
+    if sm[s].holding then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function semaphore_value() : value_t;
+begin
+  if resident(SEMAPHORE_ADDR) then
+    return row.value;
+  end;
+  return drained(SEMAPHORE_ADDR);
+end;
+
 procedure retire(s : sm_t);
 begin
   sm[s].phase := IDLE;
@@ -221,14 +284,63 @@ begin
   undefine sm[s].woken_value;
 end;
 
+-- A wait ends, or an ACQUIRE takes a unit, on the value of a wake.
+procedure complete_from_wake(s : sm_t);
+begin
+  if sm[s].op = ACQUIRE then
+    sm[s].holding := true;
+  end;
+  retire(s);
+end;
+
+-- A woken SM completes or issues its request again.
+procedure woken_with(s : sm_t; v : value_t);
+begin
+  if sm[s].op = ACQUIRE & ACQUIRE_REISSUE then
+    resend(s);
+  elsif satisfied(sm[s].op, sm[s].arg, v) then
+    complete_from_wake(s);
+  else
+    resend(s);
+  end;
+end;
+
+-- A release counts as returned when its ADD is performed.
+procedure performed(s : sm_t);
+begin
+  if sm[s].op = ACQUIRE then
+    sm[s].holding := true;
+  elsif sm[s].op = ADD & is_semaphore(sm[s].addr) then
+    sm[s].holding := false;
+  end;
+end;
+
 -- ============================================================================
 -- SM issues a request
 -- ============================================================================
 
+-- On the semaphore an SM without a unit acquires, a holder releases, and an
+-- INSTALL carries the current count.
+function may_issue(s : sm_t; op : op_t; a : addr_t; arg : value_t) : boolean;
+begin
+  if !SEMAPHORE then
+    return legal_arg(op, arg);
+  end;
+  if !is_semaphore(a) then
+    return legal_arg(op, arg) & (op = INSTALL | (op = STORE & arg = 1) | op = WAIT_NE);
+  end;
+  switch op
+    case ACQUIRE : return !sm[s].holding & arg = 0;
+    case ADD     : return sm[s].holding & arg = 0;
+    case INSTALL : return arg = truth[a];
+  end;
+  return false;
+end;
+
 ruleset s : sm_t; op : op_t; a : addr_t; arg : value_t do
   rule "issue"
     sm[s].phase = IDLE
-    & legal_arg(op, arg)
+    & may_issue(s, op, a, arg)
     & !(INSTALL_QUIET & op = INSTALL & in_use_by_other(s, a))
     & !(INSTALL_QUIET & install_open(s, a))
   ==>
@@ -281,6 +393,10 @@ ruleset s : sm_t do
       switch sm[s].op
         case STORE, INSTALL : new := sm[s].arg;
         case ADD            : new := (old + 1) % VALUE_COUNT;
+        case ACQUIRE :
+          if old != 0 then
+            new := old - 1;
+          end;
       end;
       assert old = truth[a] "bank row does not hold the current value";
 
@@ -292,13 +408,11 @@ ruleset s : sm_t do
         reply(s, BUSY, 0);
       elsif needs_wt & coalesce_slot(a) = WT_DEPTH & wt_count = WT_DEPTH then
         reply(s, BUSY, 0);
-      elsif sm[s].op = WAIT_EQ | sm[s].op = WAIT_NE then
-        if satisfied(sm[s].op, sm[s].arg, old) then
-          reply(s, DONE, old);
-        else
-          row.waiters[s] := true;
-          reply(s, WAITING, old);
-        end;
+      elsif is_wait(sm[s].op) & satisfied(sm[s].op, sm[s].arg, old) then
+        reply(s, DONE, old);
+      elsif is_wait(sm[s].op) | (sm[s].op = ACQUIRE & old = 0) then
+        row.waiters[s] := true;
+        reply(s, WAITING, old);
       else
         if wake then
           wake_queue[wake_count].addr  := a;
@@ -314,6 +428,7 @@ ruleset s : sm_t do
         end;
         row.value := new;
         truth[a]  := new;
+        performed(s);
         reply(s, DONE, old);
       end;
     end;
@@ -335,7 +450,7 @@ ruleset s : sm_t do
       case BUSY :
         resend(s);
       case NOT_RESIDENT :
-        if sm[s].op = WAIT_EQ | sm[s].op = WAIT_NE then
+        if is_wait(sm[s].op) | (sm[s].op = ACQUIRE & L2_CAS_ACQUIRE) then
           sm[s].phase := POLLING;
         else
           sm[s].phase := AT_L2;
@@ -345,10 +460,8 @@ ruleset s : sm_t do
         if !sm[s].woken then
           sm[s].phase := ASLEEP;
           undefine sm[s].status;
-        elsif satisfied(sm[s].op, sm[s].arg, sm[s].woken_value) then
-          retire(s);
         else
-          resend(s);
+          woken_with(s, sm[s].woken_value);
         end;
     end;
   end;
@@ -385,14 +498,10 @@ ruleset s : sm_t do
   ==>
   begin
     if sm[s].phase = ASLEEP & sm[s].addr = note[s].addr then
-      if satisfied(sm[s].op, sm[s].arg, note[s].value) then
-        retire(s);
-      else
-        resend(s);
-      end;
+      woken_with(s, note[s].value);
     elsif sm[s].phase = REPLIED & sm[s].status = WAITING & !sm[s].woken
           & sm[s].addr = note[s].addr then
-      if KEEP_EARLY then
+      if (sm[s].op = ACQUIRE & KEEP_EARLY_ACQUIRE) | (is_wait(sm[s].op) & KEEP_EARLY) then
         sm[s].woken       := true;
         sm[s].woken_value := note[s].value;
       end;
@@ -429,7 +538,9 @@ rule "write-through leaves the port"
 ==>
 begin
   if L2_ORDERED then
-    l2[transit[0].addr] := transit[0].value;
+    if transit[0].addr != OTHER then
+      l2[transit[0].addr] := transit[0].value;
+    end;
   else
     inbound       := transit[0];
     inbound_valid := true;
@@ -447,7 +558,9 @@ rule "write-through reaches the L2"
   inbound_valid
 ==>
 begin
-  l2[inbound.addr] := inbound.value;
+  if inbound.addr != OTHER then
+    l2[inbound.addr] := inbound.value;
+  end;
   inbound_valid := false;
   undefine inbound;
 end;
@@ -470,21 +583,77 @@ ruleset s : sm_t do
     switch sm[s].op
       case STORE, INSTALL : new := sm[s].arg;
       case ADD            : new := (l2[a] + 1) % VALUE_COUNT;
+      case ACQUIRE        : new := (l2[a] + VALUE_COUNT - 1) % VALUE_COUNT;
     end;
     l2[a]    := new;
     truth[a] := new;
+    performed(s);
     retire(s);
   end;
 
+  -- A polling ACQUIRE keeps the value that it saw as its expected value.
   rule "poll through the L2"
     sm[s].phase = POLLING
   ==>
   begin
     assert l2[sm[s].addr] = truth[sm[s].addr] "poll reads a stale value";
     if satisfied(sm[s].op, sm[s].arg, l2[sm[s].addr]) then
-      retire(s);
+      if sm[s].op = ACQUIRE then
+        sm[s].phase := SWAPPING;
+        sm[s].arg   := l2[sm[s].addr];
+      else
+        retire(s);
+      end;
     end;
   end;
+
+  rule "CAS through the L2"
+    sm[s].phase = SWAPPING
+  ==>
+  var a : addr_t;
+  begin
+    a := sm[s].addr;
+    assert !resident(a) "L2 updates an address that the bank holds";
+    assert l2[a] = truth[a] "L2 CAS reads a stale value";
+    if l2[a] = sm[s].arg then
+      l2[a]    := sm[s].arg - 1;
+      truth[a] := l2[a];
+      performed(s);
+      retire(s);
+    else
+      sm[s].phase := POLLING;
+      sm[s].arg   := 0;
+    end;
+  end;
+end;
+
+-- ============================================================================
+-- Other rows of the bank
+-- ============================================================================
+
+-- Entries of other rows stand for traffic of SMs outside the model. They
+-- carry no target here and never match the row's index.
+rule "another row queues a wake"
+  wakes_left > 0 & wake_count < WAKE_DEPTH
+==>
+begin
+  wakes_left := wakes_left - 1;
+  wake_queue[wake_count].addr  := OTHER;
+  wake_queue[wake_count].value := 0;
+  for t : sm_t do
+    wake_queue[wake_count].targets[t] := false;
+  end;
+  wake_count := wake_count + 1;
+end;
+
+rule "another index queues a write-through"
+  writes_left > 0 & wt_count < WT_DEPTH
+==>
+begin
+  writes_left := writes_left - 1;
+  wt_queue[wt_count].addr  := OTHER;
+  wt_queue[wt_count].value := 0;
+  wt_count := wt_count + 1;
 end;
 
 -- Every SM asleep on a false condition with nothing in flight is a legal end.
@@ -502,8 +671,9 @@ end;
 startstate "reset"
 begin
   for s : sm_t do
-    sm[s].phase := IDLE;
-    sm[s].woken := false;
+    sm[s].phase   := IDLE;
+    sm[s].woken   := false;
+    sm[s].holding := false;
     undefine sm[s].op;
     undefine sm[s].addr;
     undefine sm[s].arg;
@@ -529,6 +699,12 @@ begin
     l2[a]    := 0;
     truth[a] := 0;
   end;
+  if SEMAPHORE then
+    l2[SEMAPHORE_ADDR]    := UNITS;
+    truth[SEMAPHORE_ADDR] := UNITS;
+  end;
+  wakes_left  := OTHER_WAKES;
+  writes_left := OTHER_WRITES;
 end;
 
 -- ============================================================================
@@ -541,6 +717,10 @@ invariant "ownership: a resident row holds the current value"
 invariant "data: the L2 reaches the current value once write-throughs drain"
   forall a : addr_t do drained(a) = truth[a] end;
 
+-- Counted as integers, so that a value that wraps below 0 is caught.
+invariant "semaphore: units held plus the semaphore's value equal its units"
+  !SEMAPHORE | holders() + semaphore_value() = UNITS;
+
 invariant "lost wake: a sleeping SM is registered on a false condition or has a wake coming"
   forall s : sm_t do
     !sleeping(s)
@@ -550,10 +730,35 @@ invariant "lost wake: a sleeping SM is registered on a false condition or has a 
   end;
 
 invariant "polling: a polled address is not resident, so every update reaches the L2"
-  forall s : sm_t do sm[s].phase != POLLING | !resident(sm[s].addr) end;
+  forall s : sm_t do
+    (sm[s].phase != POLLING & sm[s].phase != SWAPPING) | !resident(sm[s].addr)
+  end;
 
 invariant "waiter bits belong to SMs asleep on the row's address"
   !row.valid | forall s : sm_t do !row.waiters[s] | (sleeping(s) & sm[s].addr = row.addr) end;
+
+-- Cases of the ACQUIRE change that every semaphore run must reach
+function releasing(s : sm_t) : boolean;
+begin
+  return sm[s].phase = SENT & sm[s].op = ADD & is_semaphore(sm[s].addr)
+       & resident(sm[s].addr);
+end;
+
+cover "a release meets a full wake queue"
+  !SEMAPHORE | exists s : sm_t do releasing(s) & occupied() & wake_count = WAKE_DEPTH end;
+
+cover "a release meets a full write-through queue with nothing to merge into"
+  !SEMAPHORE | exists s : sm_t do
+    releasing(s) & wt_count = WT_DEPTH & coalesce_slot(SEMAPHORE_ADDR) = WT_DEPTH
+  end;
+
+cover "a wake overtakes the WAITING response of an ACQUIRE"
+  !SEMAPHORE | exists s : sm_t do
+    note[s].valid & sm[s].phase = REPLIED & sm[s].status = WAITING & sm[s].op = ACQUIRE
+  end;
+
+cover "an ACQUIRE's CAS meets a changed L2 copy"
+  !SEMAPHORE | exists s : sm_t do sm[s].phase = SWAPPING & l2[sm[s].addr] != sm[s].arg end;
 
 liveness "network drains"
   wake_count = 0 & wt_count = 0 & transit_count = 0 & !inbound_valid
