@@ -372,6 +372,9 @@ help:
 # Hand-off views of both levels and their readback.
 -include flow/views.mk
 
+# The ACQUIRE change as an ECO on the routed 1.0 bank.
+-include flow/eco.mk
+
 # Continuous integration and the protocol models.
 -include ci.mk
 -include model/murphi/model.mk
