@@ -7,7 +7,7 @@
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_DIR       := $(BUILD)/ci
-CI_STEPS     := check-macro-corners ci-function ci-array ci-flow-bank check-bank ci-checks ci-early-bank ci-early-top
+CI_STEPS     := check-macro-corners ci-function ci-function-eco ci-array ci-flow-bank check-bank ci-checks ci-early-bank ci-early-top
 
 .PHONY: ci $(CI_STEPS)
 
@@ -30,6 +30,12 @@ ci:
 ci-function:
 	$(SIGNOFF) run signoff/svc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/ci_function
+
+# The same on the ACQUIRE change: its patched sources and its bench, with the
+# bank's mutants drawn from the patched RTL.
+ci-function-eco: eco-src
+	$(SIGNOFF) run signoff/svc_bank_eco.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/ci_function_eco
 
 # ----------------------------------------------------------------------------
 # Array wrapper against the withdrawn array
@@ -69,11 +75,14 @@ ci-early-top: views-bank
 # Full sign-off, outside CI
 # ============================================================================
 # Every level from its sources to GDS, then the sign-off command on the bank
-# and on the top, one at a time, then the project's own checks. Each step
+# and on the top, one at a time, then the project's own checks. Release 1.1
+# follows in the same order: the ECO on the routed 1.0 bank, the top with its
+# views, both ECO configurations and the checks on the ECO layouts. Each step
 # runs whatever the others give, and the target fails if one did.
-SIGNOFF_STEPS := signoff-build signoff-bank signoff-top checks
+SIGNOFF_STEPS := signoff-build signoff-bank signoff-top checks \
+                 signoff-build-eco signoff-bank-eco signoff-top-eco checks-eco
 
-.PHONY: signoff signoff-build signoff-bank signoff-top
+.PHONY: signoff signoff-build signoff-bank signoff-top signoff-build-eco signoff-bank-eco signoff-top-eco
 
 signoff:
 	@passed=0; failed=0; \
@@ -102,6 +111,19 @@ signoff-bank:
 
 signoff-top:
 	$(SIGNOFF) run signoff/svc_top.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/svc_top
+
+# The ECO top's frozen check starts from the 1.0 top's sign-off export, and
+# its levels check reads the ECO bank's run.
+signoff-build-eco:
+	$(MAKE) --no-print-directory eco-src synth-bank-eco
+	$(MAKE) --no-print-directory eco-bank gds-bank-eco views-bank-eco picture-bank-eco
+	$(MAKE) --no-print-directory check-eco-lef gds-top-eco handoff-eco
+
+signoff-bank-eco:
+	$(SIGNOFF) run signoff/svc_bank_eco.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/svc_bank_eco
+
+signoff-top-eco:
+	$(SIGNOFF) run signoff/svc_top_eco.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/svc_top_eco
 
 # ============================================================================
 # Pictures for the documents

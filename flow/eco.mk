@@ -119,6 +119,145 @@ check-eco-lef: $(ECO_BANK_VIEWS)/$(BANK).lef $(BANK_VIEWS)/$(BANK).lef
 	  echo "FAIL  check-eco-lef  the ECO bank's LEF differs from the 1.0 bank's"; exit 1; fi
 
 # ----------------------------------------------------------------------------
+# Top with eight ECO banks
+# ----------------------------------------------------------------------------
+# The top's netlist and layout are those of 1.0. Its DEF is copied beside a
+# GDS that merges the ECO bank's layout.
+ECO_TOP_DIR   ?= $(BUILD)/svc_top_eco
+ECO_TOP_FINAL := $(ECO_TOP_DIR)/final
+
+$(ECO_TOP_FINAL)/$(TOP).def: $(TOP_FINAL)/$(TOP).def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(ECO_BANK_VIEWS)/$(BANK).lef
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(ECO_BANK_VIEWS)/$(BANK).lef --reference-dir $(ECO_TOP_FINAL)
+
+$(ECO_TOP_FINAL)/$(TOP).gds: $(ECO_TOP_FINAL)/$(TOP).def $(ECO_TOP_DIR)/klayout.lyt $(ECO_BANK_FINAL)/$(BANK).gds
+	GDS_ALLOW_EMPTY='fakeregfile_.*' $(STREAM_RUN) -rd design_name=$(TOP) -rd in_def=$< \
+	  -rd in_files="$(TOP_CELL_GDS) $(ECO_BANK_FINAL)/$(BANK).gds" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
+	  -rd tech_file=$(ECO_TOP_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(ECO_TOP_DIR)/gds.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/gds.log; rm -f $@; exit 1; }
+	@if grep -E "ERROR|WARN" $(ECO_TOP_DIR)/gds.log | grep -v "Matches GDS_ALLOW_EMPTY"; then \
+	  echo "gds: the merge reported the faults above"; rm -f $@; exit 1; fi
+
+.PHONY: gds-top-eco
+gds-top-eco: $(ECO_TOP_FINAL)/$(TOP).gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 1.1
+# ----------------------------------------------------------------------------
+# The bank's are the ECO bank's. The top's netlist, parasitics and SDC are
+# those of 1.0; its layout and timing views take the ECO bank's.
+ECO_HANDOFF      ?= $(BUILD)/views_eco
+ECO_HANDOFF_BANK := $(ECO_HANDOFF)/$(BANK)
+ECO_HANDOFF_TOP  := $(ECO_HANDOFF)/$(TOP)
+
+$(ECO_HANDOFF_BANK)/$(BANK).gds: $(ECO_BANK_FINAL)/$(BANK).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF_BANK)/$(BANK).lef: $(ECO_BANK_VIEWS)/$(BANK).lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF_BANK)/$(BANK)_%.lib: $(ECO_BANK_VIEWS)/$(BANK)_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF_BANK)/$(BANK).v: $(ECO_BANK_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$< OUTPUT_NETLIST=$@ $(PNR_RUN) -log $(@:.v=_netlist.log) scripts/write_netlist.tcl \
+	  < /dev/null > /dev/null
+	$(LOG_CHECK) $(@:.v=_netlist.log)
+
+$(ECO_HANDOFF_BANK)/$(BANK)_%.spef: $(ECO_BANK_DB) flow/common/spef.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$< CORNER=$* OUTPUT_SPEF=$@ $(PNR_RUN) -log $(@:.spef=_spef.log) flow/common/spef.tcl \
+	  < /dev/null > /dev/null
+	$(LOG_CHECK) $(@:.spef=_spef.log)
+
+$(ECO_HANDOFF_BANK)/$(BANK)_%.sdc: $(ECO_HANDOFF_BANK)/$(BANK).v $(ECO_HANDOFF_BANK)/$(BANK)_slow.spef \
+                                   flow/common/sdc.tcl $(BANK_SDC_ALL)
+	@mkdir -p $(@D)
+	NETLIST=$< SPEF=$(ECO_HANDOFF_BANK)/$(BANK)_slow.spef $(bank_env) SDC_FILE=constraints/$(BANK)_$*.sdc \
+	OUTPUT_SDC=$@ CORNER=SS $(STA_RUN) -log $(@:.sdc=_sdc.log) flow/common/sdc.tcl < /dev/null > /dev/null
+	$(LOG_CHECK) $(@:.sdc=_sdc.log)
+
+$(ECO_HANDOFF_TOP)/$(TOP).gds: $(ECO_TOP_FINAL)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF_TOP)/$(TOP).v: $(HANDOFF_TOP)/$(TOP).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF_TOP)/$(TOP)_%.spef: $(HANDOFF_TOP)/$(TOP)_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF_TOP)/$(TOP)_%.sdc: $(HANDOFF_TOP)/$(TOP)_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco_top_views_run = INPUT_DB=$(TOP_ROUTED) VIEWS_DIR=$(ECO_HANDOFF_TOP) $(top_env) DESIGN=$(TOP) \
+  MACRO_LEFS=$(ECO_BANK_VIEWS)/$(BANK).lef SDC_FILE=$(TOP_SDC_FUNC) CORNER=$(1) \
+  LIBS="$(call kit_libs,$(1)) $(ECO_BANK_VIEWS)/$(BANK)_$(call corner_name,$(1)).lib" $(2) \
+  $(PNR_RUN) -log $(ECO_HANDOFF_TOP)/views_$(1).log flow/top/views.tcl < /dev/null > /dev/null && \
+  $(LOG_CHECK) $(ECO_HANDOFF_TOP)/views_$(1).log
+
+$(ECO_HANDOFF_TOP)/$(TOP)_ss.lib $(ECO_HANDOFF_TOP)/$(TOP).lef &: $(TOP_VIEWS_INPUTS) $(ECO_BANK_VIEWS)/$(BANK)_ss.lib
+	@mkdir -p $(@D)
+	$(call eco_top_views_run,SS,WRITE_LEF=1)
+
+$(ECO_HANDOFF_TOP)/$(TOP)_tt.lib: $(TOP_VIEWS_INPUTS) $(ECO_BANK_VIEWS)/$(BANK)_tt.lib
+	@mkdir -p $(@D)
+	$(call eco_top_views_run,TT,)
+
+$(ECO_HANDOFF_TOP)/$(TOP)_ff.lib: $(TOP_VIEWS_INPUTS) $(ECO_BANK_VIEWS)/$(BANK)_ff.lib
+	@mkdir -p $(@D)
+	$(call eco_top_views_run,FF,)
+
+ECO_HANDOFF_FILES := $(subst $(HANDOFF_DIR),$(ECO_HANDOFF),$(BANK_HANDOFF_FILES) $(TOP_HANDOFF_FILES))
+
+.PHONY: handoff-eco
+handoff-eco: $(ECO_HANDOFF_FILES)
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO layouts
+# ----------------------------------------------------------------------------
+# The 1.0 checks, pointed at the ECO bank, its views and the patched sources.
+# The scan chains are those of 1.0, which the ECO does not touch.
+ECO_CHECKS_DIR ?= $(BUILD)/checks_eco
+eco_checks_make = $(MAKE) --no-print-directory -k CHECKS_DIR=$(ECO_CHECKS_DIR) \
+  BANK_DIR=$(ECO_BANK_DIR) BANK_FINAL=$(ECO_BANK_FINAL) BANK_CHAINS_LOG=$(BANK_DIR)/4_global.log \
+  HANDOFF_DIR=$(ECO_HANDOFF) TOP_BANK_LIB=$(ECO_BANK_VIEWS)/$(BANK)_ss.lib \
+  BANK_NETLIST=$(ECO_BANK_NETLIST) BANK_RTL="$(ECO_BANK_RTL)" \
+  XPROP_RTL="$(addprefix $(ECO_SRC)/,$(TOP_RTL) $(filter rtl/bank/%,$(BANK_RTL)))"
+
+.PHONY: checks-eco check-flat-timing-eco check-scan-eco check-xprop-eco check-targets-eco
+
+checks-eco:
+	@$(MAKE) --no-print-directory -k check-flat-timing-eco check-scan-eco check-xprop-eco check-targets-eco
+
+check-flat-timing-eco:
+	@$(eco_checks_make) check-flat-timing
+
+check-scan-eco:
+	@$(eco_checks_make) check-scan
+
+check-xprop-eco: $(ECO_SRC)/applied
+	@$(eco_checks_make) check-xprop
+
+check-targets-eco:
+	@status=0; \
+	$(eco_checks_make) BANK_TARGET_DB=$(ECO_BANK_DB) check-targets-layout || status=1; \
+	python3 scripts/targets_signoff.py --signoff $(SIGNOFF_DIR) $(BANK)_eco $(TOP)_eco || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Picture with the changed cells marked
 # ----------------------------------------------------------------------------
 $(ECO_BANK_DIR)/$(BANK)_eco.png: $(ECO_BANK_FINAL)/$(BANK).def scripts/eco_picture.py
@@ -127,3 +266,21 @@ $(ECO_BANK_DIR)/$(BANK)_eco.png: $(ECO_BANK_FINAL)/$(BANK).def scripts/eco_pictu
 
 .PHONY: picture-bank-eco
 picture-bank-eco: $(ECO_BANK_DIR)/$(BANK)_eco.png
+
+# ----------------------------------------------------------------------------
+# Worst and known-risk paths of the ECO bank
+# ----------------------------------------------------------------------------
+# The bank's path reports, read from the ECO configuration's sign-off run,
+# which a link gives the bank's name.
+ECO_PATHS_SIGNOFF := $(BUILD)/signoff_eco
+
+.PHONY: paths-bank-eco
+paths-bank-eco:
+	@mkdir -p $(ECO_PATHS_SIGNOFF)
+	@ln -sfn $(abspath $(SIGNOFF_DIR)/$(BANK)_eco) $(ECO_PATHS_SIGNOFF)/$(BANK)
+	@$(MAKE) --no-print-directory PATHS_SIGNOFF=$(ECO_PATHS_SIGNOFF) PATHS_DIR=$(BUILD)/paths_eco paths-bank
+
+# The bank's chains alone, for its planted fault.
+.PHONY: check-scan-bank-eco
+check-scan-bank-eco:
+	@$(eco_checks_make) check-scan-bank

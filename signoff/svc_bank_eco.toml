@@ -132,3 +132,13 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 430
+
+# -----------------------------------------------------------------------------
+# Faults of the own checks
+# -----------------------------------------------------------------------------
+[[fault]]
+name    = "scan_link_cut"
+build   = "tclsh tests/faults/scan_link.tcl cut build/svc_bank_eco/final/svc_bank.v"
+command = "make check-scan-bank-eco"
+says    = "does not return the pattern"
+needs   = ["build/svc_bank_eco/final/svc_bank.v", "build/svc_bank/4_global.log"]
