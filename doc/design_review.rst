@@ -210,3 +210,75 @@ each fix.
      - The top repairs setup to 60 ps at the clock tree and 50 ps at global
        route, and hold repair keeps that margin.
      - Run 14, flat timing +41.0 ps setup and +14.1 ps hold at FF.
+
+3. Findings on the ACQUIRE change
+=================================
+
+The change that makes opcode 12 ACQUIRE after release 1.0 was reviewed
+against the requirements, the interface, the integration notes and the
+released bank RTL before it was made. Forcing the operand to all ones and
+the expected value to 0 at the row register was found safe, since those two
+fields reach only the adder, the three compares and the candidate value. The
+three faults shown were all in the rules around the change. The following
+table gives each failing case, its severity, the fix and its cover. Bench
+parts are those of the bench run ``acquire``, and run 16 is the ECO's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - E1
+     - high
+     - A one-unit semaphore is at 0 with SMs 5 and 9 waiting. In one cycle
+       port 0 carries a release (ADD 1) and port 1 an ACQUIRE of SM 30. The
+       ADD queues a wake with value 1 for SMs 5 and 9, and the ACQUIRE behind
+       it takes the unit. An SM that completes a woken wait from the wake's
+       value would let SMs 5 and 9 take the unit too. In a second case the
+       wake overtakes SM 5's WAITING response on a stalled response port, and
+       an SM that keeps early wakes only for WAIT_EQ and WAIT_NE drops it and
+       sleeps with the unit free.
+     - A woken ACQUIRE is always issued again and never completed from the
+       wake's value, and an SM keeps an early wake for any address on which
+       it has an ACQUIRE outstanding (*SVC Interface Specification*, section
+       6.5, and *SVC Integration Notes*, section 4.2).
+     - Message model with ACQUIRE and the invariant that holders plus the
+       value equal the initial count (*SVC Specification*, section 14).
+       Bench parts ``acquire_meet.hex`` (both port orders),
+       ``acquire_meet_users`` and ``acquire_early_wake``.
+   * - E2
+     - medium
+     - After a release the row is resident, and an INSTALL of another
+       address on the same index can replace it. An ACQUIRE then gets
+       NOT_RESIDENT, and the 1.0 rule for a missing update makes it one ADD
+       of 0xFFFFFFFF on the L2 copy. Three SMs doing so on a copy of 1 all
+       hold the unit, and the copy reaches 0xFFFFFFFE.
+     - After NOT_RESIDENT an ACQUIRE polls the L2 copy by loads while it is
+       0, then makes a CAS from old to old - 1 and repeats on failure. It is
+       never one ADD (*SVC Integration Notes*, section 3).
+     - Message model with the L2 path. The bench's L2 stands in for the
+       poll and CAS with one step that decrements only a copy that is not 0.
+   * - E3
+     - medium
+     - A semaphore is at 0 with one waiter and the bank's wake queue full.
+       Port 0 carries ADD 1 and port 1 an ACQUIRE. The ADD returns BUSY and
+       changes nothing, so the ACQUIRE finds 0 and returns WAITING, where the
+       first draft of the meeting row said DONE with old 1. The same holds
+       with a full write-through queue and nothing to merge into.
+     - Both meeting rows hold only when the ADD is performed, and the
+       outcome table gives ACQUIRE's BUSY row, BUSY with value 0 (*SVC
+       Interface Specification*, sections 6.3 and 8).
+     - Bench parts ``acquire_wake_full.hex`` and ``acquire_wt_full.hex``,
+       both port orders.
+
+Four smaller points were taken up as well. The decode compares all four
+opcode bits, so that 13 to 15 stay LOAD (bench part ``acquire_values.hex``).
+The L2's use of the write-through opcode field is stated in the *SVC
+Interface Specification*, section 4.4. The sustained workload hands one-unit semaphores
+over under contention (bench run ``workload``). The routed 1.0 netlist keeps
+no single net for the expected-value compare, so the ECO builds the compare
+again beside the atomic stage (run 16).

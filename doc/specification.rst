@@ -286,15 +286,26 @@ the same index.
      - array
 
 Release 1.0 executes opcode 12 as LOAD. ACQUIRE is made in release 1.1 as an
-ECO on the routed 1.0 bank, so it adds no register, adder or comparator. At
-the inputs of the row register in stage 3, the operand of an ACQUIRE is
-forced to all ones and its expected value to 0. Stage 4 then reuses the adder
-and the expected-value compare. The sum
+ECO on the routed 1.0 bank, and its RTL adds no register, adder or
+comparator. At the inputs of the row register in stage 3, the operand of an
+ACQUIRE is forced to all ones and its expected value to 0. Stage 4 then
+reuses the adder and the expected-value compare. The sum
 (*old* + 0xFFFFFFFF, that is *old* - 1) is the new value, the row changes
 when the operand is not 0 and the value differs from the expected value, and
 the SM sleeps, as for WAIT_NE, when the value equals the expected value. The
 opcode is decoded on all four bits, so opcodes 13 to 15 still execute as
 LOAD.
+
+In the routed netlist an ACQUIRE is therefore an ADD when its value differs
+from the expected value and a WAIT_NE when it equals it. The ECO computes that
+choice beside stage 4 and gives the 1.0 logic the opcode of ADD or WAIT_NE in
+place of the row register's, while the result register keeps the request's
+opcode. The routed netlist keeps no single net of the expected-value compare,
+so the ECO builds it again against both sources of the old value, the result
+register and the row register, and selects between them as the bypass does.
+That compare lies ahead of the 1.0 decode, which makes the row register's
+expected value the start of the bank's longest path (+96.0 ps at SS, run 16,
+against +138.3 ps for 1.0).
 
 The array read path is the other critical stage. The macro's clock-to-output
 of 218 ps at TT (typical view only, 380 ps at SS with the corner factor of
@@ -880,21 +891,44 @@ following table, with the checker's own state counts and run times.
      - States
      - Time
      - Result
-   * - messages between SMs, one bank row and the L2
+   * - messages, one semaphore of one unit with ACQUIRE, release and the L2 path
+     - 1,574,682
+     - 98 s
+     - no error
+   * - messages between SMs, one bank row and the L2, 1.0 operation mix
      - 3,353,052
-     - 68 s
+     - 159 s
      - no error
-   * - bank pipeline, queues of depth 2
-     - 2,795,213
-     - 178 s
+   * - bank pipeline, 1.0 operation set, queues of depth 2
+     - 1,591,797
+     - 218 s
      - no error
-   * - bank pipeline, queues of depth 1
-     -
-     -
-     - given by its model run
+   * - bank pipeline, 1.0 operation set, queues of depth 1
+     - 1,510,333
+     - 200 s
+     - no error
+   * - bank pipeline, ACQUIRE with release and INSTALL, queues of depth 2
+     - 1,149,639
+     - 106 s
+     - no error
+   * - bank pipeline, ACQUIRE with release and INSTALL, queues of depth 1
+     - 1,068,535
+     - 94 s
+     - no error
+
+The times are those of one core. ``make model`` runs all six with four
+threads each, in under 80 s a run. The pipeline runs explore once each pair of
+start rows that are mirror images under an exchange of the two indexes, which
+is why the 1.0 set now gives fewer states than the 2,795,213 of its first
+runs, with no check removed.
 
 Each model was also run with one design rule removed, and every such run
-failed as it should. The failing sequences are replayed as testbench cases.
+failed as it should (``make model-mutants``, 14 runs). The failing sequences
+are replayed as testbench cases. For ACQUIRE, a woken ACQUIRE completed from
+the wake's value and an ADD of 0xFFFFFFFF on the L2 copy each break the count
+of units, and an early wake dropped for an ACQUIRE leaves an SM asleep. The
+bench run ``acquire`` covers those sequences (*SVC Design Review*, section
+3).
 
 14.2 Message model
 ------------------
@@ -915,6 +949,23 @@ beyond one buffered wake per SM, and ``coalesce_enable`` at 0. Its in-transit
 list holds one entry, because the run with two entries exceeded five
 minutes.
 
+For ACQUIRE the model makes address A a semaphore of one unit that starts in
+the L2 only. An SM without the unit sends ACQUIRE, the holder releases it with
+ADD 1, and A is installed with its current count. After NOT_RESIDENT an
+ACQUIRE loads the L2 copy while it is 0 and then makes a CAS from old to
+old - 1, loading again when the CAS fails. Requests of other rows fill the
+wake and write-through queues, so a release can meet a full queue and return
+BUSY. Beside the checks above, the units held plus the semaphore's value
+(the row's if A is resident, else the L2 copy with the queued write-throughs)
+must equal the one unit, compared as integers so that a copy below 0 is
+caught. The run fails unless it reaches a release against a full wake queue,
+a release against a full write-through queue with nothing to merge into, a
+wake ahead of an ACQUIRE's WAITING response and a failing CAS on the L2 copy.
+In this run address B takes only INSTALL, STORE 1 and WAIT_NE 0, since the
+full mix on B as well went past 14 million states, and the model has two SMs
+and one unit, so the double grant of three SMs appears in its two-SM form.
+The 1.0 mix on both addresses is run apart.
+
 14.3 Pipeline model
 -------------------
 
@@ -934,6 +985,16 @@ are not covered), the eastern banks, the output registers, lanes and FIFOs of
 the east region, the response queue, credits, the clearing sweep and the
 settings. Deadlock is checked as every queued entry being able to leave,
 because the clock always advances.
+
+The operation set had to grow for ACQUIRE. The value bypassed into stage 4
+decides whether an ACQUIRE registers a wait, which is never BUSY, or makes a
+changing update that may need a wake or write-through entry, and only this
+model checks the bypassed value against the queues' view. A STORE already
+decides from the old value whether it changes the row, so ACQUIRE is new
+only in choosing between a wait and an update. The ACQUIRE run offers the
+release (ADD 1), INSTALL and ACQUIRE. With STORE 0 and WAIT_NE 0 as well it
+also passes, in 408 s on one core. The model does not force ACQUIRE's operand
+and expected value at the row register, since it carries no operand fields.
 
 14.4 Findings and decisions
 ---------------------------
