@@ -132,10 +132,13 @@ signoff-top-eco:
 IMAGE_CONVERT ?= convert
 
 .PHONY: pictures
-pictures: doc/img/svc_top.png doc/img/svc_bank.png
+pictures: doc/img/svc_top.png doc/img/svc_bank.png doc/img/svc_bank_eco.png
 
 doc/img/svc_top.png: $(TOP_DIR)/$(TOP)_routed.png
 	$(IMAGE_CONVERT) $< -resize 640x -colors 64 $@
 
 doc/img/svc_bank.png: $(BANK_DIR)/$(BANK)_routed.png
 	$(IMAGE_CONVERT) $< -resize 480x -colors 64 $@
+
+doc/img/svc_bank_eco.png: $(ECO_BANK_DIR)/$(BANK)_eco.png
+	$(IMAGE_CONVERT) $< -resize 640x -colors 16 $@

@@ -42,6 +42,10 @@ ECO_BANK_NETLIST := $(ECO_BANK_DIR)/synth/$(BANK).v
 synth-bank-eco: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory BANK_DIR=$(ECO_BANK_DIR) BANK_RTL="$(ECO_BANK_RTL)" synth-bank
 
+# The checks' own make runs with BANK_DIR set to the ECO bank, where the
+# Makefile's bank rules name the same files: those runs leave these out.
+ifndef ECO_CHECKS_RUN
+
 # ----------------------------------------------------------------------------
 # ECO on the routed 1.0 bank
 # ----------------------------------------------------------------------------
@@ -117,6 +121,8 @@ check-eco-lef: $(ECO_BANK_VIEWS)/$(BANK).lef $(BANK_VIEWS)/$(BANK).lef
 	else \
 	  diff $(BANK_VIEWS)/$(BANK).lef $(ECO_BANK_VIEWS)/$(BANK).lef | head -10; \
 	  echo "FAIL  check-eco-lef  the ECO bank's LEF differs from the 1.0 bank's"; exit 1; fi
+
+endif
 
 # ----------------------------------------------------------------------------
 # Top with eight ECO banks
@@ -231,9 +237,8 @@ handoff-eco: $(ECO_HANDOFF_FILES)
 # The 1.0 checks, pointed at the ECO bank, its views and the patched sources.
 # The scan chains are those of 1.0, which the ECO does not touch.
 ECO_CHECKS_DIR ?= $(BUILD)/checks_eco
-eco_checks_make = $(MAKE) --no-print-directory -k CHECKS_DIR=$(ECO_CHECKS_DIR) \
+eco_checks_make = $(MAKE) --no-print-directory -k ECO_CHECKS_RUN=1 CHECKS_DIR=$(ECO_CHECKS_DIR) \
   BANK_DIR=$(ECO_BANK_DIR) BANK_FINAL=$(ECO_BANK_FINAL) BANK_CHAINS_LOG=$(BANK_DIR)/4_global.log \
-  HANDOFF_DIR=$(ECO_HANDOFF) TOP_BANK_LIB=$(ECO_BANK_VIEWS)/$(BANK)_ss.lib \
   BANK_NETLIST=$(ECO_BANK_NETLIST) BANK_RTL="$(ECO_BANK_RTL)" \
   XPROP_RTL="$(addprefix $(ECO_SRC)/,$(TOP_RTL) $(filter rtl/bank/%,$(BANK_RTL)))"
 
@@ -243,7 +248,11 @@ checks-eco:
 	@$(MAKE) --no-print-directory -k check-flat-timing-eco check-scan-eco check-xprop-eco check-targets-eco
 
 check-flat-timing-eco:
-	@$(eco_checks_make) check-flat-timing
+	@PNR_RUN="$(PNR_RUN)" TOP=$(TOP) BANK=$(BANK) CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	VIEWS_DIR=$(ECO_HANDOFF) BANK_DB=$(ECO_BANK_DB) TOP_DB=$(call latest_db,$(TOP_DIR)) \
+	LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_ESTIMATE="$(LIBS_SS) $(ECO_BANK_VIEWS)/$(BANK)_ss.lib" \
+	SDC=$(TOP_SDC_FUNC) MACRO=fakeregfile_128x64 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  scripts/flat_timing.sh
 
 check-scan-eco:
 	@$(eco_checks_make) check-scan

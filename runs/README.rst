@@ -192,6 +192,27 @@ estimates. Each run has a record of its own under its number.
      - as runs 13 and 14
      - 0
      - as runs 13 and 14
+   * - 16
+     - d20b25b
+     - svc_bank
+     - ACQUIRE as an all-layer ECO on the routed 1.0 bank: 219 cells added,
+       2 removed, 9 resized, 0 moved, 427 nets rerouted; sign-off
+     - +96.0
+     - 0
+     - +13.7
+     - not run (incremental route)
+     - 0
+     - 2,173.1
+   * - 16
+     - d20b25b
+     - svc_top
+     - 1.0 top with eight ECO banks: views, GDS merge, sign-off
+     - +95.1
+     - 0
+     - +13.5
+     - as run 14
+     - 0
+     - as run 14
 
 The records are *Run 01: first synthesis and wake depth*, *Run 02: first top
 placements*, *Run 03: routed bank and its first sign-off*, *Run 04: routed top
@@ -203,4 +224,5 @@ checkout*, *Run 09: the array wrapper in lockstep with the withdrawn array*
 two survivors of the sign-off's mutants check*, *Run 12: result wires and the
 spine at the top's global route*, *Run 13: the bank re-closed on the macro's
 corner factors* and *Run 14: the top re-closed on the new bank views and
-result straps* and *Run 15: release 1.0 from a clean checkout*.
+result straps*, *Run 15: release 1.0 from a clean checkout* and *Run 16:
+ACQUIRE as an ECO on the routed 1.0 bank*.
