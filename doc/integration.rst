@@ -825,6 +825,15 @@ eight banks at 49.56 mW each (runs 06 and 07, estimates).
 that the build holds, and reads each view back once. ``make check-views``
 repeats the readback alone. No view is committed.
 
+These are the views of release 1.0. Release 1.1 adds ACQUIRE as an ECO on
+the routed 1.0 bank, and ``make handoff-eco`` writes its views into
+``build/views_eco/``. The bank's are those of the ECO bank. Its LEF equals
+the 1.0 bank's, so the top keeps its 1.0 netlist, layout, SPEF and SDC. The
+top's GDS merges the ECO bank's layout, and its Liberty views are written
+again with the ECO bank's. The readback of section 10.2 has been run on the
+1.0 views only; the 1.1 views are read by the flat timing check and by the
+sign-off of both ECO configurations.
+
 10.1 Views
 ----------
 
