@@ -470,7 +470,98 @@
        default: return make_request(OP_WAIT_NE, address, 0, model.value_of(address),
                                     below(SMS), below(64));
      endcase
-@@ -2589,6 +2872,153 @@
+@@ -2140,6 +2423,9 @@
+       check_ring("traffic after a snapshot request", 1'b1, 1'b1, 0, 1 << 16);
+     end
+ 
++    // a snapshot requested while bank 0 counts in every cycle
++    ring_snapshot_under_traffic();
++
+     // a snapshot taken before a core reset is read after it
+     ring_snapshot_across_core_reset();
+   endtask
+@@ -2205,6 +2491,80 @@
+     end
+   endtask
+ 
++  // The request toggles at the ring edge that enters Run-Test/Idle. The first
++  // synchronizer stage takes it within one clk cycle, the second one cycle
++  // later, and the snapshot loads at the next edge, so the counters are
++  // copied within three clk cycles of the ring edge. SNAPSHOT_CYCLES allows
++  // one more. An op is counted no earlier than its acceptance and no later
++  // than its response, so the ops field of bank 0 must lie between the
++  // responses seen up to the ring edge and the LOADs accepted up to
++  // SNAPSHOT_CYCLES cycles after it. Counters copied when the acknowledge
++  // returns, three ring cycles after the request, read well above that.
++  localparam int SNAPSHOT_CYCLES = 4;
++  localparam int SNAPSHOT_LOADS  = 200;
++
++  task automatic ring_snapshot_under_traffic();
++    logic [39:0] flag;
++    logic [15:0] ops_read;
++    int          first_ops;
++    int          first_accepted;
++    int          answered;
++    int          accepted_by;
++    int          accepted_late;
++
++    flag = address_of(0, 8'h21, 29'h31);
++    for (int round = 0; round < 3; round++) begin
++      quiesce(1000);
++      tap_idle(round + 1);
++      first_ops      = model.ops_performed[0];
++      first_accepted = accepted_count[0] + accepted_count[1];
++      for (int step = 0; step < SNAPSHOT_LOADS; step++)
++        push_single(step % 2, make_request(OP_LOAD, flag, 0, 0, 0, 0), 0);
++
++      // request with the LOADs flowing
++      ring_request_snapshot();
++      freeze_expected_counters();
++      answered = model.ops_performed[0];
++      fork
++        begin
++          repeat (SNAPSHOT_CYCLES) @(posedge clk);
++          @(negedge clk);
++          accepted_by = first_ops + accepted_count[0] + accepted_count[1] - first_accepted;
++        end
++        tap_idle(3);
++      join
++      accepted_late = first_ops + accepted_count[0] + accepted_count[1] - first_accepted;
++      tap_idle(3);
++      dr_scan(RING_BITS, ring_image(1'b1), ring_captured);
++      quiesce(2000);
++
++      // The window tests the snapshot instant only while LOADs keep coming.
++      if (accepted_late - accepted_by < 16)
++        fail($sformatf("snapshot under traffic, round %0d: only %0d LOADs accepted after the window",
++                       round, accepted_late - accepted_by));
++
++      // bank 0 ops in the window, every other counter as requested
++      for (int bank = 0; bank < BANKS; bank++) begin
++        logic [BANK_BITS-1:0] segment;
++        int                   offset;
++        offset  = bank_offset(bank);
++        segment = ring_captured[offset +: BANK_BITS];
++        if (bank == 0)
++          ops_read = segment[23:8];
++        if ((bank != 0 && segment[23:8] !== 16'(snap_ops[bank])) ||
++            segment[71:24] !== {16'(snap_missed[bank]), 16'(snap_busy[bank]), 16'(snap_wakes[bank])})
++          fail($sformatf("snapshot under traffic, round %0d: bank %0d counters ops %0d wakes %0d busy %0d missed %0d, expected %0d %0d %0d %0d",
++                         round, bank, segment[23:8], segment[39:24], segment[55:40], segment[71:56],
++                         snap_ops[bank], snap_wakes[bank], snap_busy[bank], snap_missed[bank]));
++      end
++      $display("snapshot under traffic, round %0d: bank 0 ops %0d, window %0d to %0d, %0d accepted 30 ns later",
++               round, ops_read, answered, accepted_by, accepted_late);
++      if (int'(ops_read) < answered || int'(ops_read) > accepted_by)
++        fail($sformatf("snapshot under traffic, round %0d: bank 0 ops %0d outside %0d to %0d",
++                       round, ops_read, answered, accepted_by));
++    end
++  endtask
++
+   // The request is acknowledged before rst_n falls, so the read after the
+   // reset, with no request of its own, must show that snapshot. Both levels
+   // of the request toggle are tried.
+@@ -2589,6 +2949,153 @@
    endtask
  
    // ==========================================================================
@@ -624,7 +715,7 @@
    // Run sequencing
    // ==========================================================================
    initial begin
-@@ -2624,6 +3054,13 @@
+@@ -2624,6 +3131,13 @@
      busy_required_index = 0;
      responses_checked = 0;
      last_progress_cycle = 0;
@@ -638,7 +729,7 @@
      for (int bank = 0; bank < BANKS; bank++)
        busy_seen[bank] = 0;
      set_outputs_open();
-@@ -2663,7 +3100,7 @@
+@@ -2663,7 +3177,7 @@
      run_started = 1'b1;
      case (test_name)
        "workload", "random", "random_strict", "conflicts", "hazards", "fairness",
@@ -647,7 +738,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2683,7 +3120,7 @@
+@@ -2683,7 +3197,7 @@
    // ==========================================================================
    // Runs
    // ==========================================================================
@@ -656,7 +747,7 @@
    // moderate functions instead of one that the C++ compiler takes far too
    // long over.
    bit run_started;
-@@ -2763,6 +3200,14 @@
+@@ -2763,6 +3277,14 @@
        run_finished = 1'b1;
      end
    end
