@@ -1045,6 +1045,10 @@ one ring cycle apart would return two acknowledges within one ring period,
 which the ring side could miss. Each
 segment then copies its counters into a snapshot in the ``clk`` domain, and
 the acknowledge loads a ring-domain copy that the next Capture-DR captures.
+The request crosses into ``clk`` through a two-stage synchronizer, so the
+snapshot holds the counters as they stand within three ``clk`` cycles after
+the ``ring_clk`` edge that raises the request, and never later ones, however
+long the acknowledge takes to return.
 
 The host must spend at least four ``ring_clk`` cycles in Run-Test/Idle between
 the last request and the next Capture-DR. A read and rewrite of the ring
