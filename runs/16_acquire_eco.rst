@@ -273,9 +273,19 @@ The bench, on the patched RTL and on the routed netlists, gives the same
 workload figures as 1.0 with ACQUIREs and releases of contended semaphores in
 its mix: 2.0 operations and 1.0 wake per cycle, latency 9 cycles for every
 request. The mutants drawn from the patched bank RTL were caught 28 of 30
-over all modules and 20 of 20 in control logic; the two survivors are in the
-register ring, which the change does not touch, and the one mutant drawn in
-the new decode was caught.
+over all modules and 20 of 20 in control logic, and the one mutant drawn in
+the new decode was caught. Both survivors are in the register ring, which the
+change does not touch. One is 1.0's listed survivor, the reset value of the
+ring-side synchronizer's first stage (run 11). The other inverts
+``request_sync`` in the bank's snapshot request edge, so that the snapshot
+follows the live counters and the ring copy gets their values when the
+acknowledge returns. The bench read snapshots only of counters at rest, so it
+could not tell. The ring run now takes three snapshots while a bank
+performs a LOAD in about every cycle and checks each against the window
+that the snapshot's instant allows (*SVC Interface Specification*, section
+10.5): 80 in a window of 75 to 88 on the design, 102 with the mutant, which
+fails the run. The mutants check then caught 29 of 30 (96.7%) and 20 of 20,
+with 1.0's listed survivor left.
 
 Not run or left open
 ====================
