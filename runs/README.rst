@@ -213,6 +213,18 @@ estimates. Each run has a record of its own under its number.
      - as run 14
      - 0
      - as run 14
+   * - 17
+     - e50f9ae
+     - all four
+     - release 1.1: clean checkout, 1.0 and the ECO to GDS and views,
+       sign-off at the release bars of 1.0 and of both ECO configurations
+       with the lock, own checks of both releases
+     - +138.3 / +95.1; ECO +96.0 / +95.1
+     - 0
+     - +13.7 / +13.5; ECO +13.7 / +13.5
+     - as runs 14 and 16
+     - 0
+     - as runs 13, 14 and 16
 
 The records are *Run 01: first synthesis and wake depth*, *Run 02: first top
 placements*, *Run 03: routed bank and its first sign-off*, *Run 04: routed top
@@ -224,5 +236,6 @@ checkout*, *Run 09: the array wrapper in lockstep with the withdrawn array*
 two survivors of the sign-off's mutants check*, *Run 12: result wires and the
 spine at the top's global route*, *Run 13: the bank re-closed on the macro's
 corner factors* and *Run 14: the top re-closed on the new bank views and
-result straps*, *Run 15: release 1.0 from a clean checkout* and *Run 16:
-ACQUIRE as an ECO on the routed 1.0 bank*.
+result straps*, *Run 15: release 1.0 from a clean checkout*, *Run 16:
+ACQUIRE as an ECO on the routed 1.0 bank* and *Run 17: release 1.1 from a
+clean checkout*.

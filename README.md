@@ -46,7 +46,7 @@ every slack, power and IR figure is an estimate.
 | Static IR drop per rail | 1.5% + 1.5% | 1.02% (run 16) | 1.39% (run 16); 2.40% in all |
 | DRC / LVS | no class beyond stock | pass / pass (run 16) | pass / pass (run 16) |
 | Power at TT, workload | none | 49.7 mW (run 16) | 404 mW (run 16; 1.0: 403 mW) |
-| Mutants caught, all / control | >= 85% / 70% | 93% / 100% on the patched RTL (run 16) | n/a |
+| Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% on the patched RTL (run 17) | 93.3% / 100%, the top's draw over both levels (run 17) |
 | Cells, placed | none (planned 19,000 / 14,000) | 12,146 (1.0: 11,929) | 26,404 (123,572 in all) |
 
 The block has about 124,000 placed cells against the plan's estimate of
@@ -57,8 +57,8 @@ the reasons. No logic was added to reach a size.
 
 ## What is closed and what is open
 
-Both levels of release 1.1 are signed off, in both modes and at every corner
-(run 16), and release 1.0 stays buildable and signed off as it was: `make`
+Both levels of release 1.1 are signed off at the release bars, in both modes
+and at every corner (runs 16 and 17), and release 1.0 stays buildable and signed off as it was: `make`
 rebuilds the 1.0 databases from the unchanged sources, and the ECO starts from
 the routed 1.0 bank. The ECO configurations freeze the bank's ports, pins,
 pin order, outline, clock tree and placement and the top's netlist,
@@ -75,6 +75,11 @@ counterexample. No item is pending, and the project has no
 
 Open points and known weaknesses:
 
+- The ECO top's mutant draw, the first over the patched RTL through the
+  top's bench, left a new survivor beside the two of run 11: bit 2 of a
+  bank's write-through queue pop mask inverted, which keeps updates from
+  merging into a write-through held in entry 2 (run 17). No test catches it
+  yet.
 - The ECO moved the bank's longest path from the atomic's bypass (+201.2 ps
   in 1.0, +118.6 ps now) to the rebuilt expected-value compare ahead of the
   1.0 decode (+96.0 ps, run 16). 23 of the 32 row_expected registers that
@@ -107,10 +112,21 @@ Open points and known weaknesses:
 
 Each release is named by its commit.
 
-**Release 1.1** (ACQUIRE as an ECO) is signed off in run 16, at commit
-d20b25b with the ECO bank's sign-off runs of that layout. Its build from a
-clean checkout with `make signoff` and its runs at the release bars have not
-been made yet.
+**Release 1.1** (ACQUIRE as an ECO) is commit e50f9ae. A clean checkout of
+it, with the locked limits beside it, built with `make signoff`, rebuilt
+release 1.0 and the ECO from sources to GDS and hand-off views, passed
+`signoff run --release` on all four configurations with the lock compared,
+and passed the own checks of both releases (run 17, 88 minutes). Its DEFs
+equal those of runs 13, 14 and 16 byte for byte. CI passed on the same commit
+in a clean clone with an empty home folder (9 steps, 10 minutes 47 seconds).
+
+    SIGNOFF PASS svc_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS svc_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS svc_bank_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS svc_top_eco: 32 passed; not applicable: antenna, rebuilt
+    8 passed, 0 failed
+
+Later commits change only documents and records.
 
 **Release 1.0** is commit 7dce733. A clean checkout of it, built with
 `make signoff`, rebuilt both levels from sources to GDS and hand-off views,
