@@ -470,7 +470,15 @@
        default: return make_request(OP_WAIT_NE, address, 0, model.value_of(address),
                                     below(SMS), below(64));
      endcase
-@@ -2140,6 +2423,9 @@
+@@ -1730,6 +2013,7 @@
+     run_case_file("install_equal_value");
+     run_case_file("ring_reset_access");
+     run_case_file("transit_fill");
++    run_case_file("wt_entries");
+ 
+     // counterexamples of the message and pipeline models
+     run_case_file("messages_c1_replace_guard");
+@@ -2140,6 +2424,9 @@
        check_ring("traffic after a snapshot request", 1'b1, 1'b1, 0, 1 << 16);
      end
  
@@ -480,7 +488,7 @@
      // a snapshot taken before a core reset is read after it
      ring_snapshot_across_core_reset();
    endtask
-@@ -2205,6 +2491,80 @@
+@@ -2205,6 +2492,80 @@
      end
    endtask
  
@@ -561,7 +569,7 @@
    // The request is acknowledged before rst_n falls, so the read after the
    // reset, with no request of its own, must show that snapshot. Both levels
    // of the request toggle are tried.
-@@ -2589,6 +2949,153 @@
+@@ -2589,6 +2950,153 @@
    endtask
  
    // ==========================================================================
@@ -715,7 +723,7 @@
    // Run sequencing
    // ==========================================================================
    initial begin
-@@ -2624,6 +3131,13 @@
+@@ -2624,6 +3132,13 @@
      busy_required_index = 0;
      responses_checked = 0;
      last_progress_cycle = 0;
@@ -729,7 +737,7 @@
      for (int bank = 0; bank < BANKS; bank++)
        busy_seen[bank] = 0;
      set_outputs_open();
-@@ -2663,7 +3177,7 @@
+@@ -2663,7 +3178,7 @@
      run_started = 1'b1;
      case (test_name)
        "workload", "random", "random_strict", "conflicts", "hazards", "fairness",
@@ -738,7 +746,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2683,7 +3197,7 @@
+@@ -2683,7 +3198,7 @@
    // ==========================================================================
    // Runs
    // ==========================================================================
@@ -747,7 +755,7 @@
    // moderate functions instead of one that the C++ compiler takes far too
    // long over.
    bit run_started;
-@@ -2763,6 +3277,14 @@
+@@ -2763,6 +3278,14 @@
        run_finished = 1'b1;
      end
    end
