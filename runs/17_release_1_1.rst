@@ -93,7 +93,7 @@ survivors. Two are 1.0's listed survivors (run 11). The third is new:
 write-through queue, which clears the occupied flag of entry 2 a cycle after
 it is allocated and keeps later updates from merging into it. The bench's
 merges and replacement guards evidently never rest on an entry 2 that has
-stood for more than a cycle, so it can't tell. It is listed as open here.
+stood for more than a cycle, so it can't tell. It is listed as open here; run 18 gives the test that catches it.
 
 Not run here: the protocol models (``make model``) and the mutant proofs
 (``make check-mutants``), which stand outside this target. DRC read the

@@ -225,6 +225,17 @@ estimates. Each run has a record of its own under its number.
      - as runs 14 and 16
      - 0
      - as runs 13, 14 and 16
+   * - 18
+     - acd72c5
+     - svc_bank_eco, svc_top_eco
+     - bench case for the write-through queue survivor; both ECO
+       configurations again at the release bars with the lock
+     - +96.0 / +95.1
+     - 0
+     - +13.7 / +13.5
+     - as run 17
+     - 0
+     - as run 17
 
 The records are *Run 01: first synthesis and wake depth*, *Run 02: first top
 placements*, *Run 03: routed bank and its first sign-off*, *Run 04: routed top
@@ -237,5 +248,6 @@ two survivors of the sign-off's mutants check*, *Run 12: result wires and the
 spine at the top's global route*, *Run 13: the bank re-closed on the macro's
 corner factors* and *Run 14: the top re-closed on the new bank views and
 result straps*, *Run 15: release 1.0 from a clean checkout*, *Run 16:
-ACQUIRE as an ECO on the routed 1.0 bank* and *Run 17: release 1.1 from a
-clean checkout*.
+ACQUIRE as an ECO on the routed 1.0 bank*, *Run 17: release 1.1 from a
+clean checkout* and *Run 18: merges and the replacement guard on every
+queue entry*.

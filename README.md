@@ -46,7 +46,7 @@ every slack, power and IR figure is an estimate.
 | Static IR drop per rail | 1.5% + 1.5% | 1.02% (run 16) | 1.39% (run 16); 2.40% in all |
 | DRC / LVS | no class beyond stock | pass / pass (run 16) | pass / pass (run 16) |
 | Power at TT, workload | none | 49.7 mW (run 16) | 404 mW (run 16; 1.0: 403 mW) |
-| Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% on the patched RTL (run 17) | 93.3% / 100%, the top's draw over both levels (run 17) |
+| Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% on the patched RTL (run 17) | 96.7% / 100%, the top's draw over both levels (run 18; 93.3% in run 17) |
 | Cells, placed | none (planned 19,000 / 14,000) | 12,146 (1.0: 11,929) | 26,404 (123,572 in all) |
 
 The block has about 124,000 placed cells against the plan's estimate of
@@ -75,11 +75,6 @@ counterexample. No item is pending, and the project has no
 
 Open points and known weaknesses:
 
-- The ECO top's mutant draw, the first over the patched RTL through the
-  top's bench, left a new survivor beside the two of run 11: bit 2 of a
-  bank's write-through queue pop mask inverted, which keeps updates from
-  merging into a write-through held in entry 2 (run 17). No test catches it
-  yet.
 - The ECO moved the bank's longest path from the atomic's bypass (+201.2 ps
   in 1.0, +118.6 ps now) to the rebuilt expected-value compare ahead of the
   1.0 decode (+96.0 ps, run 16). 23 of the 32 row_expected registers that
@@ -103,6 +98,9 @@ Open points and known weaknesses:
   the utilization target (run 13).
 - The readback of the hand-off views has been run on the 1.0 views; the 1.1
   views are read by flat timing and by both ECO sign-offs.
+- Six directed case files of release 1.1 (`tests/cases/acquire_*.hex` and
+  `wt_entries.hex`) were first written with short scripts that were not
+  kept, and are maintained by hand (runs 16 and 18).
 - The macro timing, power and IR figures rest on the array's typical-only
   view and are estimates.
 - DRC ran on a drawn sample of the die's windows, as the sign-off command
@@ -126,7 +124,10 @@ in a clean clone with an empty home folder (9 steps, 10 minutes 47 seconds).
     SIGNOFF PASS svc_top_eco: 32 passed; not applicable: antenna, rebuilt
     8 passed, 0 failed
 
-Later commits change only documents and records.
+The ECO top's mutant draw in run 17 left a new survivor in the write-through
+queue. Commit acd72c5 adds a bench case that catches it, and both ECO
+configurations passed `signoff run --release` again with it, the lock beside
+them (run 18). Later commits change only documents and records.
 
 **Release 1.0** is commit 7dce733. A clean checkout of it, built with
 `make signoff`, rebuilt both levels from sources to GDS and hand-off views,
