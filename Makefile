@@ -372,8 +372,6 @@ help:
 # Hand-off views of both levels and their readback.
 -include flow/views.mk
 
-# The ACQUIRE change as an ECO on the routed 1.0 bank.
--include flow/eco.mk
 
 # Continuous integration and the protocol models.
 -include ci.mk

@@ -7,7 +7,7 @@
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_DIR       := $(BUILD)/ci
-CI_STEPS     := check-macro-corners ci-function ci-function-eco ci-array ci-flow-bank check-bank ci-checks ci-early-bank ci-early-top
+CI_STEPS     := check-macro-corners ci-function ci-function-bank ci-array ci-flow-bank check-bank ci-checks ci-early-bank ci-early-top
 
 .PHONY: ci $(CI_STEPS)
 
@@ -31,11 +31,11 @@ ci-function:
 	$(SIGNOFF) run signoff/svc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/ci_function
 
-# The same on the ACQUIRE change: its patched sources and its bench, with the
-# bank's mutants drawn from the patched RTL.
-ci-function-eco: eco-src
-	$(SIGNOFF) run signoff/svc_bank_eco.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff/ci_function_eco
+# The same on the bank's configuration, with the bank's mutants drawn from its
+# own RTL.
+ci-function-bank:
+	$(SIGNOFF) run signoff/svc_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/ci_function_bank
 
 # ----------------------------------------------------------------------------
 # Array wrapper against the withdrawn array
@@ -75,14 +75,11 @@ ci-early-top: views-bank
 # Full sign-off, outside CI
 # ============================================================================
 # Every level from its sources to GDS, then the sign-off command on the bank
-# and on the top, one at a time, then the project's own checks. Release 1.1
-# follows in the same order: the ECO on the routed 1.0 bank, the top with its
-# views, both ECO configurations and the checks on the ECO layouts. Each step
-# runs whatever the others give, and the target fails if one did.
-SIGNOFF_STEPS := signoff-build signoff-bank signoff-top checks \
-                 signoff-build-eco signoff-bank-eco signoff-top-eco checks-eco
+# and on the top, one at a time, then the project's own checks. Each step runs
+# whatever the others give, and the target fails if one did.
+SIGNOFF_STEPS := signoff-build signoff-bank signoff-top checks
 
-.PHONY: signoff signoff-build signoff-bank signoff-top signoff-build-eco signoff-bank-eco signoff-top-eco
+.PHONY: signoff signoff-build signoff-bank signoff-top
 
 signoff:
 	@passed=0; failed=0; \
@@ -112,19 +109,6 @@ signoff-bank:
 signoff-top:
 	$(SIGNOFF) run signoff/svc_top.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/svc_top
 
-# The ECO top's frozen check starts from the 1.0 top's sign-off export, and
-# its levels check reads the ECO bank's run.
-signoff-build-eco:
-	$(MAKE) --no-print-directory eco-src synth-bank-eco
-	$(MAKE) --no-print-directory eco-bank gds-bank-eco views-bank-eco picture-bank-eco
-	$(MAKE) --no-print-directory check-eco-lef gds-top-eco handoff-eco
-
-signoff-bank-eco:
-	$(SIGNOFF) run signoff/svc_bank_eco.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/svc_bank_eco
-
-signoff-top-eco:
-	$(SIGNOFF) run signoff/svc_top_eco.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/svc_top_eco
-
 # ============================================================================
 # Pictures for the documents
 # ============================================================================
@@ -132,7 +116,7 @@ signoff-top-eco:
 IMAGE_CONVERT ?= convert
 
 .PHONY: pictures
-pictures: doc/img/svc_top.png doc/img/svc_bank.png doc/img/svc_bank_eco.png
+pictures: doc/img/svc_top.png doc/img/svc_bank.png
 
 doc/img/svc_top.png: $(TOP_DIR)/$(TOP)_routed.png
 	$(IMAGE_CONVERT) $< -resize 640x -colors 64 $@
@@ -140,5 +124,3 @@ doc/img/svc_top.png: $(TOP_DIR)/$(TOP)_routed.png
 doc/img/svc_bank.png: $(BANK_DIR)/$(BANK)_routed.png
 	$(IMAGE_CONVERT) $< -resize 480x -colors 64 $@
 
-doc/img/svc_bank_eco.png: $(ECO_BANK_DIR)/$(BANK)_eco.png
-	$(IMAGE_CONVERT) $< -resize 640x -colors 16 $@

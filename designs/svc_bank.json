@@ -73,7 +73,8 @@
       "+test=backpressure +seed=6",
       "+test=credits +seed=7",
       "+test=ring +seed=8",
-      "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+      "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=acquire +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

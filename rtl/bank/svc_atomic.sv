@@ -83,10 +83,12 @@ module svc_atomic
   logic is_install;
   logic is_wait_eq;
   logic is_wait_ne;
+  logic is_acquire;
 
   assign is_install = (row_opcode == OP_INSTALL);
   assign is_wait_eq = (row_opcode == OP_WAIT_EQ);
   assign is_wait_ne = (row_opcode == OP_WAIT_NE);
+  assign is_acquire = (row_opcode == OP_ACQUIRE);
 
   // ==========================================================================
   // Arithmetic
@@ -138,6 +140,12 @@ module svc_atomic
       OP_CAS: begin
         changes = equal_expected & ~equal_operand;
       end
+      // Its operand is all ones and its expected value 0 (row stage), so
+      // it is an ADD unless it sleeps.
+      OP_ACQUIRE: begin
+        candidate = sum;
+        changes   = |row_operand & ~equal_expected;
+      end
       default: begin
         changes = 1'b0;
       end
@@ -163,7 +171,7 @@ module svc_atomic
   logic wt_new;
   logic wt_coalesce;
 
-  assign sleeps      = (is_wait_eq & ~equal_expected) | (is_wait_ne & equal_expected);
+  assign sleeps      = (is_wait_eq & ~equal_expected) | ((is_wait_ne | is_acquire) & equal_expected);
   assign need_wake   = changes & has_waiters;
   assign need_wt     = changes | is_install;
   assign need_new_wt = need_wt & ~wt_coalesce_ok;

@@ -97,9 +97,15 @@ module svc_bank_pipe
   // before that op wrote the row. Distance 3 is the array's same-row read.
   logic follows;
   logic forward;
+  logic acquire;
 
   assign follows = row_valid & (read_index == row_index);
   assign forward = result_valid & (read_index == result_index);
+
+  // An ACQUIRE decrements by adding all ones and sleeps on an expected value
+  // of 0, so both fields are forced here and the atomic stage reuses the
+  // adder and the expected-value compare.
+  assign acquire = (read_opcode == OP_ACQUIRE);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -120,8 +126,8 @@ module svc_bank_pipe
     row_id       <= read_id;
     row_index    <= read_index;
     row_tag      <= read_tag;
-    row_operand  <= read_operand;
-    row_expected <= read_expected;
+    row_operand  <= acquire ? '1 : read_operand;
+    row_expected <= acquire ? '0 : read_expected;
     row_data     <= forward ? result_row : rd_data;
   end
 

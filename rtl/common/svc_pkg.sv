@@ -61,7 +61,8 @@ package svc_pkg;
     OP_CAS     = 4'd8,
     OP_WAIT_EQ = 4'd9,
     OP_WAIT_NE = 4'd10,
-    OP_INSTALL = 4'd11
+    OP_INSTALL = 4'd11,
+    OP_ACQUIRE = 4'd12
   } opcode_t;
 
   // ---------------------------------------------------------------- status

@@ -57,6 +57,11 @@ the reasons. No logic was added to reach a size.
 
 ## What is closed and what is open
 
+The ACQUIRE change now stands in the sources (`rtl/`, `model/`, `tb/`), and
+the ECO flow of release 1.1 has left the main line; commit e50f9ae keeps it.
+Release 2.0 lays out both levels again from these sources; until its runs
+are recorded below, the figures in this section are those of release 1.1.
+
 Both levels of release 1.1 are signed off at the release bars, in both modes
 and at every corner (runs 16 and 17), and release 1.0 stays buildable and signed off as it was: `make`
 rebuilds the 1.0 databases from the unchanged sources, and the ECO starts from
@@ -152,17 +157,13 @@ equivalence tools listed with their versions and steps in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: macro corner factors, bench and mutants of 1.0 and of the ECO's patched sources, array lockstep, the bank's flow through placement with its checks, equivalence, early sign-off of both levels |
-| `make signoff` | release 1.0 (both levels from sources to GDS and hand-off views, `signoff run --release` on each, the own checks), then release 1.1 (the ECO, its views, `signoff run --release` on both ECO configurations, the own checks on the ECO layouts) |
+| `make ci` | the test command: macro corner factors, bench and mutants of the top's and the bank's configurations, array lockstep, the bank's flow through placement with its checks, equivalence, early sign-off of both levels |
+| `make signoff` | both levels from sources to GDS and hand-off views, `signoff run --release` on each, the own checks |
 | `make model` | the two protocol models (Debian's `rumur`), six runs, outside CI; `make model-mutants` switches off each design rule |
 | `make checks` | flat timing, scan shift, X after reset and the specification's targets |
 | `make gds-bank`, `make gds-top` | the layouts in `build/` |
 | `make views` | hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF slow and fast, SDC by mode), each read back once |
 | `make check-views` | the readback alone, on what `build/views/` holds |
-| `make eco-src`, `make synth-bank-eco` | the 1.0 sources with the patches of `eco/` applied in `build/eco/src`, and the patched bank synthesized |
-| `make eco-bank`, `make gds-bank-eco`, `make gds-top-eco` | the ECO on the routed 1.0 bank, and the layouts of release 1.1 |
-| `make handoff-eco` | hand-off views of release 1.1 in `build/views_eco/` |
-| `make checks-eco`, `make paths-bank-eco` | the own checks on the ECO layouts, and the ECO bank's worst paths |
 | `make paths` | worst paths and the specification's known-risk paths of each level, from the sign-off's layout |
 | `make check-faults` | planted faults that the own checks must catch (array forwarding, IR split) |
 | `make check-mutants` | proofs from reset on the mutant survivors (about 40 minutes, outside CI) |
