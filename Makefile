@@ -373,6 +373,9 @@ help:
 -include flow/views.mk
 
 
+# Generated case lists rebuilt and compared.
+-include tests/generators/cases.mk
+
 # Continuous integration and the protocol models.
 -include ci.mk
 -include model/murphi/model.mk

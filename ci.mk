@@ -7,7 +7,7 @@
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_DIR       := $(BUILD)/ci
-CI_STEPS     := check-macro-corners ci-function ci-function-bank ci-array ci-flow-bank check-bank ci-checks ci-early-bank ci-early-top
+CI_STEPS     := check-macro-corners check-cases ci-function ci-function-bank ci-array ci-flow-bank check-bank ci-checks ci-early-bank ci-early-top
 
 .PHONY: ci $(CI_STEPS)
 
