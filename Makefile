@@ -132,7 +132,7 @@ synth-bank: $(BANK_NETLIST)
 # ----------------------------------------------------------------------------
 $(BANK_DIR)/floorplan.stamp: FORCE | $(BANK_NETLIST)
 	$(call content_stamp,$(BANK_NETLIST) flow/bank/floorplan.tcl $(BANK_SETTINGS) flow/common/kit.tcl \
-	  flow/common/report.tcl,$(LIBS_SS) $(CELL_LEFS) $(MACRO_LEFS))
+	  flow/common/report.tcl flow/common/spares.tcl,$(LIBS_SS) $(CELL_LEFS) $(MACRO_LEFS))
 
 $(BANK_DIR)/1_floorplan.odb: $(BANK_DIR)/floorplan.stamp
 	NETLIST=$(BANK_NETLIST) $(bank_env) $(PNR_RUN) -log $(@:.odb=.log) flow/bank/floorplan.tcl < /dev/null > /dev/null
@@ -160,7 +160,8 @@ $(BANK_DIR)/3_pdn.odb: $(BANK_DIR)/pdn.stamp
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-PLACE_SCRIPTS := flow/common/kit.tcl flow/common/report.tcl flow/common/scan_stitch.tcl $(BANK_SETTINGS)
+PLACE_SCRIPTS := flow/common/kit.tcl flow/common/report.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl \
+                 $(BANK_SETTINGS)
 
 $(BANK_DIR)/global.stamp: FORCE | $(BANK_DIR)/3_pdn.odb
 	$(call content_stamp,$(BANK_DIR)/3_pdn.odb flow/bank/global_place.tcl $(PLACE_SCRIPTS) $(BANK_SDC_ALL),\

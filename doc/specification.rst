@@ -850,6 +850,23 @@ flip-flop, the clock gates are opened by ``scan_en``, and the macros are
 outside the chains. Each chain stays in one clock domain and holds at most
 1,000 flip-flops, so the chains need no lockup latches between domains.
 
+Every flip-flop is on a chain, except the spare flip-flops (section 15).
+These are scan flip-flops whose names begin with ``spare_``, with their data
+and scan inputs tied and their outputs open. They stay off the chains until
+an ECO takes one, which then joins it to a chain in metal. The stitch and
+both chain checks skip them.
+
+Within one domain, neighbours on a chain may still hang on different leaves
+of the clock tree, behind different clock gates. Where the skew between the
+leaves of two neighbours at the fast corner exceeds the scan input's hold
+margin, the link passes a lockup latch (``DLLx1``, transparent while ``clk``
+is low) clocked from the launching flip-flop's own leaf. The latch holds the
+shifted bit from the falling edge on, so the capturing flip-flop has half a
+period of hold margin, and it adds no shift cycle. The chains are stitched
+again after the clock tree, ordered by clock gate and leaf within each
+region, so that most links share their leaf and need neither a latch nor
+hold padding.
+
 The 46 chains are allocated in the following table. Chain *k* runs from
 ``scan_in[k]`` to ``scan_out[k]``.
 

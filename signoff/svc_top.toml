@@ -67,6 +67,11 @@ names  = ["rsp0_data[58]", "rsp0_data[59]", "rsp0_data[60]", "rsp0_data[61]", "r
           "wt_data[76]", "wt_data[77]", "wt_data[78]", "wt_data[79]"]
 reason = "reserved bits of the response and write-through words, driven low as the interface specification states"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches on scan links whose capturing flip-flop's clock leaf is later, at the fast corner, than the launching one's by more than the scan input's hold margin; each is transparent while clk is low and clocked from the launching flip-flop's leaf (specification, section 13)"
+
 # -----------------------------------------------------------------------------
 # Crossings between clk and ring_clk, and the reset pins
 # -----------------------------------------------------------------------------

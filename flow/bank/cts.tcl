@@ -158,6 +158,9 @@ foreach port {clk ring_clk} {
 # Scan chains along the tree
 # ----------------------------------------------------------------------------
 restitch_by_clock_leaf
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+insert_lockup_latches fast
 
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree

@@ -4,6 +4,7 @@
 
 source flow/common/kit.tcl
 source flow/common/report.tcl
+source flow/common/spares.tcl
 source $::env(SETTINGS)
 
 read_verilog $::env(NETLIST)
@@ -36,13 +37,21 @@ foreach inst [$block getInsts] {
     set logic_area [expr {$logic_area + [master_area $master]}]
 }
 
-set core_area   [expr {($logic_area * $growth + $macro_area) / $utilization}]
+# Spare groups take about one square of their grid pitch each from the area
+# that the macros leave, and grow with no repair.
+set rows_area    [expr {($logic_area * $growth + $macro_area) / $utilization - $macro_area}]
+set spare_groups [expr {round($rows_area / ($spare_pitch * $spare_pitch))}]
+set spare_area   [expr {$spare_groups * [spare_group_area]}]
+
+# The width is rounded up to whole sites and the height to the nearest row,
+# so that the core stays within half a row of the area asked for.
+set core_area   [expr {($logic_area * $growth + $spare_area + $macro_area) / $utilization}]
 set core_width  [expr {ceil(sqrt($core_area * $aspect) / $width_step) * $width_step}]
-set core_height [expr {ceil($core_area / $core_width / $height_step) * $height_step}]
+set core_height [expr {round($core_area / $core_width / $height_step) * $height_step}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: logic %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-          $logic_area $macro_area $core_width $core_height]
+puts [format "floorplan: logic %.1f um2, spares %.1f um2 (%d groups), macros %.1f um2, core %.3f x %.3f um" \
+          $logic_area $spare_area $spare_groups $macro_area $core_width $core_height]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \

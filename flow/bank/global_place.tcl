@@ -4,6 +4,7 @@
 
 source flow/common/kit.tcl
 source flow/common/scan_stitch.tcl
+source flow/common/spares.tcl
 source $::env(SETTINGS)
 read_db $::env(INPUT_DB)
 
@@ -13,6 +14,7 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 global_placement -timing_driven -density $place_density
+place_spares
 
 # ----------------------------------------------------------------------------
 # Scan chains, scan enable and port buffers

@@ -7,10 +7,12 @@
 # ----------------------------------------------------------------------------
 # The core is sized from the synthesized area so that cells, taps and macros
 # fill 53% of it after scan, repair and the clock tree. Scan twins add their
-# own area, and repair, taps and the tree are taken as 14% of the cells.
+# own area, and repair, taps and the tree are taken as 11% of the cells, as
+# measured once the chains follow the clock leaves and need little hold
+# padding.
 set utilization          0.53
 set utilization_margin   0.03
-set growth               1.14
+set growth               1.11
 set aspect               [expr {105.0 / 72.0}]
 set core_margin          1.08
 set width_step           0.432
@@ -54,3 +56,27 @@ set scan_buffer          BUFx4_ASAP7_75t_R
 # Placement
 # ----------------------------------------------------------------------------
 set place_density        0.62
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# A group stands on each point of a square grid over the rows. No cell of a
+# square grid lies farther than 0.71 pitch from a point, so 18 um keeps every
+# cell within the 15 um reach with about 2 um for legalization.
+set spare_pitch          18.0
+set spare_gates          {
+    INVx1_ASAP7_75t_R    2
+    NAND2x1_ASAP7_75t_R  2
+    NOR2x1_ASAP7_75t_R   2
+    AND2x2_ASAP7_75t_R   2
+    XOR2x2_ASAP7_75t_R   1
+    AOI22x1_ASAP7_75t_R  1
+    OAI22x1_ASAP7_75t_R  1
+    AO21x1_ASAP7_75t_R   1
+    BUFx4_ASAP7_75t_R    1
+}
+set spare_tie            TIELOx1_ASAP7_75t_R
+set spare_flop           SDFHx1_ASAP7_75t_R
+set spare_flops          2
+set spare_clock          clk
+set spare_flop_regions   {}

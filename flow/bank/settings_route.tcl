@@ -42,3 +42,17 @@ set hold_cells           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_
 # cells placed beside routed M1 pins could break spacing.
 set routing_adjustment   0.25
 set fill_cells           {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+# Leaves are taken in bins of about one leaf cluster's width, and a leaf of
+# another clock gate must lie this much nearer to be taken first. A link
+# whose capture leaf is later than its launch leaf by more than the scan
+# input's hold margin at FF gets a lockup latch. SDFHx1 at FF gives 38 ps
+# from clock to QN (20 ps clock slew, 1.4 fF), less 11 ps of SI hold and the
+# 8 ps hold uncertainty.
+set scan_bin_width       40
+set scan_gate_detour     20
+set scan_lockup_cell     DLLx1_ASAP7_75t_R
+set scan_lockup_skew     20

@@ -10,10 +10,13 @@ proc master_area {master} {
 # ----------------------------------------------------------------------------
 # Cell counts
 # ----------------------------------------------------------------------------
-# Taps, fill and decap are left out of the cell count, and macros are counted
-# apart. Returns a dict of the figures.
+# Taps, fill and decap are left out of the cell count, and macros and spare
+# cells are counted apart. Returns a dict of the figures.
 proc cell_figures {} {
     set block [ord::get_db_block]
+    set spare_prefix [expr {[info exists ::spare_prefix] ? $::spare_prefix : "spare_"}]
+    set spares 0
+    set spare_area 0.0
     set cells 0
     set flops 0
     set macros 0
@@ -38,6 +41,11 @@ proc cell_figures {} {
         if {[$master isFiller] || [string match DECAP* $name] || [string match FILLER* $name]} {
             continue
         }
+        if {[string match $spare_prefix* [$inst getName]]} {
+            incr spares
+            set spare_area [expr {$spare_area + $area}]
+            continue
+        }
         incr cells
         set cell_area [expr {$cell_area + $area}]
         if {[regexp {^(S?DFF|SDF|DHL|DLL)} $name]} {
@@ -54,7 +62,8 @@ proc cell_figures {} {
     dict create cells $cells flops $flops macros $macros taps $taps \
         lvt_pct [expr {$cells ? 100.0 * $lvt / $cells : 0.0}] \
         slvt_pct [expr {$cells ? 100.0 * $slvt / $cells : 0.0}] \
-        cell_area_um2 [expr {$cell_area * $scale}] macro_area_um2 [expr {$macro_area * $scale}]
+        cell_area_um2 [expr {$cell_area * $scale}] macro_area_um2 [expr {$macro_area * $scale}] \
+        spare_cells $spares spare_area_um2 [expr {$spare_area * $scale}]
 }
 
 proc write_figures {file figures} {

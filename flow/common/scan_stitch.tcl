@@ -2,6 +2,9 @@
 # scan_stitch.tcl : scan chains by location and the scan enable tree
 # ============================================================================
 
+# Spare flip-flops stay off the chains until an ECO takes one.
+set spare_prefix spare_
+
 # ----------------------------------------------------------------------------
 # Clock domains
 # ----------------------------------------------------------------------------
@@ -266,7 +269,7 @@ proc stitch_scan_chains {} {
 
     set domains {}
     foreach inst [$block getInsts] {
-        if {![string match SDF* [[$inst getMaster] getName]]} {
+        if {![string match SDF* [[$inst getMaster] getName]] || [string match $::spare_prefix* [$inst getName]]} {
             continue
         }
         dict lappend domains [clock_source [$inst findITerm CLK]] $inst
@@ -307,18 +310,25 @@ proc stitch_scan_chains {} {
 }
 
 # ----------------------------------------------------------------------------
-# Order by clock leaf
+# Chain tracing
 # ----------------------------------------------------------------------------
-# Once the clock tree stands, each chain is stitched again so that the
-# registers of one leaf buffer follow each other. A shift from one register
-# to the next then shares its whole clock path, and needs no hold padding
-# against skew and clock derates. Strings of registers stay whole, and leaves
-# keep the order in which the chain first reached them.
+# A link runs from a scan output through the buffers, delay cells and
+# inverters that repair puts on links as on other nets, and through a lockup
+# latch from its data input to its output.
+proc link_output {inst iterm} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        return [$inst findITerm Y]
+    }
+    if {[string match DLL* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        return [$inst findITerm Q]
+    }
+    return ""
+}
 
-# The next register or scan output along a chain from a net, through the
-# buffers, delay cells and inverters that repair puts on links as on other
-# nets. Returns {flop INST ITERM} or {port BTERM ITERM}, where ITERM is the
-# load on this net that leads there (empty for a port on the net itself).
+# The next register or scan output along a chain from a net. Returns
+# {flop INST ITERM} or {port BTERM ITERM}, where ITERM is the load on this net
+# that leads there (empty for a port on the net itself).
 proc chain_next {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -329,13 +339,11 @@ proc chain_next {net} {
         if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             return [list flop $inst $iterm]
         }
-        if {[regexp {^(BUF|INV|HB)} $master]} {
-            set out [[$inst findITerm Y] getNet]
-            if {$out ne "NULL"} {
-                set found [chain_next $out]
-                if {[llength $found]} {
-                    return [list {*}[lrange $found 0 1] $iterm]
-                }
+        set output [link_output $inst $iterm]
+        if {$output ne "" && [$output getNet] ne "NULL"} {
+            set found [chain_next [$output getNet]]
+            if {[llength $found]} {
+                return [list {*}[lrange $found 0 1] $iterm]
             }
         }
     }
@@ -347,8 +355,30 @@ proc chain_next {net} {
     return {}
 }
 
-# Buffers, delay cells and inverters left driving nothing are taken out, up
-# the chain of drivers.
+# The registers of one chain in order, with the net at the first scan input.
+proc trace_chain {block port} {
+    set step [chain_next [[$block findBTerm "scan_in\[$port\]"] getNet]]
+    if {[lindex $step 0] ne "flop"} {
+        error "scan restitch: chain $port has no register"
+    }
+    set head [[[lindex $step 1] findITerm SI] getNet]
+    set flops {}
+    while {[lindex $step 0] eq "flop"} {
+        set flop [lindex $step 1]
+        if {$flop in $flops} {
+            error "scan restitch: chain $port loops at [$flop getName]"
+        }
+        lappend flops $flop
+        set step [chain_next [[$flop findITerm QN] getNet]]
+    }
+    if {[lindex $step 0] ne "port" || [[lindex $step 1] getName] ne "scan_out\[$port\]"} {
+        error "scan restitch: chain $port does not end at scan_out\[$port\]"
+    }
+    list $flops $head
+}
+
+# Buffers, delay cells, inverters and lockup latches left driving nothing are
+# taken out, up the chain of drivers.
 proc remove_idle_buffers {net} {
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
         set loads [lmap iterm [$net getITerms] {
@@ -364,80 +394,362 @@ proc remove_idle_buffers {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        if {$driver eq ""} {
             return
         }
-        set up [[$driver findITerm A] getNet]
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set up [[$driver findITerm A] getNet]
+        } elseif {[string match DLL* $master] && [string match scan_lockup_* [$driver getName]]} {
+            set up [[$driver findITerm D] getNet]
+        } else {
+            return
+        }
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
         set net $up
     }
 }
 
-proc restitch_by_clock_leaf {} {
-    set block [ord::get_db_block]
-    set moved 0
-    foreach port [concat {*}[dict values $::scan_chains]] {
-        set head [[$block findBTerm "scan_in\[$port\]"] getNet]
-        set step [chain_next $head]
-        if {[lindex $step 0] ne "flop"} {
-            error "scan restitch: chain $port has no register"
-        }
-        set head_net [[[lindex $step 1] findITerm SI] getNet]
-
-        set flops {}
-        while {[lindex $step 0] eq "flop"} {
-            set flop [lindex $step 1]
-            if {$flop in $flops} {
-                error "scan restitch: chain $port loops at [$flop getName]"
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+# The first clock gate and the first region tap above a clock pin. Registers
+# of no gate hang under their tap, or under the root where there are no taps.
+proc clock_branch {iterm} {
+    set gate ""
+    set tap  ""
+    set net  [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
             }
-            lappend flops $flop
-            set step [chain_next [[$flop findITerm QN] getNet]]
         }
-        if {[lindex $step 0] ne "port" || [[lindex $step 1] getName] ne "scan_out\[$port\]"} {
-            error "scan restitch: chain $port does not end at scan_out\[$port\]"
+        if {$driver eq ""} {
+            break
         }
-        set tail_load [lindex $step 2]
-        set tail_port [lindex $step 1]
+        set name [$driver getName]
+        if {$gate eq "" && [string match ICG* [[$driver getMaster] getName]]} {
+            set gate $name
+        }
+        if {[string match clock_tap_* $name]} {
+            set tap [string range $name [string length clock_tap_] end]
+            break
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    set region ""
+    if {[info exists ::scan_tap_regions] && [dict exists $::scan_tap_regions $tap]} {
+        set region [dict get $::scan_tap_regions $tap]
+    }
+    list [expr {$gate eq "" ? $tap : $gate}] $region
+}
 
-        # strings grouped by the net at their first register's clock pin
-        set groups {}
-        foreach string [register_strings $flops] {
-            set leaf [[[[lindex $string 0] findITerm CLK] getNet] getName]
-            dict lappend groups $leaf {*}$string
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Strings of one leaf from the nearest onwards, each next string the one
+# whose head lies nearest the last tail.
+proc walk_strings {strings point} {
+    set walk {}
+    while {[llength $strings]} {
+        set best 0
+        set best_cost ""
+        set index 0
+        foreach string $strings {
+            set cost [distance $point [center [lindex $string 0]]]
+            if {$best_cost eq "" || $cost < $best_cost} {
+                set best $index
+                set best_cost $cost
+            }
+            incr index
         }
-        set order [concat {*}[dict values $groups]]
-        if {$order eq $flops} {
+        set string [lindex $strings $best]
+        set strings [lreplace $strings $best $best]
+        lappend walk $string
+        set point [center [lindex $string end]]
+    }
+    list $walk $point
+}
+
+# The strings of a domain in chain order. Regions follow each other in the
+# given order, each region is crossed in bins along its longer side, and in a
+# bin each next leaf is the nearest one, where leaving the gate of the last
+# leaf counts as a detour of scan_gate_detour.
+proc leaf_order {strings start} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set bin_width [expr {round($::scan_bin_width * $dbu)}]
+    set detour    [expr {round($::scan_gate_detour * $dbu)}]
+
+    set leaves {}
+    set members {}
+    foreach string $strings {
+        set iterm [[lindex $string 0] findITerm CLK]
+        set leaf [[$iterm getNet] getName]
+        if {![dict exists $leaves $leaf]} {
+            lassign [clock_branch $iterm] gate region
+            dict set leaves $leaf gate $gate
+            dict set leaves $leaf region $region
+        }
+        dict lappend members $leaf $string
+    }
+    set regions {}
+    dict for {leaf group} $members {
+        set xs [lmap string $group {lindex [center [lindex $string 0]] 0}]
+        set ys [lmap string $group {lindex [center [lindex $string 0]] 1}]
+        dict set leaves $leaf point [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                                          [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        dict lappend regions [dict get $leaves $leaf region] $leaf
+    }
+    set order [concat [expr {[info exists ::scan_region_order] ? $::scan_region_order : {}}] \
+                   [lsort [dict keys $regions]]]
+
+    set point $start
+    set walk {}
+    set gate ""
+    set visited {}
+    foreach region $order {
+        if {![dict exists $regions $region] || [dict exists $visited $region]} {
             continue
         }
+        dict set visited $region 1
+        set names [dict get $regions $region]
+        set xs [lmap leaf $names {lindex [dict get $leaves $leaf point] 0}]
+        set ys [lmap leaf $names {lindex [dict get $leaves $leaf point] 1}]
+        set x0 [tcl::mathfunc::min {*}$xs]
+        set y0 [tcl::mathfunc::min {*}$ys]
+        set x1 [tcl::mathfunc::max {*}$xs]
+        set y1 [tcl::mathfunc::max {*}$ys]
+        set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+        set low  [expr {$axis ? $y0 : $x0}]
+        set bins {}
+        foreach leaf $names {
+            dict lappend bins [expr {([lindex [dict get $leaves $leaf point] $axis] - $low) / $bin_width}] $leaf
+        }
+        # from the end nearer the last point
+        set low_end  [expr {$axis ? [list [lindex $point 0] $y0] : [list $x0 [lindex $point 1]]}]
+        set high_end [expr {$axis ? [list [lindex $point 0] $y1] : [list $x1 [lindex $point 1]]}]
+        set keys [lsort -integer [dict keys $bins]]
+        if {[distance $point $high_end] < [distance $point $low_end]} {
+            set keys [lreverse $keys]
+        }
+        foreach key $keys {
+            set open [dict get $bins $key]
+            while {[llength $open]} {
+                set best 0
+                set best_cost ""
+                set index 0
+                foreach leaf $open {
+                    set cost [distance $point [dict get $leaves $leaf point]]
+                    if {[dict get $leaves $leaf gate] ne $gate} {
+                        incr cost $detour
+                    }
+                    if {$best_cost eq "" || $cost < $best_cost} {
+                        set best $index
+                        set best_cost $cost
+                    }
+                    incr index
+                }
+                set leaf [lindex $open $best]
+                set open [lreplace $open $best $best]
+                set gate [dict get $leaves $leaf gate]
+                lassign [walk_strings [dict get $members $leaf] $point] group point
+                lappend walk {*}$group
+            }
+        }
+    }
+    list $walk [dict size $leaves] [dict size $visited]
+}
 
+# ----------------------------------------------------------------------------
+# Order by clock leaf
+# ----------------------------------------------------------------------------
+# Once the clock tree stands, each domain's chains are stitched again so that
+# the registers of one leaf buffer follow each other, and the leaves of one
+# clock gate where they lie together. A shift from one register to the next
+# then mostly shares its whole clock path and needs no hold padding. Chains
+# keep their lengths and last registers (a falling-edge one among them), and
+# strings of registers stay whole.
+proc restitch_by_clock_leaf {} {
+    set block [ord::get_db_block]
+    set report {}
+    dict for {domain ports} $::scan_chains {
+        set heads {}
+        set lengths {}
+        set lasts {}
+        set flops {}
+        foreach port $ports {
+            lassign [trace_chain $block $port] chain head
+            lappend heads $head
+            lappend lengths [llength $chain]
+            lappend lasts [lindex $chain end]
+            lappend flops {*}$chain
+        }
+
+        set port_box [[$block findBTerm "scan_in\[[lindex $ports 0]\]"] getBBox]
+        set start [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+                        [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+        lassign [leaf_order [register_strings $flops] $start] walk leaf_count region_count
+
+        # Each chain keeps its last register, with the string that leads to
+        # it, so that the path to the scan output, which repair may share
+        # with the register's function, stays as it is.
+        set endings {}
+        foreach last $lasts {
+            set ending {}
+            set index 0
+            foreach string $walk {
+                set at [lsearch -exact $string $last]
+                if {$at >= 0} {
+                    set ending [lrange $string 0 $at]
+                    set rest [lrange $string [expr {$at + 1}] end]
+                    set walk [lreplace $walk $index $index]
+                    if {[llength $rest]} {
+                        lappend walk $rest
+                    }
+                    break
+                }
+                incr index
+            }
+            lappend endings $ending
+        }
+
+        # The walk is cut to the chains' old lengths. A string that would
+        # cross a cut waits for the next chain while shorter ones fill up.
+        set chains {}
+        foreach length $lengths ending $endings {
+            set chain {}
+            set index 0
+            set room [expr {$length - [llength $ending]}]
+            while {[llength $chain] < $room} {
+                if {$index >= [llength $walk]} {
+                    error "scan restitch: no string fits the last [expr {$room - [llength $chain]}] places of a $domain chain"
+                }
+                set string [lindex $walk $index]
+                if {[llength $chain] + [llength $string] <= $room} {
+                    lappend chain {*}$string
+                    set walk [lreplace $walk $index $index]
+                } else {
+                    incr index
+                }
+            }
+            lappend chains [concat $chain $ending]
+        }
+        if {[llength $walk]} {
+            error "scan restitch: [llength $walk] strings of $domain left over"
+        }
+        foreach chain $chains {
+            foreach flop [lrange $chain 0 end-1] {
+                if {[string match SDFL* [[$flop getMaster] getName]]} {
+                    error "scan restitch: falling-edge register [$flop getName] is not last in its chain"
+                }
+            }
+        }
+
+        # rewire
         set old_nets {}
         foreach flop $flops {
             set iterm [$flop findITerm SI]
             lappend old_nets [[$iterm getNet] getName]
             $iterm disconnect
         }
-        set net $head_net
-        foreach flop $order {
-            [$flop findITerm SI] connect $net
-            set net [output_net $block $flop]
+        foreach port $ports chain $chains head $heads {
+            set net $head
+            foreach flop $chain {
+                [$flop findITerm SI] connect $net
+                set net [output_net $block $flop]
+            }
+            set leaves {}
+            foreach flop $chain {
+                dict set leaves [[[$flop findITerm CLK] getNet] getName] 1
+            }
+            lappend report [list $port $domain [llength $chain] [dict size $leaves]]
         }
-        set tail [expr {$tail_load eq "" ? $tail_port : $tail_load}]
-        $tail disconnect
-        $tail connect $net
-
-        # buffers that repair put between two links
-        foreach name $old_nets {
+        foreach name [lsort -unique $old_nets] {
             set old [$block findNet $name]
             if {$old ne "NULL"} {
                 remove_idle_buffers $old
             }
         }
-        incr moved
-        puts [format "scan restitch: chain %s, %d registers over %d clock leaves" \
-                  $port [llength $order] [dict size $groups]]
+        puts [format "scan restitch: %s, %d registers under %d clock leaves in %d regions" \
+                  $domain [llength $flops] $leaf_count $region_count]
     }
-    return $moved
+    foreach line $report {
+        puts [format "scan restitch: chain %s on %-8s %5d flip-flops over %3d clock leaves" {*}$line]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Lockup latches
+# ----------------------------------------------------------------------------
+# Where a link's capturing register is clocked later than its launching one by
+# more than scan_lockup_skew at the fast corner, a latch that is open while
+# the clock is low joins them. It is clocked from the launching register's
+# own leaf net and holds the bit until the falling edge, half a cycle after
+# both registers have captured, so the link needs no hold padding and the
+# chain no extra cycle.
+proc leaf_arrival {flop scene} {
+    set pin [sta::find_pin "[$flop getName]/CLK"]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp {r [-\d.]+:([-\d.]+)} $text -> late]} {
+        error "scan lockup: no clock arrival at [$flop getName]/CLK"
+    }
+    return $late
+}
+
+proc insert_lockup_latches {scene} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::scan_lockup_cell]
+    set count  0
+    set worst  0.0
+    foreach port [concat {*}[dict values $::scan_chains]] {
+        set flops [lindex [trace_chain $block $port] 0]
+        set arrival {}
+        foreach flop $flops {
+            dict set arrival $flop [leaf_arrival $flop $scene]
+        }
+        set added 0
+        foreach launch [lrange $flops 0 end-1] capture [lrange $flops 1 end] {
+            if {![string match SDFH* [[$launch getMaster] getName]] ||
+                ![string match SDFH* [[$capture getMaster] getName]]} {
+                continue
+            }
+            set skew [expr {[dict get $arrival $capture] - [dict get $arrival $launch]}]
+            set worst [expr {max($worst, $skew)}]
+            if {$skew <= $::scan_lockup_skew} {
+                continue
+            }
+            set name "scan_lockup_${port}_$added"
+            set latch [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block "${name}_net"]
+            set scan_in [$capture findITerm SI]
+            [$latch findITerm D] connect [$scan_in getNet]
+            [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+            $scan_in disconnect
+            $scan_in connect $net
+            [$latch findITerm Q] connect $net
+            lassign [$launch getLocation] x y
+            $latch setOrient [$launch getOrient]
+            $latch setLocation [expr {$x + [[$launch getMaster] getWidth]}] $y
+            $latch setPlacementStatus PLACED
+            incr added
+        }
+        incr count $added
+        puts [format "scan lockup: chain %s, %d latches" $port $added]
+    }
+    puts [format "scan lockup: %d latches above %.1f ps, links up to %.1f ps late at %s" \
+              $count $::scan_lockup_skew $worst $scene]
+    return $count
 }
 
 # ----------------------------------------------------------------------------

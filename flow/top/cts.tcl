@@ -119,9 +119,16 @@ foreach {name parent place} $taps {
 # Sinks
 # ============================================================================
 # Each register and clock gate on clk joins the tap of its region, each bank the tap of its column.
-# A cell that stands in no region joins the nearest register tap. The registers behind each tap,
-# through its clock gates too, are noted for the balance.
+# A cell that stands in no region joins the nearest register tap. The registers behind each tap and
+# behind each clock gate are noted for the balance. Spare flip-flops and lockup latches are sinks
+# but not measured.
 set region_taps {west east spine_mid lane_lower lane_upper}
+set tap_gates   {}
+
+proc measured {inst} {
+    expr {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] &&
+          ![string match spare_* [$inst getName]] && ![string match scan_lockup_* [$inst getName]]}
+}
 
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
@@ -152,12 +159,18 @@ foreach iterm [$clock_net getITerms] {
     }
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set tap ${tap}_gated
+        set gate [$inst getName]
+        set gate_registers($gate) {}
         foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+            if {[measured [$load getInst]]} {
                 lappend tap_registers($tap) [[$load getInst] getName]/CLK
+                lappend gate_registers($gate) [[$load getInst] getName]/CLK
             }
         }
-    } else {
+        if {[llength $gate_registers($gate)]} {
+            dict lappend tap_gates $tap $gate
+        }
+    } elseif {[measured $inst]} {
         lappend tap_registers($tap) [$inst getName]/CLK
     }
     lappend tap_sinks($tap) $iterm
@@ -223,9 +236,9 @@ write_db $results/5_tree.odb
 # ============================================================================
 # Balance
 # ============================================================================
-# The register taps are brought to the latest one by buffers ahead of the tap. Each bank clock pin
-# is to lead the registers by the bank's own clock latency, midway between the early and late
-# values of its timing view, so that its registers and the top's switch together.
+# The clock gates of a tap are brought together first, then the taps. Each bank clock pin is to lead
+# the registers by the bank's own clock latency, midway between the early and late values of its
+# timing view, so that its registers and the top's switch together.
 proc arrival_text {scene pin} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     return $text
@@ -248,27 +261,53 @@ proc bank_latency {} {
 set bank_lead [bank_latency]
 puts [format "cts: bank clock latency %.1f ps" $bank_lead]
 
+proc mean_arrival {pins} {
+    set arrivals [lmap pin $pins { late_arrival $pin }]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
 proc tap_arrival {name} {
-    set arrivals [lmap pin $::tap_registers($name) { late_arrival $pin }]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set mean [mean_arrival $::tap_registers($name)]
     expr {[string match bank_* $name] ? $mean + $::bank_lead : $mean}
 }
 
-# The target is the latest tap as built. Buffers go ahead of each other tap until it is within half
-# a buffer's delay of the target, and the size of its last buffer then trims the rest.
-proc pad_tap {name target} {
-    lassign $::tap_place($name) x y
-    set arrival [tap_arrival $name]
+proc gate_arrival {gate} {
+    mean_arrival $::gate_registers($gate)
+}
+
+# The cell of a list that brings the arrival nearest to the target.
+proc trim_cell {inst masters measure target} {
+    set best_master [get_property [get_cells $inst] ref_name]
+    set best_miss   [expr {abs([{*}$measure] - $target)}]
+    foreach master $masters {
+        replace_cell $inst $master
+        estimate_parasitics -placement
+        set miss [expr {abs([{*}$measure] - $target)}]
+        if {$miss < $best_miss} {
+            set best_master $master
+            set best_miss   $miss
+        }
+    }
+    replace_cell $inst $best_master
+    estimate_parasitics -placement
+    {*}$measure
+}
+
+# Buffers go ahead of a load pin until its registers are within half a buffer's delay of the target,
+# and the size of the last buffer then trims the rest.
+proc pad_pin {name pin place measure target} {
+    lassign $place x y
+    set arrival [{*}$measure]
     set count   0
     set last    ""
-    while {$target - $arrival > 0 && $count < 12} {
+    while {$target - $arrival > $::pad_tolerance && $count < 12} {
         set before $arrival
         set last [get_full_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R \
-                      -load_pins [list clock_tap_$name/A] -location [list $x [expr {$y + 0.54 * (1 + $count % 4)}]] \
+                      -load_pins [list $pin] -location [list $x [expr {$y + 0.54 * (1 + $count % 4)}]] \
                       -buffer_name clock_delay_${name}_$count -net_name clock_delay_${name}_${count}_net]]
         lappend ::trunk_cells $last
         estimate_parasitics -placement
-        set arrival [tap_arrival $name]
+        set arrival [{*}$measure]
         incr count
         if {$arrival - $target > $target - $before} {
             break
@@ -277,31 +316,130 @@ proc pad_tap {name target} {
     if {$last eq ""} {
         return $arrival
     }
-    set best_master BUFx4_ASAP7_75t_R
-    set best_miss   [expr {abs($arrival - $target)}]
-    foreach master {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R} {
-        replace_cell $last $master
+    set arrival [trim_cell $last {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                                  BUFx8_ASAP7_75t_R} $measure $target]
+    set best_master [get_property [get_cells $last] ref_name]
+
+    # A last buffer that misses by more than its absence did comes out again.
+    if {abs($before - $target) < abs($arrival - $target)} {
+        remove_delay_buffer $last
         estimate_parasitics -placement
-        set miss [expr {abs([tap_arrival $name] - $target)}]
-        if {$miss < $best_miss} {
-            set best_master $master
-            set best_miss   $miss
-        }
+        set arrival [{*}$measure]
+        incr count -1
+        set best_master none
     }
-    replace_cell $last $best_master
-    estimate_parasitics -placement
-    set arrival [tap_arrival $name]
-    puts [format "cts: %-11s %d buffers ahead, last %s, %6.1f ps against %6.1f" $name $count $best_master $arrival $target]
+    puts [format "cts: %-16s %d buffers ahead, last %s, %6.1f ps against %6.1f" $name $count $best_master $arrival $target]
     return $arrival
 }
 
+proc remove_delay_buffer {name} {
+    set inst   [$::block findInst $name]
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $name]
+}
+
+# The cell of a list that gives the earliest arrival, if by half a picosecond or more.
+proc fastest_cell {inst masters measure} {
+    set best_master [get_property [get_cells $inst] ref_name]
+    set best        [{*}$measure]
+    foreach master $masters {
+        replace_cell $inst $master
+        estimate_parasitics -placement
+        set arrival [{*}$measure]
+        if {$arrival < $best - 0.5} {
+            set best_master $master
+            set best        $arrival
+        }
+    }
+    replace_cell $inst $best_master
+    estimate_parasitics -placement
+    puts [format "cts: %-16s %s, %6.1f ps" $inst $best_master $best]
+    return $best
+}
+
+set pad_tolerance 1.0
+
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+# Each clock gate's tree is built on its own, so the branches of one tap spread by up to 45 ps. The
+# latest branches get the strongest gate that speeds them, and buffers ahead of the gates' clock pins
+# then bring the earlier branches to the latest one. The root buffer of a branch's tree trims what a
+# whole buffer would overshoot.
+set gate_cells {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set root_cells {BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R
+                BUFx4_ASAP7_75t_R}
+
+proc gate_root {gate} {
+    set net [[[$::block findInst $gate] findITerm GCLK] getNet]
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; $iterm getInst }]
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+        return ""
+    }
+    [lindex $loads 0] getName
+}
+
+dict for {tap gates} $tap_gates {
+    if {[llength $gates] < 2} continue
+    set branch {}
+    foreach gate $gates {
+        dict set branch $gate [gate_arrival $gate]
+    }
+    set spread_before [expr {[tcl::mathfunc::max {*}[dict values $branch]] - [tcl::mathfunc::min {*}[dict values $branch]]}]
+    set sped {}
+    while {1} {
+        set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $branch] 0]
+        if {$latest in $sped} break
+        lappend sped $latest
+        dict set branch $latest [fastest_cell $latest $gate_cells [list gate_arrival $latest]]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $branch]]
+    set index 0
+    foreach gate $gates {
+        set inst  [$block findInst $gate]
+        set place [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]]]
+        set arrival [pad_pin ${tap}_$index $gate/CLK $place [list gate_arrival $gate] $target]
+        set root [gate_root $gate]
+        if {$target - $arrival > $pad_tolerance && $root ne ""} {
+            set arrival [trim_cell $root $root_cells [list gate_arrival $gate] $target]
+            puts [format "cts: %-16s root %s, %6.1f ps" ${tap}_$index [get_property [get_cells $root] ref_name] $arrival]
+        }
+        dict set branch $gate $arrival
+        incr index
+    }
+    set spread [expr {[tcl::mathfunc::max {*}[dict values $branch]] - [tcl::mathfunc::min {*}[dict values $branch]]}]
+    puts [format "cts: gates of %-11s %2d branches, spread %5.1f ps, was %5.1f ps" $tap [llength $gates] $spread $spread_before]
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+# The latest taps get larger tap buffers while that lowers the latest arrival, and the others are
+# then brought to it. A shorter insertion leaves less on-chip variation on the port paths, whose
+# budgets start from the mean arrival, and so fewer hold buffers there.
 set arrival {}
 foreach {name parent place} $taps {
     dict set arrival $name [tap_arrival $name]
 }
+set tap_cells {BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set sped {}
+while {1} {
+    set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $arrival] 0]
+    if {$latest in $sped} break
+    lappend sped $latest
+    dict set arrival $latest [fastest_cell clock_tap_$latest $tap_cells [list tap_arrival $latest]]
+}
 set target [tcl::mathfunc::max {*}[dict values $arrival]]
 foreach {name parent place} $taps {
-    dict set arrival $name [pad_tap $name $target]
+    dict set arrival $name [pad_pin $name clock_tap_$name/A $tap_place($name) [list tap_arrival $name] $target]
 }
 dict for {name time} $arrival {
     puts [format "cts: arrival %-11s %6.1f ps" $name $time]
@@ -312,6 +450,15 @@ foreach name $trunk_cells {
     set_dont_touch [get_cells $name]
     set_dont_touch [get_nets -of_objects [get_pins $name/Y]]
 }
+
+# ============================================================================
+# Scan chains along the tree
+# ============================================================================
+source flow/common/scan_stitch.tcl
+source $::env(SETTINGS)
+estimate_parasitics -placement
+restitch_by_clock_leaf
+insert_lockup_latches fast
 
 # ============================================================================
 # Port budgets against the built tree

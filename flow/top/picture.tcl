@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/kit.tcl
+source flow/common/scan_stitch.tcl
 read_def $::env(PICTURE_DEF)
 
 # ----------------------------------------------------------------------------
@@ -33,11 +34,16 @@ if {[info exists ::env(PICTURE_CONGESTION)]} {
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-# Cells, banks and regions; the supply grid would cover them.
+# Cells, banks and regions; the supply grid would cover them. Spare cells
+# stand out in a highlight colour, which needs the viewer's own session, so
+# the picture is taken inside it.
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2000}]
-save_image -width $width \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    -display_option {Instances/Physical/* false} \
-    -display_option {Misc/Regions true} \
-    $::env(PICTURE_PNG)
+gui::show {
+    select -type Inst -name $::spare_prefix* -highlight 4
+    save_image -width $::width \
+        -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} \
+        -display_option {Instances/Physical/* false} \
+        -display_option {Misc/Regions true} \
+        $::env(PICTURE_PNG)
+} false

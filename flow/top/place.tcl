@@ -15,6 +15,7 @@ if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/common/scan_stitch.tcl
+source flow/common/spares.tcl
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/groups.tcl
 
@@ -137,6 +138,7 @@ puts "lane repeaters: $repeaters"
 # Global placement
 # ============================================================================
 global_placement -timing_driven -routability_driven -density 0.60
+place_spares
 
 foreach inst [$block getInsts] {
     if {[string match lane_repeater_* [$inst getName]]} {

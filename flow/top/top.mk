@@ -73,7 +73,7 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_scan.odb flow/top/pdn.tcl
 	$(call top_stage,flow/top/pdn.tcl,,3_pdn)
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb flow/top/place.tcl flow/top/groups.tcl flow/top/settings.tcl \
-                         flow/common/scan_stitch.tcl
+                         flow/common/scan_stitch.tcl flow/common/spares.tcl
 	$(call top_stage,flow/top/place.tcl,,4_place)
 
 $(TOP_REPORTS)/timing.txt: $(TOP_DIR)/4_place.odb flow/top/report.tcl
@@ -96,7 +96,8 @@ TOP_BANK_FF   ?= $(BUILD)/svc_bank/views/svc_bank_ff.lib
 TOP_FINAL      = $(TOP_DIR)/final
 top_late_env   = TOP_SDC=$(TOP_SDC_FLOW) LIBS_FAST="$(call kit_libs,FF) $(TOP_BANK_FF)"
 
-$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_SDC_FLOW) $(TOP_SDC_FUNC) $(TOP_BANK_FF) flow/top/cts.tcl
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_SDC_FLOW) $(TOP_SDC_FUNC) $(TOP_BANK_FF) flow/top/cts.tcl \
+                       flow/common/scan_stitch.tcl flow/top/settings.tcl
 	$(call top_stage,flow/top/cts.tcl,$(top_late_env),5_cts)
 
 $(TOP_DIR)/6_global_route.odb: $(TOP_DIR)/5_cts.odb flow/top/global_route.tcl
