@@ -146,13 +146,13 @@ latest_db      = $(lastword $(sort $(wildcard $(1)/[0-9]_*.odb)))
 BANK_TARGET_DB ?= $(call latest_db,$(BANK_DIR))
 TOP_TARGET_DB  ?= $(call latest_db,$(TOP_DIR))
 
-# targets_db: level, database, stage
+# targets_db: level, database, stage, script (check_targets.tcl if none)
 define targets_db
 if [ -z "$(2)" ] || [ ! -s "$(2)" ]; then \
   echo "FAIL  check-targets  $(1): no database '$(2)'"; exit 1; \
 fi; \
-LEVEL=$(1) STAGE=$(3) INPUT_DB=$(2) $(PNR_RUN) -log $(CHECKS_DIR)/targets/$(1)_$(3).log scripts/check_targets.tcl \
-  < /dev/null > /dev/null; status=$$?; \
+LEVEL=$(1) STAGE=$(3) INPUT_DB=$(2) $(PNR_RUN) -log $(CHECKS_DIR)/targets/$(1)_$(3).log \
+  $(or $(4),scripts/check_targets.tcl) < /dev/null > /dev/null; status=$$?; \
 grep -h 'check-targets' $(CHECKS_DIR)/targets/$(1)_$(3).log; \
 if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECKS_DIR)/targets/$(1)_$(3).log; then \
   echo "FAIL  check-targets  $(1): the script stopped (see $(CHECKS_DIR)/targets/$(1)_$(3).log)"; \
@@ -164,6 +164,7 @@ endef
 check-targets:
 	@status=0; \
 	$(checks_make) check-targets-layout || status=1; \
+	$(checks_make) check-targets-hold check-targets-clock || status=1; \
 	python3 scripts/targets_signoff.py --signoff $(SIGNOFF_DIR) $(BANK) $(TOP) || status=1; \
 	exit $$status
 
@@ -176,6 +177,21 @@ check-targets-layout:
 	( $(call targets_db,top,$(TOP_TARGET_DB),final) ) || status=1; \
 	exit $$status
 
+# Hold repair cells of each level by class.
+.PHONY: check-targets-hold check-targets-clock
+check-targets-hold:
+	@mkdir -p $(CHECKS_DIR)/targets
+	@status=0; \
+	( $(call targets_db,bank,$(BANK_TARGET_DB),hold,scripts/hold_cells.tcl) ) || status=1; \
+	( $(call targets_db,top,$(TOP_TARGET_DB),hold,scripts/hold_cells.tcl) ) || status=1; \
+	exit $$status
+
+# Skew of clk at SS, with both levels' routed netlists and parasitics read
+# flat.
+check-targets-clock:
+	@mkdir -p $(CHECKS_DIR)
+	@$(flat_env) scripts/flat_timing.sh clock
+
 # The CI flow places the bank only.
 check-floorplan-targets:
 	@mkdir -p $(CHECKS_DIR)/targets
@@ -184,9 +200,10 @@ check-floorplan-targets:
 # ============================================================================
 # Flat timing across the hierarchy
 # ============================================================================
+flat_env = PNR_RUN="$(PNR_RUN)" TOP=$(TOP) BANK=$(BANK) CHECKS_DIR=$(CHECKS_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+           VIEWS_DIR=$(HANDOFF_DIR) BANK_DB=$(call latest_db,$(BANK_DIR)) TOP_DB=$(call latest_db,$(TOP_DIR)) \
+           LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_ESTIMATE="$(LIBS_SS) $(TOP_BANK_LIB)" \
+           SDC=$(TOP_SDC_FUNC) MACRO=fakeregfile_128x64 PLATFORM_DIR=$(PLATFORM_DIR)
+
 check-flat-timing:
-	@PNR_RUN="$(PNR_RUN)" TOP=$(TOP) BANK=$(BANK) CHECKS_DIR=$(CHECKS_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) VIEWS_DIR=$(HANDOFF_DIR) \
-	BANK_DB=$(call latest_db,$(BANK_DIR)) TOP_DB=$(call latest_db,$(TOP_DIR)) \
-	LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_ESTIMATE="$(LIBS_SS) $(TOP_BANK_LIB)" \
-	SDC=$(TOP_SDC_FUNC) MACRO=fakeregfile_128x64 PLATFORM_DIR=$(PLATFORM_DIR) \
-	  scripts/flat_timing.sh
+	@$(flat_env) scripts/flat_timing.sh

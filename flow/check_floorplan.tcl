@@ -135,8 +135,8 @@ judge pin_sides [expr {![llength $off_edge]}] \
 # Scan chains
 # ----------------------------------------------------------------------------
 # Each chain is traced from its scan input through buffers, delay cells and
-# inverters, which repair may put on a link, to the next scan input pin,
-# until it reaches its scan output port.
+# inverters, which repair may put on a link, and through lockup latches, to
+# the next scan input pin, until it reaches its scan output port.
 proc chain_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -149,10 +149,13 @@ proc chain_loads {net} {
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst]
             }
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-            set out [[$inst findITerm Y] getNet]
-            if {$out ne "NULL"} {
-                lappend found {*}[chain_loads $out]
+        } else {
+            set output [link_output $inst $iterm]
+            if {$output ne "" && [$output getNet] ne "NULL"} {
+                if {[string match DLL* $master]} {
+                    lappend found [list latch $inst]
+                }
+                lappend found {*}[chain_loads [$output getNet]]
             }
         }
     }
@@ -166,8 +169,9 @@ proc chain_loads {net} {
 
 set on_chains 0
 set chain_faults {}
+set latches {}
 set scan_flops [llength [lmap inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} continue
     set inst
 }]]
 dict for {domain ports} $scan_chains {
@@ -187,6 +191,12 @@ dict for {domain ports} $scan_chains {
                 if {[lindex $load 0] ne "port" || ![string match scan_out* [lindex $load 1]]} continue
                 lindex $load 1
             }]
+            foreach load $loads {
+                if {[lindex $load 0] eq "latch"} {
+                    dict set latches [lindex $load 1] 1
+                    dict set clocks [clock_source [[lindex $load 1] findITerm CLK]] 1
+                }
+            }
             if {[llength $flops] == 1 && ![llength $outs]} {
                 set flop [lindex $flops 0]
                 if {[dict exists $seen $flop]} {
@@ -222,8 +232,15 @@ set chain_count [llength [concat {*}[dict values $scan_chains]]]
 if {$on_chains != $scan_flops} {
     lappend chain_faults "$on_chains of $scan_flops scan flip-flops on chains"
 }
+set lockups [llength [lmap inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} continue
+    set inst
+}]]
+if {[dict size $latches] != $lockups} {
+    lappend chain_faults "[dict size $latches] of $lockups lockup latches on chains"
+}
 judge scan_chains [expr {![llength $chain_faults]}] \
-    "$chain_count chains, $on_chains flip-flops, at most $scan_chain_limit a chain [join $chain_faults {; }]"
+    "$chain_count chains, $on_chains flip-flops, [dict size $latches] lockup latches, at most $scan_chain_limit a chain [join $chain_faults {; }]"
 
 # ----------------------------------------------------------------------------
 # Routing layers

@@ -139,6 +139,194 @@ if {$::env(LEVEL) eq "top"} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Spare cells are named by group (spare_<group>_<kind>_<index>). A group
+# stands at the centre of the bounding box of its gates and tie cell. Every
+# logic cell, that is neither physical, a clock cell (one that drives a clock
+# net) nor a spare, must lie within reach of a group: 15 um in a bank and
+# 30 um at the top. Spare flip-flops must hang on a clock leaf, so a clock
+# buffer drives their CLK net, and stay off the chains with D, SI and SE on
+# a tie cell. At the top their leaf must come from a register tap.
+source flow/common/scan_stitch.tcl
+set spare_reach [expr {$::env(LEVEL) eq "bank" ? 15.0 : 30.0}]
+
+proc driver_of {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# The instances from a clock pin up to the clock port.
+proc clock_path {iterm} {
+    set path {}
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq ""} {
+            break
+        }
+        lappend path $driver
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} {
+            set iterm [$driver findITerm CLK]
+        }
+        if {$iterm eq "NULL"} {
+            break
+        }
+    }
+    return $path
+}
+
+set spare_kinds  {}
+set spare_boxes  {}
+set spare_cells  0
+set spare_area   0.0
+set spare_flops  {}
+set spare_faults {}
+set logic_cells  {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    if {[string match $spare_prefix* [$inst getName]]} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+        dict incr spare_kinds $name
+        if {![regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> group]} {
+            lappend spare_faults "[$inst getName] has no group number"
+            continue
+        }
+        if {[string match SDF* $name]} {
+            lappend spare_flops $inst
+            continue
+        }
+        if {![$inst isDoNotTouch]} {
+            lappend spare_faults "[$inst getName] is not dont_touch"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match TIE* $name] &&
+                [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend spare_faults "[$inst getName] drives [$net getName]"
+            }
+        }
+        set box [$inst getBBox]
+        if {[dict exists $spare_boxes $group]} {
+            lassign [dict get $spare_boxes $group] x0 y0 x1 y1
+            dict set spare_boxes $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                              [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        } else {
+            dict set spare_boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        continue
+    }
+    if {[$master isBlock] || [$master isFiller] || [string match FILLER* $name] || [string match DECAP* $name] ||
+        [string match TAPCELL* $name] || ![string match CORE* [$master getType]] ||
+        [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} {
+        continue
+    }
+    set clock 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock 1
+        }
+    }
+    if {!$clock} {
+        lappend logic_cells $inst
+    }
+}
+
+set centres {}
+dict for {group box} $spare_boxes {
+    lassign $box x0 y0 x1 y1
+    lappend centres [list $group [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+
+set farthest      0.0
+set farthest_cell ""
+set farthest_from ""
+if {[llength $centres]} {
+    foreach inst $logic_cells {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest ""
+        foreach centre $centres {
+            set distance [expr {hypot([lindex $centre 1] - $x, [lindex $centre 2] - $y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set group   [lindex $centre 0]
+            }
+        }
+        if {$nearest > $farthest} {
+            set farthest      $nearest
+            set farthest_cell [$inst getName]
+            set farthest_from $spare_prefix$group
+        }
+    }
+}
+set farthest [expr {$farthest / $dbu}]
+
+# Global placement leaves cells where legalization will move them, so a
+# placed level (STAGE placed) is not held to the reach.
+set placed [expr {[info exists ::env(STAGE)] && $::env(STAGE) eq "placed"}]
+set reached [expr {$placed || $farthest <= $spare_reach}]
+set cell_share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
+judge [expr {[llength $centres] && $reached && ![llength $spare_faults]}] spares \
+    [format "%s: %d groups, %d cells (%.1f um2, %.1f%% of the cell area), farthest of %d logic cells %s at %.2f um from %s, reach %.0f um from the centre of a group's gates %s" \
+         $::env(LEVEL) [llength $centres] $spare_cells $spare_area $cell_share [llength $logic_cells] \
+         $farthest_cell $farthest $farthest_from $spare_reach \
+         "[expr {$placed ? {(not judged when placed) } : {}}][join [lrange $spare_faults 0 4] {; }]"]
+dict for {name count} $spare_kinds {
+    puts [format "      check-targets  %-12s %s: %4d %s" spare_kind $::env(LEVEL) $count $name]
+}
+
+# A placed level has no tree yet, so there the clock port must drive them.
+set leaves {}
+set flop_faults {}
+foreach flop $spare_flops {
+    set clock [[$flop findITerm CLK] getNet]
+    if {$placed} {
+        if {$clock eq "NULL" || [lsearch -exact [lmap bterm [$clock getBTerms] { $bterm getName }] clk] < 0} {
+            lappend flop_faults "[$flop getName] is not on the clk port"
+        } else {
+            dict incr leaves "clk port"
+        }
+    }
+    set path [clock_path [$flop findITerm CLK]]
+    set leaf [lindex $path 0]
+    if {!$placed && ($leaf eq "" || [llength [$clock getBTerms]] || [$clock getSigType] ne "CLOCK")} {
+        lappend flop_faults "[$flop getName] is not on a clock leaf"
+        continue
+    }
+    set tap [lsearch -inline -glob [lmap inst $path { $inst getName }] clock_tap_*]
+    if {[string match clock_tap_bank_* $tap]} {
+        lappend flop_faults "[$flop getName] hangs on $tap"
+    }
+    if {!$placed} {
+        dict incr leaves [expr {$tap eq "" ? "leaf" : $tap}]
+    }
+    foreach pin {D SI SE} {
+        set driver [driver_of [[$flop findITerm $pin] getNet]]
+        if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]]} {
+            lappend flop_faults "[$flop getName]/$pin is not tied"
+        }
+    }
+    if {[$flop isDoNotTouch]} {
+        lappend flop_faults "[$flop getName] is dont_touch"
+    }
+}
+judge [expr {[llength $spare_flops] && ![llength $flop_faults]}] spare_flops \
+    [format "%s: %d spare flip-flops, clocked from %s, with D, SI and SE tied %s" $::env(LEVEL) \
+         [llength $spare_flops] [join [lmap {name count} $leaves { format "%s %d" $name $count }] ", "] \
+         [join [lrange $flop_faults 0 4] "; "]]
+
 if {$failures} {
     exit 1
 }

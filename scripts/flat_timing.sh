@@ -3,14 +3,24 @@
 # flat_timing.sh : inputs and sessions of the flat timing check
 # ============================================================================
 # Settings come from checks.mk through the environment.
+# With the argument clock it gives the clock skew targets instead, as
+# check-targets lines, from one session at the slow corner.
 set -uo pipefail
 
+mode=${1:-timing}
+if [ "$mode" = clock ]; then
+    check=check-targets
+    dir=$CHECKS_DIR/flat_clock
+else
+    check=check-flat-timing
+    dir=$CHECKS_DIR/flat
+fi
+
 fail() {
-    echo "FAIL  check-flat-timing  $*"
+    echo "FAIL  $check  $*"
     exit 1
 }
 
-dir=$CHECKS_DIR/flat
 rm -rf "$dir"
 mkdir -p "$dir"
 notes=()
@@ -35,14 +45,19 @@ level_inputs() {
         echo "$exported $spef/SS.spef $spef/FF.spef extracted"
         return
     fi
-    [ -n "$db" ] && [ -s "$db" ] || return 1
+    [ -n "$db" ] && [ -s "$db" ] && [ "$mode" != clock ] || return 1
     INPUT_DB=$db OUTPUT_SPEF=$dir/${name}_estimate.spef OUTPUT_NETLIST=$dir/$name.v LIBS="$LIBS_ESTIMATE" \
         $PNR_RUN -log "$dir/${name}_estimate.log" scripts/estimate_spef.tcl < /dev/null > /dev/null || return 1
     echo "$dir/$name.v $dir/${name}_estimate.spef $dir/${name}_estimate.spef estimated"
 }
 
-bank=$(level_inputs "$BANK" "$BANK_DB") || fail "$BANK: no sign-off export and no database '$BANK_DB'"
-top=$(level_inputs "$TOP" "$TOP_DB") || fail "$TOP: no sign-off export and no database '$TOP_DB'"
+if [ "$mode" = clock ]; then
+    missing="no hand-off views and no sign-off export with extracted parasitics"
+else
+    missing="no sign-off export and no database"
+fi
+bank=$(level_inputs "$BANK" "$BANK_DB") || fail "$BANK: $missing ('$VIEWS_DIR/$BANK', '$BANK_DB')"
+top=$(level_inputs "$TOP" "$TOP_DB") || fail "$TOP: $missing ('$VIEWS_DIR/$TOP', '$TOP_DB')"
 read -r bank_netlist bank_ss bank_ff bank_kind <<< "$bank"
 read -r top_netlist top_ss top_ff top_kind <<< "$top"
 
@@ -68,6 +83,54 @@ session() {
     SDC=$SDC PROPAGATED=$propagated REPORT_DIR=$dir \
         $PNR_RUN -log "$dir/flat_$corner.log" scripts/flat_timing.tcl < /dev/null > /dev/null
 }
+
+# ----------------------------------------------------------------------------
+# Clock skew
+# ----------------------------------------------------------------------------
+# Clock arrivals are judged on routed layouts only, since estimated wires
+# or an ideal clock would give a skew that no layout has.
+if [ "$mode" = clock ]; then
+    own_limit=${SKEW_OWN_LIMIT:-60}
+    tree_limit=${SKEW_TREE_LIMIT:-139.3}
+    session SS "clock" "$LIBS_SS" "$bank_ss" "$top_ss"
+    session_status=$?
+    declare -A span count mean
+    for group in own bank tree spare lockup; do
+        line=$(grep -h "^flat: SS clock $group " "$dir/flat_SS.log")
+        read -r _ _ _ _ _ count[$group] _ _ _ _ _ span[$group] _ mean[$group] _ <<< "$line"
+        [ -n "${count[$group]}" ] || count[$group]=none
+    done
+    if [ $session_status -ne 0 ] || [ "${count[own]}" = none ] || [ "${count[tree]:-0}" = 0 ] \
+       || [ -z "${span[own]}" ] || [ -z "${span[tree]}" ]; then
+        grep -h -m3 -E '^Error|\[ERROR' "$dir/flat_SS.log"
+        fail "clock_skew: no clock arrivals (see $dir/flat_SS.log)"
+    fi
+    grep -h "^flat: SS clock \(own\|tree\|bank\) " "$dir/flat_SS.log" | sed 's/^flat: /      check-targets  clock_skew   /'
+    status=0
+    judge_span() {
+        local item=$1 span=$2 limit=$3 text=$4
+        if awk "BEGIN { exit !($span <= $limit) }"; then
+            echo "PASS  check-targets  $item $text, limit $limit ps"
+        else
+            echo "FAIL  check-targets  $item $text, limit $limit ps"
+            status=1
+        fi
+    }
+    judge_span "clock_skew  " "${span[own]}" "$own_limit" \
+        "clk at SS: $TOP's own ${count[own]} registers span ${span[own]} ps, insertion ${mean[own]} ps"
+    judge_span "clock_span  " "${span[tree]}" "$tree_limit" \
+        "clk at SS: whole tree, ${count[tree]} registers of $TOP and 8 x $BANK flat, spans ${span[tree]} ps"
+    for group in spare lockup; do
+        if [ "${count[$group]}" = 0 ] || [ "${count[$group]}" = none ]; then
+            echo "      check-targets  clock_skew   clk at SS: no $group cells on clk"
+        else
+            echo "      check-targets  clock_skew   clk at SS: ${count[$group]} $group cells span ${span[$group]} ps, mean ${mean[$group]} ps, not counted"
+        fi
+    done
+    echo "      check-targets  clock_skew   netlists and parasitics from: $BANK $bank_kind, $TOP $top_kind; arrivals in $dir/clock_SS.txt"
+    exit $status
+fi
+
 session SS "setup hold" "$LIBS_SS" "$bank_ss" "$top_ss" &
 slow=$!
 session FF "hold" "$LIBS_FF" "$bank_ff" "$top_ff" &

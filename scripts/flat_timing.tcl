@@ -75,6 +75,7 @@ set boundary [lmap pin [get_pins -of_objects $banks] {
 set report $::env(REPORT_DIR)/paths_$corner.txt
 file delete $report
 foreach check $checks {
+    if {$check eq "clock"} continue
     set delay [expr {$check eq "setup" ? "max" : "min"}]
     set wns [worst_slack -$delay]
     set tns [total_negative_slack -$delay]
@@ -90,4 +91,68 @@ foreach check $checks {
     report_checks -path_delay $delay -group_path_count 3 -fields {slew cap} -digits 1 >> $report
     report_checks -path_delay $delay -through $boundary -group_path_count 5 -sort_by_slack -fields {slew cap} \
         -digits 1 >> $report
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+# The latency of each clk register, midway between its early and late
+# arrival as sign-off takes it, in four groups: the top's own registers,
+# the banks' registers, spare flip-flops and lockup latches.
+proc register_group {pin} {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set leaf [lindex [split $name /] end]
+    if {[string match spare_* $leaf]} {
+        return spare
+    }
+    if {[string match scan_lockup_* $leaf]} {
+        return lockup
+    }
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+        return ""
+    }
+    foreach bank $::bank_names {
+        if {[string equal -length [string length $bank/] $bank/ $name]} {
+            return bank
+        }
+    }
+    return own
+}
+
+if {"clock" in $checks} {
+    set bank_names [lmap bank $banks { get_full_name $bank }]
+    set head "(clk ^) r "
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set group [register_group $pin]
+        if {$group eq ""} continue
+        with_output_to_variable text [list report_arrival -digits 3 $pin]
+        set at [string first $head $text]
+        if {$at < 0} continue
+        if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            error "flat: arrival at [get_full_name $pin] not understood"
+        }
+        dict lappend arrivals $group [list [expr {($early + $late) / 2}] [get_full_name $pin]]
+    }
+    if {[dict exists $arrivals own] && [dict exists $arrivals bank]} {
+        dict set arrivals tree [concat [dict get $arrivals own] [dict get $arrivals bank]]
+    }
+    set file [open $::env(REPORT_DIR)/clock_$corner.txt w]
+    foreach group {own bank tree spare lockup} {
+        if {![dict exists $arrivals $group]} {
+            puts "flat: $corner clock $group count 0"
+            continue
+        }
+        set sorted [lsort -real -index 0 [dict get $arrivals $group]]
+        lassign [lindex $sorted 0] low low_pin
+        lassign [lindex $sorted end] high high_pin
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $sorted { lindex $entry 0 }]] / [llength $sorted]}]
+        puts [format "flat: %s clock %s count %d min %.1f max %.1f span %.1f mean %.1f earliest %s latest %s" \
+                  $corner $group [llength $sorted] $low $high [expr {$high - $low}] $mean $low_pin $high_pin]
+        foreach entry $sorted {
+            puts $file [format "%-6s %8.1f %s" $group {*}$entry]
+        }
+    }
+    close $file
 }

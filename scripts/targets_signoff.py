@@ -7,14 +7,24 @@ against its share. The specification's limit holds for the sum of the drops
 of both levels, which no single run sees. Clock skew and insertion delay are
 printed for each level and each clock, in mode func at the slow corner;
 sign-off judges them against its port window.
+Hold at the fast corner is split into scan links and functional paths from
+sign-off's endpoint tables. Power in the workload at the typical corner,
+total and clock network, is held to release 1.1's; the top's figure takes
+the banks in, whose timing views carry no power.
 A level without a whole sign-off run fails as not run."""
 
 import argparse
+import csv
 import json
 import pathlib
 import sys
 
 IR_LIMIT_PCT = 3.0
+
+# Release 1.1 (run 16), total power at TT in the workload; the top's own
+# cells with eight banks.
+POWER_1_1_MW = {"svc_bank": 49.7, "svc_top": 404.0}
+HOLD_1_1_PS = {"svc_bank": 13.7, "svc_top": 13.5}
 
 
 def report(folder, name):
@@ -50,6 +60,76 @@ def clock_lines(data):
     return sorted(lines)
 
 
+def endpoint_class(pin):
+    """Scan link for a scan input, a lockup latch or a bank's scan input."""
+    leaf = pin.rpartition("/")[2]
+    cell = pin.rpartition("/")[0].rpartition("/")[2]
+    if leaf == "SI" or leaf.startswith("scan_in") or cell.startswith("scan_lockup_"):
+        return "scan link"
+    return "functional"
+
+
+def worst_hold(folder, name, corner="FF"):
+    """Worst hold slack in ps of each class, with its endpoint and mode.
+    Scan links count in every mode, functional paths in mode func only."""
+    worst = {}
+    found = False
+    for mode in ("func", "shift"):
+        table = pathlib.Path(folder) / name / "timing" / mode / corner / "sta.tsv"
+        if not table.is_file():
+            return None, f"no {table}"
+        rows = 0
+        with table.open() as handle:
+            for row in csv.reader(handle, delimiter="\t"):
+                if len(row) < 6 or row[0] != "slack" or row[1] != "min":
+                    continue
+                rows += 1
+                try:
+                    slack = 1000 * float(row[4])
+                except ValueError:
+                    return None, f"{table}: slack '{row[4]}' not understood"
+                kind = endpoint_class(row[5])
+                if kind == "functional" and mode != "func":
+                    continue
+                if kind not in worst or slack < worst[kind][0]:
+                    worst[kind] = (slack, row[5], mode)
+        found |= rows > 0
+    if not found or len(worst) < 2:
+        return None, "hold endpoints of both classes not found"
+    return worst, ""
+
+
+def power_figures(data, folder, name, bank):
+    """Total and clock network power in mW, with the banks at the top."""
+    figures = data.get("figures", {})
+    check = data.get("checks", {}).get("power")
+    if check is None:
+        return None, "power not run"
+    if "power_mw" not in figures or "clock_power_mw" not in figures:
+        errors = [item.get("text", "") for item in check.get("items", []) if item.get("status") != "pass"]
+        return None, f"power {check.get('status', 'failed')}: " + ("; ".join(errors) or "no power figures")
+    total, clock = figures["power_mw"], figures["clock_power_mw"]
+    table = pathlib.Path(folder) / name / "power" / "instances.tsv"
+    if not table.is_file():
+        return None, f"no {table}"
+    with table.open() as handle:
+        banks = sum(1 for row in csv.reader(handle, delimiter="\t") if len(row) > 1 and row[1] == bank)
+    text = ""
+    if banks and figures.get("macro_power_mw", 0.0) == 0.0:
+        data_bank, why = report(folder, bank)
+        if data_bank is None:
+            return None, f"{banks} banks without power, and {why}"
+        bank_power, why = power_figures(data_bank, folder, bank, bank)
+        if bank_power is None:
+            return None, f"{banks} banks without power, and {bank}: {why}"
+        bank_figures = {"power_mw": bank_power[0], "clock_power_mw": bank_power[1]}
+        text = (f" ({total:.2f} mW own and {banks} x {bank_figures['power_mw']:.2f} mW of {bank},"
+                f" clock {clock:.2f} + {banks} x {bank_figures['clock_power_mw']:.2f} mW)")
+        total += banks * bank_figures["power_mw"]
+        clock += banks * bank_figures["clock_power_mw"]
+    return (total, clock, text), ""
+
+
 def line(ok, item, text):
     print(f"{'PASS' if ok else 'FAIL':5} check-targets  {item:12} {text}")
     return ok
@@ -59,7 +139,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", required=True, help="sign-off output folder")
     parser.add_argument("levels", nargs="+", help="configuration names, partition first")
+    parser.add_argument("--power-limit", nargs=2, action="append", default=[], metavar=("LEVEL", "MW"),
+                        help="a level's power limit in place of release 1.1's")
+    parser.add_argument("--hold-limit", type=float, default=0.0, help="least hold slack at FF, ps")
     args = parser.parse_args()
+    power_limits = dict(POWER_1_1_MW, **{name: float(value) for name, value in args.power_limit})
+    bank = args.levels[0]
 
     passed = True
     drops = []
@@ -87,6 +172,31 @@ def main():
                            f" limit: sign-off's port window")
         else:
             passed &= line(False, "clock", f"{name}: no clock figures, timing not run")
+
+        # Hold at FF by class
+        worst, why = worst_hold(args.signoff, name)
+        if worst is None:
+            passed &= line(False, "hold_class", f"{name}: {why}")
+        else:
+            for kind in ("scan link", "functional"):
+                slack, pin, mode = worst[kind]
+                passed &= line(slack >= args.hold_limit, "hold_class",
+                               f"{name}: worst {kind} at FF {slack:+.1f} ps ({mode}, {pin}),"
+                               f" limit {args.hold_limit:+.1f} ps; 1.x {HOLD_1_1_PS.get(name, 0):+.1f} ps on a scan link")
+
+        # Power at TT
+        power, why = power_figures(data, args.signoff, name, bank)
+        if power is None:
+            passed &= line(False, "power", f"{name}: {why}")
+        else:
+            total, clock, text = power
+            limit = power_limits.get(name)
+            if limit is None:
+                passed &= line(False, "power", f"{name}: no release 1.1 figure")
+            else:
+                passed &= line(total <= limit, "power",
+                               f"{name}: {total:.1f} mW at TT in the workload, clock network {clock:.1f} mW{text};"
+                               f" limit {limit:.1f} mW" + (" (release 1.1)" if limit == POWER_1_1_MW.get(name) else ""))
 
     if missing:
         passed &= line(False, "ir_split", "; ".join(missing) + "; "

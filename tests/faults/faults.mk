@@ -4,9 +4,9 @@
 
 FAULTS_DIR := $(BUILD)/faults
 
-.PHONY: check-faults check-array-fault check-ir-split-fault
+.PHONY: check-faults check-array-fault check-ir-split-fault check-spare-prefix-fault
 
-check-faults: check-array-fault check-ir-split-fault
+check-faults: check-array-fault check-ir-split-fault check-spare-prefix-fault
 
 # ----------------------------------------------------------------------------
 # Array wrapper without same-row forwarding
@@ -61,4 +61,33 @@ check-ir-split-fault:
 	  echo "PASS  check-ir-split-fault  expected failure: $$(grep -m1 '^$(IR_FAULT_WORDS)' $$log)"; \
 	else \
 	  cat $$log; echo "FAIL  check-ir-split-fault  no '$(IR_FAULT_WORDS)' line (see $$log)"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Spare flip-flop without its prefix
+# ----------------------------------------------------------------------------
+# The chain check runs on two copies of the placed bank: one with a spare scan
+# flip-flop as the spare groups leave it, which must pass, and one where that
+# flip-flop has lost its prefix, which the chain count must fail.
+SPARE_FAULT_DIR   := $(FAULTS_DIR)/spare_prefix
+SPARE_FAULT_WORDS := scan flip-flops on chains
+
+spare_fault_run = INPUT_DB=$(BANK_DIR)/5_place.odb OUTPUT_DB=$(SPARE_FAULT_DIR)/$(1).odb SPARE_CASE=$(1) \
+  $(PNR_RUN) -log $(SPARE_FAULT_DIR)/$(1)_edit.log tests/faults/spare_prefix.tcl < /dev/null > /dev/null \
+  || { tail -5 $(SPARE_FAULT_DIR)/$(1)_edit.log; echo "FAIL  check-spare-prefix-fault  $(1) copy not written"; exit 1; }; \
+  INPUT_DB=$(SPARE_FAULT_DIR)/$(1).odb $(bank_env) $(PNR_RUN) -log $(SPARE_FAULT_DIR)/$(1).log flow/check_floorplan.tcl \
+  < /dev/null > /dev/null
+
+check-spare-prefix-fault: $(BANK_DIR)/5_place.odb
+	@rm -rf $(SPARE_FAULT_DIR)
+	@mkdir -p $(SPARE_FAULT_DIR)
+	@$(call spare_fault_run,kept) || { grep -E "^(FAIL|Error)" $(SPARE_FAULT_DIR)/kept.log; \
+	  echo "FAIL  check-spare-prefix-fault  the chain check fails with the prefix kept"; exit 1; }
+	@if $(call spare_fault_run,lost); then \
+	  echo "FAIL  check-spare-prefix-fault  the chain check passed with a spare flip-flop off the chains"; exit 1; \
+	elif grep -q "^FAIL  scan_chains .*$(SPARE_FAULT_WORDS)" $(SPARE_FAULT_DIR)/lost.log; then \
+	  echo "PASS  check-spare-prefix-fault  expected failure: $$(grep -o '[0-9]* of [0-9]* $(SPARE_FAULT_WORDS)' $(SPARE_FAULT_DIR)/lost.log)"; \
+	else \
+	  grep -E "^(FAIL|Error)" $(SPARE_FAULT_DIR)/lost.log; \
+	  echo "FAIL  check-spare-prefix-fault  no '$(SPARE_FAULT_WORDS)' failure (see $(SPARE_FAULT_DIR)/lost.log)"; exit 1; \
 	fi
