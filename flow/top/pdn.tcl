@@ -43,6 +43,23 @@ foreach x $bank_x {
     }
 }
 set m7_offset [expr {fmod([lindex $bank_x 0] + $bank_vdd_x - $core_x, $strap_pitch)}]
+set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
+
+# Straps over a bank narrow from its first result pin eastwards.
+set strap_width  0.544
+set narrow_width 0.288
+set second_x     [expr {$bank_vdd_x + 6.5}]
+set bank_master  [[ord::get_db] findMaster svc_bank]
+set result_start [expr {[$bank_master getWidth] / double($dbu)}]
+foreach mterm [$bank_master getMTerms] {
+    if {[$mterm getIoType] ne "OUTPUT" || ![regexp {^(rsp|wake|wt)_} [$mterm getName]]} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set result_start [expr {min($result_start, [$box xMin] / double($dbu))}]
+        }
+    }
+}
+set first_pairs  [expr {int(floor(($result_start - $bank_vdd_x - $strap_width / 2) / $strap_pitch)) + 1}]
 
 # ============================================================================
 # Core grid
@@ -55,9 +72,36 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 0.513
 
-# upper straps, over the banks too
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $strap_pitch \
-    -spacing [expr {$strap_pitch / 2 - 0.544}] -offset $m7_offset
+# Upper straps, over the banks too. Below and above each bank's result pins
+# they narrow as the bank grid's straps do, so that a result wire that comes
+# down over the bank between two narrow straps runs on into the strip or the
+# spine on the same track. With full-width straps there every such wire had
+# to step aside at the bank's edge, where only M7 is free, and the edge's
+# routing cells stayed over capacity.
+set pair_x $m7_offset
+set runs   {}
+while {$pair_x + $strap_pitch / 2 < $core_width} {
+    set width $strap_width
+    foreach x $bank_x {
+        set narrow_from [expr {$x - $core_x + $bank_vdd_x + $first_pairs * $strap_pitch - 0.1}]
+        set narrow_to   [expr {$x - $core_x + [$bank_master getWidth] / double($dbu)}]
+        if {$pair_x >= $narrow_from && $pair_x < $narrow_to} {
+            set width $narrow_width
+        }
+    }
+    if {[llength $runs] && [lindex $runs end 1] == $width} {
+        lset runs end 2 [expr {[lindex $runs end 2] + 1}]
+    } else {
+        lappend runs [list $pair_x $width 1]
+    }
+    set pair_x [expr {$pair_x + $strap_pitch}]
+}
+foreach run $runs {
+    lassign $run offset width count
+    add_pdn_stripe -grid core -layer M7 -width $width -pitch $strap_pitch \
+        -spacing [expr {$strap_pitch / 2 - $width}] -offset $offset -number_of_straps $count
+}
+puts "core grid: M7 in [llength $runs] runs of pairs, [llength [lsearch -all -index 1 $runs $narrow_width]] of them narrow"
 # M8 and M9 carry the supply alone and are nearly covered by it: straps of the greatest width that
 # the layers allow (2 um), 1 um apart. At 1.6 um every 10.8 um the thin M9 spread the banks' current
 # poorly, and the drop under the banks reached 5% at the bumps' 43.2 um pitch.
@@ -89,20 +133,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # first result pin, and east of it the first pair keeps its places but narrows to 0.288 um, the
 # width of the M6 straps, which covers about one routing cell of M7 instead of two. The straps
 # nearest the bank's middle keep their full width.
-set strap_width  0.544
-set narrow_width 0.288
-set second_x     [expr {$bank_vdd_x + 6.5}]
-set bank_master  [[ord::get_db] findMaster svc_bank]
-set result_start [expr {[$bank_master getWidth] / double($dbu)}]
-foreach mterm [$bank_master getMTerms] {
-    if {[$mterm getIoType] ne "OUTPUT" || ![regexp {^(rsp|wake|wt)_} [$mterm getName]]} continue
-    foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-            set result_start [expr {min($result_start, [$box xMin] / double($dbu))}]
-        }
-    }
-}
-set first_pairs  [expr {int(floor(($result_start - $bank_vdd_x - $strap_width / 2) / $strap_pitch)) + 1}]
 set second_pairs [expr {int(floor(($result_start - $second_x - $strap_pitch / 2 - $strap_width / 2) / $strap_pitch)) + 1}]
 
 define_pdn_grid -name bank -macro -cells {^svc_bank$} -voltage_domains CORE -starts_with POWER
