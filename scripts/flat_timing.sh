@@ -143,7 +143,7 @@ fast_status=$?
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-# More than 1% of the instances driving a net without parasitics means that a
+# More than 1% of the instances driving a loaded net without parasitics means that a
 # file does not belong to its netlist.
 status=0
 for expected in "SS setup" "SS hold" "FF hold"; do
@@ -164,7 +164,7 @@ for expected in "SS setup" "SS hold" "FF hold"; do
         verdict=FAIL
         why=", parasitics do not match the netlists"
     fi
-    echo "$verdict  check-flat-timing  $corner $check: WNS $wns ps, TNS $tns ps, $unannotated drivers without parasitics$why; worst bank crossing $crossing"
+    echo "$verdict  check-flat-timing  $corner $check: WNS $wns ps, TNS $tns ps, $unannotated loaded drivers without parasitics$why; worst bank crossing $crossing"
     [ $verdict = PASS ] || status=1
 done
 [ $slow_status -eq 0 ] && [ $fast_status -eq 0 ] || status=1

@@ -63,6 +63,19 @@ if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated] ||
 }
 set instances [llength [get_cells -hierarchical *]]
 
+# Spare gates drive nets without loads, which carry no parasitics.
+set unloaded 0
+foreach pin [lrange [split [string trim $annotation] "\n"] 1 end] {
+    set pin [string trim $pin]
+    if {$pin eq "" || [string match Found* $pin]} continue
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]] -filter direction==input]
+    if {![llength $loads]} {
+        incr unloaded
+    }
+}
+set unannotated [expr {$unannotated - $unloaded}]
+puts "flat: $corner $unloaded drivers without loads and without parasitics"
+
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
