@@ -135,15 +135,14 @@ proc register_group {pin} {
 
 if {"clock" in $checks} {
     set bank_names [lmap bank $banks { get_full_name $bank }]
-    set head "(clk ^) r "
     set arrivals {}
     foreach pin [all_registers -clock_pins] {
         set group [register_group $pin]
         if {$group eq ""} continue
         with_output_to_variable text [list report_arrival -digits 3 $pin]
-        set at [string first $head $text]
-        if {$at < 0} continue
-        if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        # A lockup latch opens on the falling edge, and its pin reports that edge.
+        if {![regexp {\(clk [\^v]\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            if {[string first "(clk" $text] < 0} continue
             error "flat: arrival at [get_full_name $pin] not understood"
         }
         dict lappend arrivals $group [list [expr {($early + $late) / 2}] [get_full_name $pin]]
