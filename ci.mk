@@ -116,7 +116,7 @@ signoff-top:
 IMAGE_CONVERT ?= convert
 
 .PHONY: pictures
-pictures: doc/img/svc_top.png doc/img/svc_bank.png
+pictures: doc/img/svc_top.png doc/img/svc_bank.png doc/img/svc_bank_placed.png
 
 doc/img/svc_top.png: $(TOP_DIR)/$(TOP)_routed.png
 	$(IMAGE_CONVERT) $< -resize 640x -colors 64 $@
@@ -124,3 +124,6 @@ doc/img/svc_top.png: $(TOP_DIR)/$(TOP)_routed.png
 doc/img/svc_bank.png: $(BANK_DIR)/$(BANK)_routed.png
 	$(IMAGE_CONVERT) $< -resize 480x -colors 64 $@
 
+# The placed bank, with its spare groups marked.
+doc/img/svc_bank_placed.png: $(BANK_DIR)/$(BANK)_placed.png
+	$(IMAGE_CONVERT) $< -resize 480x -colors 64 $@

@@ -48,7 +48,34 @@ set core_width [expr {[[$block getCoreArea] dx] / double($dbu)}]
 # Straps over a bank narrow from its first result pin eastwards.
 set strap_width  0.544
 set narrow_width 0.288
-set second_x     [expr {$bank_vdd_x + 6.5}]
+
+# The second pair's VSS strap goes as near the bank's middle as it can stand, 0.8 um clear of the
+# first pair's straps and with its VDD partner clear of them too.
+set first_straps [list $bank_vdd_x [expr {$bank_vdd_x + $strap_pitch / 2}]]
+set middle       [expr {fmod([[[ord::get_db] findMaster svc_bank] getWidth] / double($dbu) / 2, $strap_pitch)}]
+set second_vss   ""
+for {set step 0} {$step < 100} {incr step} {
+    set vss [expr {$step * $strap_pitch / 100.0}]
+    set vdd [expr {fmod($vss + $strap_pitch / 2, $strap_pitch)}]
+    set clear 1
+    foreach x $first_straps {
+        foreach y [list $vss $vdd] {
+            set gap [expr {abs($x - $y)}]
+            if {min($gap, $strap_pitch - $gap) < 0.8} {
+                set clear 0
+            }
+        }
+    }
+    set off [expr {abs($vss - $middle)}]
+    set off [expr {min($off, $strap_pitch - $off)}]
+    if {$clear && ($second_vss eq "" || $off < $best_off)} {
+        set second_vss $vss
+        set best_off   $off
+    }
+}
+set second_x [expr {fmod($second_vss + $strap_pitch / 2, $strap_pitch)}]
+puts [format "bank grid: second pair VDD at %.2f um, VSS at %.2f um, %.2f um from the bank's middle" \
+          $second_x $second_vss $best_off]
 set bank_master  [[ord::get_db] findMaster svc_bank]
 set result_start [expr {[$bank_master getWidth] / double($dbu)}]
 foreach mterm [$bank_master getMTerms] {
@@ -121,9 +148,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ============================================================================
 # The banks bring their supplies out on M6 straps. M7 straps at the bank's own offsets replace the
 # core grid's over each bank, join the M6 straps at each crossing and rise to M8. A second strap of
-# each net, VDD at 9 um and VSS at 4 um in each pitch, puts a crossing of either net within a micron
-# of the bank's middle: sign-off feeds a hardened block there on one of its M6 straps, and with the
-# first straps alone that point lay 5.6 um from a VSS crossing and dropped 2.7%.
+# each net puts a crossing of either net within a micron of the bank's middle: sign-off feeds a
+# hardened block there on one of its M6 straps, and with the first straps alone that point lay
+# 5.6 um from a VSS crossing and dropped 2.7%. Fixed at 9 um (VDD) and 4 um (VSS) in each pitch, the
+# VSS strap lay 1.08 um from the middle of the 2.0 bank, and the VSS drop reached 1.51%.
 #
 # Over the bank's result pins the top keeps its M7 as free as the bank's supply points allow. The
 # result wires leave the bank on M5 pins at its spine edge, four to a routing cell, and rise on M7
@@ -148,6 +176,54 @@ add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid bank -layers {M7 M8}
 
 pdngen
+
+# The narrow straps need their narrow width only where result wires cross a bank's edge. Elsewhere
+# in the strips and the spine they get their full width back as a second shape over the first,
+# which keeps the drop inside the banks where the full straps left it. A strip of edge_clearance
+# stays narrow at each bank edge.
+set edge_clearance 1.2
+set narrow_dbu     [expr {round($narrow_width * $dbu)}]
+set half_full      [expr {round($strap_width * $dbu / 2)}]
+set clearance      [expr {round($edge_clearance * $dbu)}]
+set bank_boxes     {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "svc_bank"} {
+        set box [$inst getBBox]
+        lappend bank_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set widened 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7" || [$box getDX] != $narrow_dbu} continue
+            set x0 [$box xMin]
+            set x1 [$box xMax]
+            set y0 [$box yMin]
+            set y1 [$box yMax]
+            set over_bank 0
+            foreach bank $bank_boxes {
+                lassign $bank bx0 by0 bx1 by1
+                if {$x1 <= $bx0 || $x0 >= $bx1} continue
+                if {$y0 >= $by0 && $y1 <= $by1} {
+                    set over_bank 1
+                }
+                if {abs($y0 - $by1) <= $clearance} {
+                    set y0 [expr {$by1 + $clearance}]
+                }
+                if {abs($y1 - $by0) <= $clearance} {
+                    set y1 [expr {$by0 - $clearance}]
+                }
+            }
+            if {$over_bank || $y1 <= $y0} continue
+            set center [expr {($x0 + $x1) / 2}]
+            odb::dbSBox_create $swire [$box getTechLayer] [expr {$center - $half_full}] $y0 \
+                [expr {$center + $half_full}] $y1 STRIPE
+            incr widened
+        }
+    }
+}
+puts "core grid: $widened narrow M7 straps widened away from the bank edges"
 
 # ============================================================================
 # Bump points
