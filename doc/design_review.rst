@@ -282,3 +282,85 @@ Interface Specification*, section 4.4. The sustained workload hands one-unit sem
 over under contention (bench run ``workload``). The routed 1.0 netlist keeps
 no single net for the expected-value compare, so the ECO builds the compare
 again beside the atomic stage (run 16).
+
+4. Findings on the release 2.0 plan
+===================================
+
+The plan for release 2.0 (both levels laid out again from sources with
+ACQUIRE in them, scan chains by clock leaf, balanced clock gates and spare
+cells) was reviewed against the requirements, the released scripts and the
+run records before the layouts were made. The lockup latch was found sound in
+both modes, since it opens half a period after the launching edge. The
+following table gives each finding, its severity, the fix and its cover. Runs
+19 to 23 are the layout records of 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - N1
+     - high
+     - Latches placed only where a chain changes tap miss the links that
+       carry the scan hold cells. Each entry of the two response queues has
+       its own clock gate, so a link from one entry to the next passes
+       between two gated branches of the same tap (77 ps of skew on the
+       worst such link in 1.x). A re-stitch by leaf without region order
+       once raised global-route overflow from about 900 to 2,907 edges.
+     - After the tree each level re-cuts its chains by region, clock gate
+       and leaf, and a ``DLLx1`` lockup latch clocked from the launching
+       register's own leaf joins two neighbours whose leaves differ at FF by
+       more than the scan input's 20 ps hold margin. The stitch's tracing
+       and both chain checks pass through latches (*SVC Specification*,
+       section 13).
+     - The scan shift check through all 46 chains of the 2.0 layouts, the
+       count of hold cells on scan links at the top (105, limit 300) and
+       the top's global route (run 21).
+   * - N2
+     - medium
+     - The taps are already padded to the latest one, and the spread lies
+       among the gated branches inside a tap, whose trees are not
+       balanced. A latch clocked from the tap's net, or a spare flip-flop
+       far from a register leaf, would widen the skew.
+     - The clock-gate outputs of a tap are balanced against each other
+       before the taps are padded. Latches take the launching register's
+       leaf, the top's spare flip-flops stand only in the register
+       regions, and the top's own registers are measured apart from the
+       whole tree.
+     - The targets script's two skew figures at SS, flat: the top's own
+       registers 47.4 ps (limit 60) and the whole tree 80.4 ps (limit
+       139.3), and flat hold at FF +12.2 ps (run 22).
+   * - N3
+     - medium
+     - A total of 2,000 hold cells ignores the cells that the locked
+       minimum delays of 0 force on port paths (about 1,160 for the request
+       bits and 664 before outputs in 1.x).
+     - Hold cells are counted by class. Scan links are held to 300, and
+       port paths and other paths to the 1.x top classed the same way.
+     - The targets script's classes: 105 scan link, 897 port path and 643
+       other at the top, against 1,548 and 690 for the 1.x top rebuilt from
+       its commit (run 21).
+   * - N4
+     - medium
+     - Spare scan flip-flops outside the chains stop the stitch, which takes
+       every scan flip-flop by its clock, and fail the CI chain check, which
+       wants every scan flip-flop on a chain.
+     - Spare flip-flops carry the prefix ``spare_``, which the stitch and
+       both chain checks skip, and section 13 of the specification states
+       the exception.
+     - The CI chain check and the scan shift check with the spares in, and
+       a planted fault that renames a spare so that the chain check must
+       fail (``check-spare-prefix-fault``, run 20).
+   * - N5
+     - low
+     - The lock now holds the 1.1 testbench and reference model, which the
+       commits of releases 1.0 and 1.1 do not carry, so their sign-off with
+       today's lock beside them fails the lock check.
+     - Releases 1.0 and 1.1 are rebuilt from their commits without today's
+       lock beside them, and their layouts are compared with the released
+       ones.
+     - The README's release section.

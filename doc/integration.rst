@@ -953,7 +953,74 @@ a cell swapped in each netlist, a SPEF net removed or renamed, an SDC port or
 reference pin misnamed, an arc shifted by 10 or 20 ps, and a pin's arcs
 removed from the SS or FF view.
 
-11. Known limits
+11. Spare cells
+===============
+
+Both levels carry spare-cell groups for metal-only changes. A group holds the
+cells of the following table, all of regular threshold. Every gate input and
+the flip-flops' ``D``, ``SI`` and ``SE`` are tied low by the group's tie cell,
+and every output drives a net without loads. The gates, the tie cell and
+their nets are kept from the optimizer. The spare flip-flops hang on the
+nearest leaf of their level's ``clk`` tree, and stay off the scan chains until
+an ECO takes one (*SVC Specification*, section 13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell
+     - In a group
+     - In a bank (18 groups)
+     - At the top (50 groups)
+   * - ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``
+     - 2 each
+     - 36 each
+     - 100 each
+   * - ``XOR2x2``, ``AOI22x1``, ``OAI22x1``, ``AO21x1``, ``BUFx4``
+     - 1 each
+     - 18 each
+     - 50 each
+   * - ``TIELOx1``
+     - 1
+     - 18
+     - 50
+   * - ``SDFHx1`` (scan flip-flop)
+     - 2
+     - 36
+     - 76, in 38 groups
+
+The groups stand on a square grid over the rows, 18 um in a bank and 36 um
+at the top, so that every logic cell lies within 15 um of a group in a bank
+and within 30 um at the top (12.6 um and 27.1 um as built). At the top, spare
+flip-flops stand only in the west and east regions and in the strips, near
+register leaves. Spares take 36.5 um2 in a bank and 92.6 um2 at the top. They
+count in the bank's utilization and not in the cell counts of the README.
+
+Each spare's name is ``spare_<group>_<kind>_<index>``, its tie cell's
+``spare_<group>_tie`` and the tie net ``spare_<group>_low``. The following
+query, run on a level's routed database, lists every spare with its cell and
+place in um.
+
+::
+
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        puts [format "%-22s %-22s %9.3f %9.3f" [$inst getName] \
+                  [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+
+A metal-only change disconnects the chosen spare's inputs from the tie net
+and its output from its empty net, and connects them to the logic that it
+joins. The tie net and the output nets are kept from the optimizer, so that
+mark must be cleared on them before they are edited. A spare flip-flop taken
+into use joins a chain in metal, between two neighbours on its clock leaf,
+and loses its ``spare_`` prefix, so that the chain check counts it. Only the
+changed nets are then routed again.
+
+12. Known limits
 ================
 
 The following points bound what the figures above can be taken for.
@@ -966,10 +1033,10 @@ The following points bound what the figures above can be taken for.
   drop) is an estimate.
 - DRC ran on the sign-off command's drawn sample of windows, in the bank and
   at the top. Markers in rules that stock blocks also break were not judged.
-- The top's global route ends with 23 gcell edges over their adjusted
-  capacity by one track each, all with free tracks, at the east mouth of the
-  spine, at the result strips' edges and in the spine (run 14). Detailed
-  routing is clean.
+- The top's global route ends with 4 gcell edges over their adjusted
+  capacity by one track each, all with free tracks, at the east corners of
+  the last bank column and in the strips (run 23). Detailed routing is
+  clean.
 - The kit has one set of extraction rules, so the slow and fast SPEF carry
   the same wire parasitics.
 - The IR drop is static, with ideal supplies at the points of section 9.2.
