@@ -1075,3 +1075,36 @@ to E3.
   every BUSY request is. An ACQUIRE that needs an entry that is not free
   returns BUSY with value 0, as the *SVC Interface Specification*, section
   6.3, gives (E3).
+
+15. Spare cells
+===============
+
+Each bank and the top carry spare-cell groups for metal-only changes,
+inserted after global placement on a square grid over the rows. A group
+holds two each of INV, NAND2, NOR2 and AND2, one each of XOR2, AOI22, OAI22,
+AO21 and BUFx4, a tie cell and two scan flip-flops. Every input is tied low
+and every output is open. The gates are kept from the optimizer, and the
+flip-flops hang on the nearest leaf of their level's ``clk`` tree and stay
+off the chains (section 13). At the top, spare flip-flops stand only in the
+west and east regions and in the strips, near register leaves.
+
+The groups must reach the logic as the following table gives. Spares count in
+the bank's utilization of 53% and not in the cell counts. The spare map and
+its use are given in the *SVC Integration Notes*, section 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``svc_bank``
+     - ``svc_top``
+   * - Largest distance from a logic cell to a group of gates
+     - 15 um
+     - 30 um
+   * - Grid pitch
+     - 18 um
+     - 36 um
+   * - Groups, as built
+     - 18
+     - 50
