@@ -165,7 +165,8 @@ check-targets:
 	@status=0; \
 	$(checks_make) check-targets-layout || status=1; \
 	$(checks_make) check-targets-hold check-targets-clock || status=1; \
-	python3 scripts/targets_signoff.py --signoff $(SIGNOFF_DIR) $(BANK) $(TOP) || status=1; \
+	python3 scripts/targets_signoff.py --signoff $(SIGNOFF_DIR) --route-log $(TOP_LOGS)/6_global_route.log \
+	  $(BANK) $(TOP) || status=1; \
 	exit $$status
 
 # The layout's targets alone, without the sign-off figures, for a planted

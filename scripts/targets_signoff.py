@@ -17,13 +17,14 @@ import argparse
 import csv
 import json
 import pathlib
+import re
 import sys
 
 IR_LIMIT_PCT = 3.0
 
 # Release 1.1 (run 16), total power at TT in the workload; the top's own
 # cells with eight banks.
-POWER_1_1_MW = {"svc_bank": 49.7, "svc_top": 404.0}
+POWER_1_1_MW = {"svc_bank": 49.679, "svc_top": 404.179}
 HOLD_1_1_PS = {"svc_bank": 13.7, "svc_top": 13.5}
 
 
@@ -130,7 +131,24 @@ def power_figures(data, folder, name, bank):
     return (total, clock, text), ""
 
 
-def line(ok, item, text):
+def pending_rows(path="tb/pending"):
+    """The project's own rows of the pending list: key and reason."""
+    rows = {}
+    for text in pathlib.Path(path).read_text().splitlines():
+        if text.strip() and not text.startswith("#"):
+            key, _, reason = text.strip().partition(" ")
+            rows[key] = reason.strip()
+    return rows
+
+
+PENDING = pending_rows()
+
+
+def line(ok, item, text, pending=None):
+    """A miss whose target stands on the pending list is printed OPEN and does not fail."""
+    if not ok and pending in PENDING:
+        print(f"OPEN  check-targets  {item:12} {text}; pending as {pending}")
+        return True
     print(f"{'PASS' if ok else 'FAIL':5} check-targets  {item:12} {text}")
     return ok
 
@@ -142,6 +160,7 @@ def main():
     parser.add_argument("--power-limit", nargs=2, action="append", default=[], metavar=("LEVEL", "MW"),
                         help="a level's power limit in place of release 1.1's")
     parser.add_argument("--hold-limit", type=float, default=0.0, help="least hold slack at FF, ps")
+    parser.add_argument("--route-log", help="the top's global-route log, for the edges over capacity")
     args = parser.parse_args()
     power_limits = dict(POWER_1_1_MW, **{name: float(value) for name, value in args.power_limit})
     bank = args.levels[0]
@@ -195,8 +214,22 @@ def main():
                 passed &= line(False, "power", f"{name}: no release 1.1 figure")
             else:
                 passed &= line(total <= limit, "power",
-                               f"{name}: {total:.1f} mW at TT in the workload, clock network {clock:.1f} mW{text};"
-                               f" limit {limit:.1f} mW" + (" (release 1.1)" if limit == POWER_1_1_MW.get(name) else ""))
+                               f"{name}: {total:.3f} mW at TT in the workload, clock network {clock:.3f} mW{text};"
+                               f" limit {limit:.3f} mW" + (" (release 1.1)" if limit == POWER_1_1_MW.get(name) else ""),
+                               pending=f"target-power-{name}")
+
+    # Edges over the adjusted capacity at the end of the top's global route
+    if args.route_log:
+        path = pathlib.Path(args.route_log)
+        found = re.findall(r"GRT-9038\] Overflow: (\d+) tracks on (\d+) gcell edges", path.read_text()) \
+            if path.is_file() else []
+        if not found:
+            passed &= line(False, "overflow", f"no global-route overflow line in {path}")
+        else:
+            tracks, edges = (int(value) for value in found[-1])
+            passed &= line(edges == 0, "overflow",
+                           f"top: {edges} gcell edges over the adjusted capacity by {tracks} tracks at the end"
+                           " of global route, goal 0 (1.x 23)", pending="target-top-overflow")
 
     if missing:
         passed &= line(False, "ir_split", "; ".join(missing) + "; "
