@@ -32,7 +32,7 @@ same clock tree, from the stage that it changed.
    * - 3: a whole second global route after repair, rounds not cut short
      - 5
      - no
-   * - second M7 pair moved to the bank's middle, for the IR drop (commit after 4343d85)
+   * - second M7 pair moved to the bank's middle, for the IR drop (commit 7c3dd52)
      - 11
      - yes, the IR limit is the specification's
 

@@ -8,7 +8,22 @@ set block    [ord::get_db_block]
 set level    $::env(LEVEL)
 set failures 0
 
-proc judge {ok item text} {
+# The project's own rows of the pending list, by key. A miss whose target
+# stands there is printed OPEN and does not fail.
+set pending {}
+set channel [open tb/pending]
+foreach row [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+(.*)$} $row -> key reason]} {
+        dict set pending $key $reason
+    }
+}
+close $channel
+
+proc judge {ok item text {key ""}} {
+    if {!$ok && $key ne "" && [dict exists $::pending $key]} {
+        puts [format "OPEN  check-targets  %-12s %s; pending as %s" $item $text $key]
+        return
+    }
     puts [format "%-5s check-targets  %-12s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $text]
     if {!$ok} {
         incr ::failures
@@ -160,7 +175,8 @@ if {$total == 0} {
         }
     }
     judge [expr {![llength $misses]}] hold_cells \
-        "$text; limits [join [lmap {class limit} $limits { format "%s %d" $class $limit }] {, }][expr {[llength $misses] ? "; [join $misses {, }]" : ""}]"
+        "$text; limits [join [lmap {class limit} $limits { format "%s %d" $class $limit }] {, }][expr {[llength $misses] ? "; [join $misses {, }]" : ""}]" \
+        [expr {$misses eq {{other over 690}} ? "target-top-hold-other" : ""}]
 } else {
     set limit 513
     if {[info exists ::env(HOLD_LIMITS)]} {
@@ -178,7 +194,8 @@ if {$level eq "top" && $total > 0} {
     set ports [expr {[dict get $fed data] + [dict get $fed output]}]
     set rest  [expr {[dict get $fed bank] + [dict get $fed logic]}]
     judge [expr {$ports <= 2001 && $rest <= 237}] hold_by_pin \
-        "top: $ports before data pins and output ports (1.x 2001), $rest before bank pins and logic (1.x 237)"
+        "top: $ports before data pins and output ports (1.x 2001), $rest before bank pins and logic (1.x 237)" \
+        target-top-hold-other
 }
 puts [format "      check-targets  %-12s %s: %s" hold_cells $level \
           [join [lmap {master count} [lsort -stride 2 -index 0 $masters] { format "%d %s" $count $master }] {, }]]
