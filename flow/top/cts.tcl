@@ -473,7 +473,9 @@ estimate_parasitics -placement
 # ============================================================================
 repair_design
 repair_timing -setup -setup_margin 60
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 15 -setup_margin 60
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -7,6 +7,7 @@ set reports $::env(TOP_REPORTS)
 
 source flow/common/kit.tcl
 source flow/common/report.tcl
+source $::env(SETTINGS)
 read_db $results/5_cts.odb
 set_thread_count $::env(THREADS)
 set_dont_use $::env(DONT_USE)
@@ -39,7 +40,9 @@ report_stage $reports/6_global_route_before.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 50
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 12 -setup_margin 50
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
 check_placement -verbose

@@ -177,54 +177,6 @@ add_pdn_connect -grid bank -layers {M7 M8}
 
 pdngen
 
-# The narrow straps need their narrow width only where result wires cross a bank's edge. Elsewhere
-# in the strips and the spine they get their full width back as a second shape over the first,
-# which keeps the drop inside the banks where the full straps left it. A strip of edge_clearance
-# stays narrow at each bank edge.
-set edge_clearance 1.2
-set narrow_dbu     [expr {round($narrow_width * $dbu)}]
-set half_full      [expr {round($strap_width * $dbu / 2)}]
-set clearance      [expr {round($edge_clearance * $dbu)}]
-set bank_boxes     {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "svc_bank"} {
-        set box [$inst getBBox]
-        lappend bank_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-set widened 0
-foreach net [list [$block findNet VDD] [$block findNet VSS]] {
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7" || [$box getDX] != $narrow_dbu} continue
-            set x0 [$box xMin]
-            set x1 [$box xMax]
-            set y0 [$box yMin]
-            set y1 [$box yMax]
-            set over_bank 0
-            foreach bank $bank_boxes {
-                lassign $bank bx0 by0 bx1 by1
-                if {$x1 <= $bx0 || $x0 >= $bx1} continue
-                if {$y0 >= $by0 && $y1 <= $by1} {
-                    set over_bank 1
-                }
-                if {abs($y0 - $by1) <= $clearance} {
-                    set y0 [expr {$by1 + $clearance}]
-                }
-                if {abs($y1 - $by0) <= $clearance} {
-                    set y1 [expr {$by0 - $clearance}]
-                }
-            }
-            if {$over_bank || $y1 <= $y0} continue
-            set center [expr {($x0 + $x1) / 2}]
-            odb::dbSBox_create $swire [$box getTechLayer] [expr {$center - $half_full}] $y0 \
-                [expr {$center + $half_full}] $y1 STRIPE
-            incr widened
-        }
-    }
-}
-puts "core grid: $widened narrow M7 straps widened away from the bank edges"
-
 # ============================================================================
 # Bump points
 # ============================================================================

@@ -58,3 +58,12 @@ set scan_bin_width       40
 set scan_gate_detour     20
 set scan_lockup_cell     DLLx1_ASAP7_75t_R
 set scan_lockup_skew     20
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# The kit's delay cells, barred with the other thin cells, give three times a
+# small buffer's delay in the same area. They are freed for hold padding
+# alone, as in the bank. With buffers only, the repair at global route once
+# put 1,201 cells on 45 endpoints.
+set hold_cells           {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

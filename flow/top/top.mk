@@ -100,7 +100,7 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_SDC_FLOW) $(TOP_SDC_FUNC) $(T
                        flow/common/scan_stitch.tcl flow/top/settings.tcl
 	$(call top_stage,flow/top/cts.tcl,$(top_late_env),5_cts)
 
-$(TOP_DIR)/6_global_route.odb: $(TOP_DIR)/5_cts.odb flow/top/global_route.tcl
+$(TOP_DIR)/6_global_route.odb: $(TOP_DIR)/5_cts.odb flow/top/global_route.tcl flow/top/settings.tcl
 	$(call top_stage,flow/top/global_route.tcl,$(top_late_env),6_global_route)
 
 $(TOP_FINAL)/$(TOP).def: $(TOP_DIR)/6_global_route.odb flow/top/route.tcl
