@@ -21,8 +21,11 @@ set_input_delay {*}$core_edge -min 0   [get_ports scan_en]
 # the budget that the functional mode sets.
 set_multicycle_path -setup 8 -from [get_ports scan_en]
 set_multicycle_path -hold  7 -from [get_ports scan_en]
-set_multicycle_path -setup 8 -from [all_registers] -to [get_pins -hierarchical */SI]
-set_multicycle_path -hold  7 -from [all_registers] -to [get_pins -hierarchical */SI]
+#
+# A lockup latch opens on the falling edge, and the functional mode times its path to the next scan
+# input over half a period, so links that a latch launches keep their single-cycle checks here.
+set_multicycle_path -setup 8 -from [all_registers -edge_triggered] -to [get_pins -hierarchical */SI]
+set_multicycle_path -hold  7 -from [all_registers -edge_triggered] -to [get_pins -hierarchical */SI]
 
 # The enable also reaches the ring_clk registers, where the crossing bound of one core period would
 # stand in for those eight periods.

@@ -35,6 +35,9 @@ same clock tree, from the stage that it changed.
    * - second M7 pair moved to the bank's middle, for the IR drop (commit 7c3dd52)
      - 11
      - yes, the IR limit is the specification's
+   * - delay cells freed for the top's hold repair (commit 2208b7a, run 24)
+     - 3
+     - yes
 
 Attempt 1 took away a cause. Two edges of capacity 1 sat at the south edges
 of banks 0 and 2, on result wires that come down over the bank on M7 to the
@@ -53,12 +56,13 @@ the strips (attempt 2). A whole second route after repair let every net move
 again, reached 2 edges after 23 rounds and ended at 5 (attempt 3).
 
 The IR fix of the same day moved the second strap pair over each bank, so the
-result wires' tracks over the banks moved too, and the final layout ends with
-11 edges, each over by one track with free tracks, mostly in the strips at
-x = 335.7 and 208.6 um. Detailed routing is clean (sign-off's routing and DRC
-checks pass). The goal stays open, with 11 edges in the release and 4 as the
-best layout seen, and is listed as pending.
+result wires' tracks over the banks moved too, and that layout ended with 11
+edges. The last change of the layout, delay cells freed for the top's hold
+repair (run 24), took about 1,200 cells out of the strips and the east region,
+and the release layout ends with 3 edges, each over by one track with free
+tracks. Detailed routing is clean (sign-off's routing and DRC checks pass).
+The goal stays open, with 3 edges, and is listed as pending.
 
 ::
 
-    [INFO GRT-9038] Overflow: 11 tracks on 11 gcell edges, 0 edges short of tracks.
+    [INFO GRT-9038] Overflow: 3 tracks on 3 gcell edges, 0 edges short of tracks.

@@ -236,6 +236,58 @@ estimates. Each run has a record of its own under its number.
      - as run 17
      - 0
      - as run 17
+   * - 19
+     - e546824
+     - svc_bank, svc_top
+     - 2.0 sources with the 1.x flow; the re-stitch moved the bank's reset
+       tree, equiv and crossings failed
+     - +145.9 (global route stage) / not run
+     - 0
+     - +17.1 (global route stage) / not run
+     - 0 / 25 edges
+     - not run
+     - 2,152 (stage) / not run
+   * - 20
+     - 4343d85
+     - svc_bank, svc_top
+     - spare-cell groups at both levels
+     - +158.9 / +98.2
+     - 0
+     - +16.2 / +14.1
+     - 0 / 4 edges
+     - 0
+     - 2,188 / 3,431
+   * - 21
+     - 4343d85
+     - svc_bank, svc_top
+     - chains re-stitched by clock leaf, lockup latches; hold cells by class
+     - as run 20
+     - 0
+     - as run 20
+     - as run 20
+     - 0
+     - as run 20
+   * - 22
+     - 96def5b
+     - svc_top
+     - clock gates of each tap balanced; skew measured flat
+     - as run 20
+     - 0
+     - flat +12.2
+     - as run 20
+     - 0
+     - as run 20
+   * - 23
+     - 7c3dd52
+     - svc_top
+     - edges over capacity at global route: straps narrowed at the bank
+       edges, two attempts not kept; second strap pair moved for IR
+     - +67.0 (stage)
+     - 0
+     - +13.3 (stage)
+     - 11 edges (3 in run 24)
+     - not run
+     - n/a
 
 The records are *Run 01: first synthesis and wake depth*, *Run 02: first top
 placements*, *Run 03: routed bank and its first sign-off*, *Run 04: routed top
@@ -249,5 +301,8 @@ spine at the top's global route*, *Run 13: the bank re-closed on the macro's
 corner factors* and *Run 14: the top re-closed on the new bank views and
 result straps*, *Run 15: release 1.0 from a clean checkout*, *Run 16:
 ACQUIRE as an ECO on the routed 1.0 bank*, *Run 17: release 1.1 from a
-clean checkout* and *Run 18: merges and the replacement guard on every
-queue entry*.
+clean checkout*, *Run 18: merges and the replacement guard on every
+queue entry*, *Run 19: first layout from the 2.0 sources, a moved reset
+tree*, *Run 20: spare-cell groups at both levels*, *Run 21: scan chains by
+clock leaf, with lockup latches*, *Run 22: clock gates of each tap balanced
+at the top* and *Run 23: edges over capacity at the top's global route*.
