@@ -38,6 +38,9 @@ same clock tree, from the stage that it changed.
    * - delay cells freed for the top's hold repair (commit 2208b7a, run 24)
      - 3
      - yes
+   * - single-cycle checks on latch-launched scan links in the flow (run 24)
+     - 7
+     - yes, a latch's link failed setup in flat timing without it
 
 Attempt 1 took away a cause. Two edges of capacity 1 sat at the south edges
 of banks 0 and 2, on result wires that come down over the bank on M7 to the
@@ -57,12 +60,14 @@ again, reached 2 edges after 23 rounds and ended at 5 (attempt 3).
 
 The IR fix of the same day moved the second strap pair over each bank, so the
 result wires' tracks over the banks moved too, and that layout ended with 11
-edges. The last change of the layout, delay cells freed for the top's hold
-repair (run 24), took about 1,200 cells out of the strips and the east region,
-and the release layout ends with 3 edges, each over by one track with free
-tracks. Detailed routing is clean (sign-off's routing and DRC checks pass).
-The goal stays open, with 3 edges, and is listed as pending.
+edges. Delay cells freed for the top's hold repair took about 1,200 cells out
+of the strips and the east region, and that layout ended with 3 edges. The
+last change, single-cycle checks kept on the links that a lockup latch
+launches (run 24), moved the repair again, and the release layout ends with
+7 edges, each over by one track with free tracks. Detailed routing is clean
+(sign-off's routing and DRC checks). The goal stays open, with 7 edges in the
+release and 3 as the best layout seen, and is listed as pending.
 
 ::
 
-    [INFO GRT-9038] Overflow: 3 tracks on 3 gcell edges, 0 edges short of tracks.
+    [INFO GRT-9038] Overflow: 7 tracks on 7 gcell edges, 0 edges short of tracks.

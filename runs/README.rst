@@ -285,7 +285,7 @@ estimates. Each run has a record of its own under its number.
      - +67.0 (stage)
      - 0
      - +13.3 (stage)
-     - 11 edges (3 in run 24)
+     - 11 edges (7 in run 24)
      - not run
      - n/a
 

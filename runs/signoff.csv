@@ -1,22 +1,22 @@
 name,figure,value
-svc_bank,bench_cycles,2048
+svc_bank,bench_cycles,3759
 svc_bank,bench_latency_max_cycles,9
 svc_bank,bench_latency_min_cycles,9
 svc_bank,bench_ops_per_cycle,2
 svc_bank,bench_wakes_per_cycle,1
-svc_bank,cell_area_um2,2147.44
-svc_bank,core_area_um2,7421.1
-svc_bank,die_area_um2,7804.62
+svc_bank,cell_area_um2,2187.96
+svc_bank,core_area_um2,7334.32
+svc_bank,die_area_um2,7715.74
 svc_bank,excepted_endpoints,280
 svc_bank,exceptions,8
-svc_bank,hold_slack_ns,0.013671
+svc_bank,hold_slack_ns,0.016165
 svc_bank,max_delays_ns,1.176
 svc_bank,period_ns,1.176
-svc_bank,power_mw,49.5658
-svc_bank,setup_slack_ns,0.138254
-svc_bank,synth_cells,9687
+svc_bank,power_mw,49.7567
+svc_bank,setup_slack_ns,0.158864
+svc_bank,synth_cells,9656
 svc_bank,timed_endpoints,17024
-svc_bank,wire_length_um,94556.6
+svc_bank,wire_length_um,89516.3
 svc_bank_eco,bench_cycles,3759
 svc_bank_eco,bench_latency_max_cycles,9
 svc_bank_eco,bench_latency_min_cycles,9
@@ -35,25 +35,25 @@ svc_bank_eco,setup_slack_ns,0.09601
 svc_bank_eco,synth_cells,9656
 svc_bank_eco,timed_endpoints,17024
 svc_bank_eco,wire_length_um,95323.6
-svc_top,bench_cycles,2048
+svc_top,bench_cycles,3759
 svc_top,bench_latency_max_cycles,9
 svc_top,bench_latency_min_cycles,9
 svc_top,bench_ops_per_cycle,2
 svc_top,bench_wakes_per_cycle,1
-svc_top,cell_area_um2,3705.7
-svc_top,core_area_um2,97866.3
-svc_top,die_area_um2,99367.8
+svc_top,cell_area_um2,3586.17
+svc_top,core_area_um2,97275.4
+svc_top,die_area_um2,98765.9
 svc_top,excepted_endpoints,440
 svc_top,exceptions,16
-svc_top,hold_slack_ns,0.013524
+svc_top,hold_slack_ns,0.012127
 svc_top,latency_spread_cycles,0
 svc_top,max_delays_ns,1.176
 svc_top,period_ns,1.176
-svc_top,power_mw,403.104
-svc_top,setup_slack_ns,0.095108
-svc_top,synth_cells,11896
-svc_top,timed_endpoints,23226
-svc_top,wire_length_um,985657
+svc_top,power_mw,405.174
+svc_top,setup_slack_ns,0.065757
+svc_top,synth_cells,11891
+svc_top,timed_endpoints,23232
+svc_top,wire_length_um,970228
 svc_top_eco,bench_cycles,3759
 svc_top_eco,bench_latency_max_cycles,9
 svc_top_eco,bench_latency_min_cycles,9
