@@ -16,7 +16,7 @@ the *SVC Interface Specification*, and the targets in the *SVC
 Specification*, section 3.
 
 The block's main physical figures are given in the following table, from the
-routed layout of run 14.
+routed layout of run 24.
 
 .. list-table::
    :header-rows: 1
@@ -27,17 +27,17 @@ routed layout of run 14.
    * - Kit
      - ASAP7, one supply domain (``VDD``, ``VSS``)
    * - Outline
-     - 489.400 x 203.040 um, origin at the south-west corner
+     - 489.037 x 201.960 um, origin at the south-west corner
    * - Signal pins
      - 776, on the west, east and south edges (section 7)
    * - Routing layers
      - M1 to M7 for signals, M8 and M9 for power only
    * - Hardened partitions
-     - eight ``svc_bank``, each 106.272 x 73.440 um, with six array macros
+     - eight ``svc_bank``, each 105.840 x 72.900 um, with six array macros
    * - Clocks
      - ``clk`` at 850 MHz and ``ring_clk`` at 100 MHz, asynchronous
    * - Power at TT, sustained workload
-     - 403 mW (estimate, section 9)
+     - 405 mW (estimate, section 9)
 
 2. Resets
 =========
@@ -400,12 +400,12 @@ the following table.
      - Mode ``shift``
      - Relation
    * - ``clk``
-     - south, x = 229.356 um, M5
+     - south, x = 229.164 um, M5
      - 1.176 ns (850 MHz)
      - 10 ns (100 MHz)
      - asynchronous to ``ring_clk``
    * - ``ring_clk``
-     - west, y = 127.884 um, M4
+     - west, y = 127.308 um, M4
      - 10 ns (100 MHz)
      - 10 ns (100 MHz)
      - asynchronous to ``clk``
@@ -419,7 +419,7 @@ needs no phase relation between them.
 
 Every port budget of section 7 counts from the mean clock arrival at the port
 registers, not from the clock pin. The mean arrivals and the spread of the
-port registers about them are given in the following table (run 14).
+port registers about them are given in the following table (run 24).
 
 .. list-table::
    :header-rows: 1
@@ -430,24 +430,24 @@ port registers about them are given in the following table (run 14).
      - Farthest port register from the mean, SS / TT / FF
      - Sign-off window
    * - ``clk``
-     - 465.5 / 342.7 / 270.6 ps
-     - 13.6 / 13.7 / 14.0 ps, 743 registers
+     - 451.8 / 332.5 / 262.7 ps
+     - 18.4 / 9.2 / 11.0 ps, 743 registers
      - 58.8 ps (5% of 1.176 ns) in ``func``, 500 ps in ``shift``
    * - ``ring_clk``
-     - 508.1 / 367.1 / 285.8 ps
-     - 67.8 / 46.1 / 34.2 ps, 14 registers
+     - 503.5 / 361.8 / 280.3 ps
+     - 57.5 / 41.5 / 32.0 ps, 14 registers
      - 500 ps (5% of 10 ns)
 
 The chip's clock tree should deliver ``clk`` to the pin earlier than to its
 own registers by the insertion at the corner in question, so that the
 registers on both sides of a port clock together. The Liberty views of the
 block time the ports from the clock pins with this insertion included. The
-whole ``clk`` tree of the top, banks included, spans 139.3 ps at SS, and the
-slew at the clock pins is 25.3 ps at TT against a limit of 60 ps (run 14).
+whole ``clk`` tree of the top, banks included, spans 136.2 ps at SS, and the
+slew at the clock pins is 26.8 ps at TT against a limit of 60 ps (run 24).
 
-Inside the top, each bank's own tree adds a mean of 209.9 ps on ``clk`` and
-145.8 ps on ``ring_clk`` at SS from its pins to its port registers, whose
-spread is 10.2 ps and 1.4 ps (run 13). These figures matter only to a user of
+Inside the top, each bank's own tree adds a mean of 230.8 ps on ``clk`` and
+155.1 ps on ``ring_clk`` at SS from its pins to its port registers, whose
+spread is 10.4 ps and 1.1 ps (run 24). These figures matter only to a user of
 the ``svc_bank`` views.
 
 7. Pins and port timing
@@ -459,8 +459,8 @@ the ``svc_bank`` views.
 The pins lie on three edges, in data-flow order, with the requests entering
 on the west and every result leaving on the east. West and east pins are on
 M4, 0.084 um deep and 0.024 um wide, and ``clk`` is on M5. Positions are pin
-centres from the routed layout of run 14, with the spine's centre line at
-y = 101.52 um. The pins of each edge are given in the following table from
+centres from the routed layout of run 24, with the spine's centre line at
+y = 100.98 um. The pins of each edge are given in the following table from
 south to north.
 
 .. list-table::
@@ -473,71 +473,71 @@ south to north.
      - Pitch
    * - west
      - ``scan_in[45:0]``, bit 45 southmost
-     - 66.540 to 75.180
+     - 66.012 to 74.652
      - 0.192 um
    * -
      - ``scan_en``, ``req1_ready``
-     - 75.372, 75.564
+     - 74.844, 75.036
      -
    * -
      - ``req1_data[127:0]``, bit 127 southmost
-     - 75.756 to 100.140
+     - 75.228 to 99.612
      -
    * -
      - ``req1_valid``
-     - 100.332
+     - 99.804
      -
    * -
      - ``req0_valid``
-     - 102.540
+     - 101.964
      -
    * -
      - ``req0_data[0:127]``, bit 0 southmost
-     - 102.732 to 127.116
+     - 102.156 to 126.540
      -
    * -
      - ``req0_ready``, ``rst_n``, ``ring_rst_n``, ``ring_clk``,
        ``ring_tms``, ``ring_tdi``
-     - 127.308 to 128.268
+     - 126.732 to 127.692
      -
    * - east
      - ``scan_out[45:0]``, bit 45 southmost
-     - 34.860 to 47.820
+     - 34.332 to 47.292
      - 0.288 um
    * -
      - ``wt_ready``, ``wt_valid``
-     - 48.108, 48.396
+     - 47.580, 47.868
      -
    * -
      - ``wt_data[79:0]``, bit 79 southmost
-     - 48.684 to 71.436
+     - 48.156 to 70.908
      -
    * -
      - ``rsp1_ready``, ``rsp1_valid``
-     - 71.724, 72.012
+     - 71.196, 71.484
      -
    * -
      - ``rsp1_data[63:0]``, bit 63 southmost
-     - 72.300 to 90.444
+     - 71.772 to 89.916
      -
    * -
      - ``rsp0_data[0:63]``, bit 0 southmost
-     - 90.732 to 108.876
+     - 90.204 to 108.348
      -
    * -
      - ``rsp0_valid``, ``rsp0_ready``
-     - 109.164, 109.452
+     - 108.636, 108.924
      -
    * -
      - ``wake_data[0:199]``, bit 0 southmost
-     - 109.740 to 167.052
+     - 109.212 to 166.524
      -
    * -
      - ``wake_valid``, ``wake_credit``, ``ring_tdo``
-     - 167.340 to 167.916
+     - 166.812 to 167.388
      -
    * - south
-     - ``clk`` at x = 229.356 um
+     - ``clk`` at x = 229.164 um
      - 0
      -
    * - north
@@ -545,7 +545,7 @@ south to north.
      -
      -
 
-The west pins touch x = 0 and the east pins x = 489.400 um. The two request
+The west pins touch x = 0 and the east pins x = 489.037 um. The two request
 words are mirrored about the spine with bit 0 nearest it, and the two
 response words about their common boundary with their bits 0 adjacent. The
 east pins span the height of the bank rows, because a pin beside a result
@@ -675,12 +675,10 @@ cell and wire is derated by 5%.
 The wake port has the larger budget in both directions because the wake
 network crosses the die. In ``func`` the block keeps 611 ps of the period for
 a request input (1,176 less 530 and 35), of which the hash and the bank
-compare ahead of the port register take about 420 ps (run 14), 671 ps for
+compare ahead of the port register take about 430 ps (run 24), 671 ps for
 a response or write-through output and 496 ps for the wake port. Every output
-is driven from a register. The worst setup path of the top at SS carries a
-bank's write-through word into the east region's FIFO, with +95.1 ps, and the
-worst input path, from ``req0_valid`` to its port register, has +99.7 ps
-(run 14).
+is driven from a register. The worst setup path of the top at SS is an input
+path, from ``req1_data[24]`` to its port register, with +97.4 ps (run 24).
 ``ring_tdo`` is launched on the falling edge of ``ring_clk``. The reset pins
 have no budget against a clock (section 2.3).
 
@@ -703,7 +701,8 @@ at 100 MHz in the shift mode. Each chain stays in one clock domain and holds
 at most 1,000 flip-flops, and the macros are outside the chains. The
 allocation of chains to the levels is given in the *SVC Specification*,
 section 13. The scan shift simulation passed through all 46 chains and
-35,174 flip-flops with 987 shift cycles (run 14).
+35,174 flip-flops with 987 shift cycles (run 14). The chains of run 24 have
+the same lengths, and the simulation has not yet been run on them.
 
 9. Power supply
 ===============
@@ -715,12 +714,12 @@ The top's grid rises from the M1 and M2 rails through M5 and M6 straps at a
 5.4 um pitch and M7 straps at a 10 um pitch to M8 and M9, which carry power
 only. The banks bring their supplies out on M6 straps, and the top's M7
 straps over each bank stand at fixed places from the bank's west edge (VDD at
-2.5 um and 9.0 um, VSS at 4.0 um and 7.5 um, in every 10 um) and join the M6
-straps where they cross. Over a bank's result pins the second pair (9.0 and
-4.0 um) is left out and the first pair narrows to 0.288 um, except the straps
+2.5 um and 8.4 um, VSS at 3.4 um and 7.5 um, in every 10 um) and join the M6
+straps where they cross. Over a bank's result pins the second pair (8.4 and
+3.4 um) is left out and the first pair narrows to 0.288 um, except the straps
 nearest the bank's middle, so that the result wires rise to M7 above their
 pins. The upper straps, where the chip's supply enters, are given in the
-following table for the routed layout of run 14, as coordinates of strap
+following table for the routed layout of run 24, as coordinates of strap
 centres.
 
 .. list-table::
@@ -740,7 +739,7 @@ centres.
    * - M8
      - horizontal
      - 2.0 um
-     - y = 3.08 + 6\ *k* um, 34 straps to y = 201.08
+     - y = 3.08 + 6\ *k* um, 33 straps to y = 195.08
      - y = 6.08 + 6\ *k* um, 33 straps to y = 198.08
    * - M9
      - vertical
@@ -803,19 +802,19 @@ every figure is an estimate.
      - VDD
    * - ``svc_bank``
      - 1.5%
-     - 1.02%, 7.11 mV (run 13)
-     - 0.59%, 4.15 mV (run 13)
+     - 0.65%, 4.52 mV (run 24)
+     - 0.57%, 4.00 mV (run 24)
    * - ``svc_top``
      - 1.5%
      - 1.38%, 9.67 mV (run 14)
      - 1.22%, 8.57 mV (run 14)
    * - Sum
      - 3%
-     - 2.40% (runs 13 and 14)
-     - 1.81% (runs 13 and 14)
+     - 2.03% (runs 24 and 14)
+     - 1.79% (runs 24 and 14)
 
-The top drew 403 mW at TT on the sustained workload, of which 396 mW in the
-eight banks at 49.56 mW each (runs 06 and 07, estimates).
+The top drew 405 mW at TT on the sustained workload, of which 398 mW in the
+eight banks at 49.76 mW each (run 24, estimates).
 
 10. Hand-off views
 ==================
@@ -899,8 +898,8 @@ level.
 -------------
 
 Each view is read by the tool that consumes it, as the following table
-shows, with the figures of the readback on the routed layouts of runs 13 and
-14 (commit 705e5b7).
+shows, with the figures of the readback on the routed layouts of run 24
+(commit 5e6d26d).
 
 .. list-table::
    :header-rows: 1
@@ -913,7 +912,7 @@ shows, with the figures of the readback on the routed layouts of runs 13 and
      - KLayout: one top cell named as the level, outline equal to the LEF,
        six array macros (bank), eight banks with a layout of the bank's LEF
        outline (top)
-     - bank 106.272 x 73.440 um, top 489.400 x 203.040 um
+     - bank 105.840 x 72.900 um, top 489.037 x 201.960 um
    * - LEF, Liberty
      - router's timer with three corners: the bank's views linked in the
        top's netlist, the top's in a one-instance wrapper; LEF pins equal to
@@ -927,17 +926,18 @@ shows, with the figures of the readback on the routed layouts of runs 13 and
    * - SPEF
      - both timers read each file on the netlist without a warning; every
        driver is annotated except those without a load
-     - bank 12,618 nets, top 29,533 nets; 10 and 24 drivers without a load
-       (unused carry outputs of full adders)
+     - bank 12,721 nets, top 26,317 nets; 282 and 754 drivers without a load
+       (spare-cell outputs, unused carry outputs of full adders and one tie
+       cell in the bank)
    * - SDC
      - both timers read each mode at SS and FF on the netlist and SPEF
        without a warning or an unmatched name
-     - func at SS: bank +137.0 ps setup, +36.5 ps hold; top +88.8 ps, +40.6 ps
+     - func at SS: bank +156.6 ps setup, +39.7 ps hold; top +89.9 ps, +31.7 ps
    * - Liberty
      - every port arc of the SS view against the same path timed on the
        routed netlist and slow SPEF, within 8 ps; TT and FF views hold the
        same arcs
-     - bank 2,476 arcs, largest 0.90 ps; top 3,020 arcs, largest 1.77 ps
+     - bank 2,476 arcs, largest 0.84 ps; top 3,020 arcs, largest 3.74 ps
 
 The Liberty arcs are compared at their tables' first entry, no slew at the
 port and no load beyond the pin's own, where the view's value is a table
@@ -1042,9 +1042,10 @@ The following points bound what the figures above can be taken for.
 - The IR drop is static, with ideal supplies at the points of section 9.2.
   The power comes from a simulation without cell delays, so glitch power is
   left out.
-- The hold slack at FF is +13.7 ps in the bank (run 13) and +13.5 ps at the
-  top (run 14), on scan links in both. Flat timing of the top with all eight
-  banks gave +41.0 ps of setup at SS and +14.1 ps of hold at FF (run 14).
+- The hold slack at FF is +16.2 ps in the bank and +14.9 ps at the top
+  (run 24), on a pipeline register in the bank and on a scan link at the top.
+  Flat timing of the top with all eight banks gave +42.0 ps of setup at SS and
+  +13.9 ps of hold at FF (run 24).
 - Each mutant draw has one survivor that run 11 could not close: a bank's
   settings seen register reset to 1, unproved, and the first stage of the
   ring-side acknowledge synchronizer reset to 1, which shows only in the

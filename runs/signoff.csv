@@ -40,20 +40,20 @@ svc_top,bench_latency_max_cycles,9
 svc_top,bench_latency_min_cycles,9
 svc_top,bench_ops_per_cycle,2
 svc_top,bench_wakes_per_cycle,1
-svc_top,cell_area_um2,3586.17
+svc_top,cell_area_um2,3421.78
 svc_top,core_area_um2,97275.4
 svc_top,die_area_um2,98765.9
 svc_top,excepted_endpoints,440
 svc_top,exceptions,16
-svc_top,hold_slack_ns,0.012127
+svc_top,hold_slack_ns,0.014948
 svc_top,latency_spread_cycles,0
 svc_top,max_delays_ns,1.176
 svc_top,period_ns,1.176
-svc_top,power_mw,405.174
-svc_top,setup_slack_ns,0.065757
+svc_top,power_mw,404.807
+svc_top,setup_slack_ns,0.097438
 svc_top,synth_cells,11891
 svc_top,timed_endpoints,23232
-svc_top,wire_length_um,970228
+svc_top,wire_length_um,972231
 svc_top_eco,bench_cycles,3759
 svc_top_eco,bench_latency_max_cycles,9
 svc_top_eco,bench_latency_min_cycles,9

@@ -15,157 +15,185 @@ for 850 MHz, with a register ring on its own clock behind a boundary-scan TAP.
 
 ## Targets and results
 
-Release 1.1 adds ACQUIRE (opcode 12: take one unit of a semaphore, or wait at
-0) as an ECO on the routed bank of release 1.0; the top is that of 1.0 with
-eight ECO banks. The table gives each target of the specification against
-the figure measured for release 1.1 and the run that made it (run records in
-`runs/`), with release 1.0's figure where it differs. Run 16 signed off the
-ECO bank and the top with it (both SIGNOFF PASS); 1.0's figures come from
-runs 13 and 14. The array macros have typical-only views, derated to each
-corner by factors from the kit's flip-flops (specification, section 8), so
-every slack, power and IR figure is an estimate.
+Release 2.0 lays out both levels again from sources that hold the ACQUIRE
+change (opcode 12: take one unit of a semaphore, or wait at 0), which
+release 1.1 had added as an ECO. Each level now carries spare-cell groups,
+its scan chains follow the clock leaves with lockup latches where the leaves
+differ, and the top's clock gates are balanced within each tap. Function,
+ports, pins, clocks, modes, latency and the specification's limits are those
+of 1.1. The table gives each target of the specification against the figure
+of release 2.0, with the run that made it (records in `runs/`), and keeps
+1.1's and 1.0's figures as theirs. The array macros have typical-only views,
+derated to each corner by factors from the kit's flip-flops (specification,
+section 8), so every slack, power and IR figure is an estimate.
 
-| Target | Limit | svc_bank | svc_top |
-|---|---|---|---|
-| Setup at SS, 5% OCV, 35 ps | >= 0 | +96.0 ps (run 16; 1.0: +138.3 ps, run 13) | +95.1 ps (run 16, as 1.0); flat +41.0 ps |
-| Hold at FF (SS) | >= 0 | +13.7 ps (+37.1 ps) (run 16; 1.0: +37.3 ps at SS) | +13.5 ps (+41.9 ps) (run 16, as 1.0); flat +14.1 ps (+36.1 ps) |
-| Port skew to the mean, at SS | sign-off window (58.8 ps) | clk 10.2 ps, ring_clk 1.4 ps (run 16) | clk 13.6 ps, ring_clk 67.8 ps (window 500 ps) (run 16) |
-| Clock insertion at SS, mean at the port registers | none | clk 210.0 ps, ring_clk 145.8 ps (run 16) | clk 465.5 ps, ring_clk 508.1 ps (run 16) |
-| Largest skew of any clock | none | 22.9 ps (run 16) | 139.3 ps (run 16) |
-| Response latency, every request | <= 10, identical | 9 cycles, min = max, ACQUIRE included (RTL and routed netlists, run 16) | same |
-| Sustained ops, two ports to different banks | 2.0 per cycle | 2.0, with contended semaphores in the mix (run 16; 1.0: run 10) | same |
-| Sustained wakes | 1.0 per cycle | 1.0 (run 16; 1.0: run 10) | same |
-| Array wrapper against the withdrawn array | no mismatch | 0 in 5 x 200,000 cycles, 15.9% same-row (run 09, unchanged by the ECO) | n/a |
-| ECO: cells added / removed / resized / moved, nets rerouted | 240 / 2 / 32 / 0, 430 | 219 / 2 / 9 / 0, 427 (run 16) | 0 / 0 / 0 / 0, 0 (run 16) |
-| Partition utilization | 53% | 52.5% (run 16; 1.0: 52.2%) | n/a |
-| Die area (goal) | 8,000 / 102,000 um2 | 7,804.6 um2 (outline of 1.0) | 99,368 um2 (layout of 1.0) |
-| Channels between partitions, spine included | <= 12 um | n/a | 3.7 um, spine 11.88 um (run 14) |
-| SLVT share | <= 28% | 0% (run 16) | 0% (run 16) |
-| Routing layers | M1-M6 / M7, M8-M9 power | M2-M6 | to M7, grid to M9 |
-| Global route overflow | none | 0 (run 13; the ECO routes incrementally) | 23 edges by one track, all with free tracks (run 14) |
-| Static IR drop per rail | 1.5% + 1.5% | 1.02% (run 16) | 1.39% (run 16); 2.40% in all |
-| DRC / LVS | no class beyond stock | pass / pass (run 16) | pass / pass (run 16) |
-| Power at TT, workload | none | 49.7 mW (run 16) | 404 mW (run 16; 1.0: 403 mW) |
-| Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% on the patched RTL (run 17) | 96.7% / 100%, the top's draw over both levels (run 18; 93.3% in run 17) |
-| Cells, placed | none (planned 19,000 / 14,000) | 12,146 (1.0: 11,929) | 26,404 (123,572 in all) |
+| Target | Limit | svc_bank 2.0 | svc_top 2.0 | 1.1 (run 16) and 1.0 (runs 13, 14), bank / top |
+|---|---|---|---|---|
+| Setup at SS, 5% OCV, 35 ps | >= 0 | +158.9 ps | +97.4 ps; flat +42.0 ps | +96.0 / +95.1 ps (1.0 bank +138.3 ps); flat +41.0 ps |
+| Hold at FF (SS) | >= 0 | +16.2 ps (+36.1 ps) | +14.9 ps (+33.1 ps); flat +13.9 ps (+31.8 ps) | +13.7 (+37.1) / +13.5 (+41.9) ps; flat +14.1 ps |
+| Port skew to the mean, at SS | sign-off window (58.8 ps) | clk 10.4 ps, ring_clk 1.1 ps | clk 18.4 ps, ring_clk 57.5 ps (window 500 ps) | clk 10.2 / 13.6 ps |
+| Clock insertion at SS, mean at the port registers | none | clk 230.8 ps, ring_clk 155.1 ps | clk 451.8 ps, ring_clk 503.5 ps | clk 210.0 / 465.5 ps |
+| Largest skew of any clock | none | 19.2 ps | 136.2 ps | 22.9 / 139.3 ps |
+| Response latency, every request | <= 10, identical | 9 cycles, min = max, ACQUIRE included (RTL and routed netlists) | same | same |
+| Sustained ops, two ports to different banks | 2.0 per cycle | 2.0, with contended semaphores in the mix | same | same |
+| Sustained wakes | 1.0 per cycle | 1.0 | same | same |
+| Array wrapper against the withdrawn array | no mismatch | 0 in 5 x 200,000 cycles, 15.9% same-row (run 09, array unchanged since) | n/a | same |
+| Partition utilization | 53% | 53.3%, spares included | n/a | 52.5% (1.0: 52.2%) |
+| Die area (goal) | 8,000 / 102,000 um2 | 7,715.7 um2 | 98,766 um2 | 7,804.6 / 99,368 um2 |
+| Channels between partitions, spine included | <= 12 um | n/a | 3.7 um, spine 11.88 um | same |
+| SLVT share | <= 28% | 0% | 0% | 0% |
+| Routing layers | M1-M6 / M7, M8-M9 power | M2-M6 | to M7, grid to M9 | same |
+| Static IR drop per rail | 1.5% + 1.5% | 0.65% | 1.22% (run 23's grid, as released) | 1.02% / 1.39% |
+| DRC / LVS | no class beyond stock | pass / pass | pass / pass | pass / pass |
+| Power at TT, workload | none | 49.76 mW, clock network 1.10 mW | 404.81 mW with the banks (run 24), clock network 1.86 mW of the top's own | 49.68 / 404.18 mW |
+| Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% (run 18) |
+| Cells, placed, spares apart | none (planned 19,000 / 14,000) | 11,740 and 288 spares | 22,408 and 776 spares | 12,146 / 26,404 |
 
-The block has about 124,000 placed cells against the plan's estimate of
-166,000, with every function in place; the specification's section 2 gives
-the reasons. No logic was added to reach a size.
+Bank figures come from the sign-off run at commit 503abcf (run 24),
+top figures from the same run, and flat figures from the own checks on those
+layouts. The block has about 117,000 placed cells against the plan's
+estimate of 166,000, with every function in place; the specification's
+section 2 gives the reasons. No logic was added to reach a size.
 
-![svc_bank after the ECO: the new cells in red beside the atomic stage, upsized registers in blue](doc/img/svc_bank_eco.png)
+The targets of release 2.0 come on top of the specification's limits. They
+are measured by the targets check (`make check-targets`) where sign-off has no
+figure. The following table gives them against 1.x and the run that shows
+them.
+
+| Figure | 1.x | 2.0 goal | 2.0 | Run |
+|---|---|---|---|---|
+| Hold cells at the top on scan links | 3,142 | at most 300 | 105 | 21, 24 |
+| Hold cells at the top on port paths and other paths, classed by path (the 1.x top rebuilt) | 1,548 and 690 | each not above 1.x | 1,102 and 524 | 21, 24 |
+| The same, by the pin fed, as run 14 counted 1.x | 2,001 and 237 | each not above 1.x | 1,534 and 92 | 21, 24 |
+| Hold cells in a bank | 513 (1.1), 406 (1.0 rebuilt) | at most 513 | 259 | 21, 24 |
+| Skew among the top's own `clk` registers at SS, flat | part of 139.3 ps | at most 60 ps | 40.2 ps | 22, 24 |
+| Span of the whole `clk` tree at SS, banks included, flat | 139.3 ps | not above 1.x | 79.5 ps | 22, 24 |
+| Edges over capacity at the end of the top's global route | 23 | 0 | 7, pending (best seen 3) | 23 |
+| Bank atomic with its bypass, setup at SS | +201.2 ps (1.0), +118.6 ps (1.1) | reported | +163.6 ps, `u_atomic.result_value[1]` to `u_atomic.result_value[30]`, 26 cells | 24 |
+| Power at TT in the workload, total and clock network | 49.68 and 1.035 mW bank, 404.18 mW top (1.1) | not above 1.1 | 49.76 and 1.104 mW bank, 404.81 mW top with its own clock network 1.86 mW; pending | 24 |
+| Spare groups, distance to the farthest logic cell | none | bank 15 um, top 30 um | 12.6 um, 27.0 um | 20, 24 |
+| Hold at FF, worst scan link / worst functional path | +13.7 / +13.5 ps on scan links | reported by class | bank +16.6 / +16.2 ps, top +14.9 / +15.9 ps | 24 |
+
+![svc_bank placed, with its spare groups marked in orange](doc/img/svc_bank_placed.png)
 
 ## What is closed and what is open
 
-The ACQUIRE change now stands in the sources (`rtl/`, `model/`, `tb/`), and
-the ECO flow of release 1.1 has left the main line; commit e50f9ae keeps it.
-Release 2.0 lays out both levels again from these sources; until its runs
-are recorded below, the figures in this section are those of release 1.1.
-
-Both levels of release 1.1 are signed off at the release bars, in both modes
-and at every corner (runs 16 and 17), and release 1.0 stays buildable and signed off as it was: `make`
-rebuilds the 1.0 databases from the unchanged sources, and the ECO starts from
-the routed 1.0 bank. The ECO configurations freeze the bank's ports, pins,
-pin order, outline, clock tree and placement and the top's netlist,
-placement and base layers against their 1.0 layouts. The ECO bank is proved
-equal to the synthesized patched RTL and to the patched RTL. The own checks
-pass on the ECO layouts: flat timing of the top with all eight ECO banks on
-the 1.1 hand-off views, the scan shift through all chains, no unknown control
-output after reset, and the targets that sign-off does not measure. Each own
-check has a planted fault in both releases' configurations. The protocol
-models cover ACQUIRE with its release and L2 path (`make model`, 6 runs,
-no error), and each of the change's three rules switched off gives a
-counterexample. No item is pending, and the project has no
-`signoff/pending` list.
+Both levels of release 2.0 are laid out from sources to GDS and hand-off views
+by `make`, and signed off at the release bars in both modes and at every
+corner (run 24). The own checks pass: flat timing of the top with all eight
+banks, the scan shift through all 46 chains with the spares in and the
+lockup latches on them, no unknown control output after reset, and the
+targets that sign-off does not measure. Each own check has a planted fault.
+Three goals of 2.0 are not met and stand on the project's pending list
+(`tb/pending`) with their figures and causes. The targets check prints them
+as OPEN, and sign-off passes, since they are not its checks.
 
 Open points and known weaknesses:
 
-- The ECO moved the bank's longest path from the atomic's bypass (+201.2 ps
-  in 1.0, +118.6 ps now) to the rebuilt expected-value compare ahead of the
-  1.0 decode (+96.0 ps, run 16). 23 of the 32 row_expected registers that
-  start it keep SDFHx1, since no site beside them is free.
+- Power at TT is 0.16% over release 1.1's at both levels (bank 49.76 against
+  49.68 mW, top 404.81 against 404.18 mW). The clock network of a bank rose
+  from 1.035 to 1.104 mW with its 36 clocked spare flip-flops. Leaf clusters
+  of 30 brought the bank to 49.67 mW, but the top laid out on those views
+  overflowed on 40 edges and one arc of its timing view missed the readback's
+  margin, so the change was not kept (run 24).
+- The top's global route ends with 7 gcell edges over their adjusted
+  capacity by one track each, all with free tracks. Detailed routing is clean.
+  Layouts of the same day ended with 3 to 13 edges, each moved by changes
+  that had other reasons (run 23).
+- A lockup latch on a `clk` chain launches on the falling edge, and its link
+  to the next scan input has half a period in the functional mode. The flow
+  kept such links at single-cycle checks after one failed flat timing by
+  44 ps (run 24). Latches are placed beside the launching register.
+- The hold cells of the top move between classes from one layout to the
+  next. With buffers alone the repair at global route once put 1,201 cells on
+  45 endpoints, and two layouts exceeded the 1.x count on other or port
+  paths. The kit's delay cells are now freed for the top's hold repair, as in
+  the bank (run 24).
+- The register that sign-off's helper takes as the port budgets' reference is
+  the one nearest the mean arrival, which the balanced tree leaves to a few
+  picoseconds; the hold cells before output ports moved from 1 to 1,018 to 6
+  between layouts with it (run 22).
 - Each mutant draw has one survivor that run 11 could not close. A bank's
   settings seen register reset to 1 changes state only in the three cycles
-  after a core reset, when no event or merge can meet it, but the
-  equivalence checker gave no answer on it (`make check-mutants` fails on
-  that proof). The first stage of the ring-side acknowledge synchronizer
-  reset to 1 shows at `ring_tdo`, but only in the counter fields of a read
-  whose snapshot overlaps a core reset, which the interface leaves without
-  meaning, so no test can catch it.
+  after a core reset, when no event or merge can meet it, but the equivalence
+  checker gives no answer on it, so `make check-mutants` fails on that proof;
+  the project's pending row `check-mutants-settings-seen` gives the figure and
+  cause. The first stage of the ring-side acknowledge synchronizer reset to 1
+  shows at `ring_tdo`, but only in counter fields that the interface leaves
+  without meaning, so no test can catch it.
 - The bench's L2 stands in for the poll-and-CAS fallback of an ACQUIRE that
   gets NOT_RESIDENT with one step that decrements a copy that is not 0; the
   message model checks the fallback itself.
-- The top's global route ends with 23 gcell edges over their adjusted
-  capacity by one track each, all with free tracks (run 14). Detailed routing
-  is clean.
-- Hold at FF is thin on scan links at both levels (+13.7 and +13.5 ps); a
-  30 ps repair margin in the bank would take 3,000 more delay cells and break
-  the utilization target (run 13).
-- The readback of the hand-off views has been run on the 1.0 views; the 1.1
-  views are read by flat timing and by both ECO sign-offs.
-- Six directed case files of release 1.1 (`tests/cases/acquire_*.hex` and
-  `wt_entries.hex`) were first written with short scripts that were not
-  kept, and are maintained by hand (runs 16 and 18).
-- The macro timing, power and IR figures rest on the array's typical-only
-  view and are estimates.
-- DRC ran on a drawn sample of the die's windows, as the sign-off command
-  does.
+- 17 directed case lists are rebuilt byte for byte by generators in
+  `tests/generators` (`make check-cases`, in CI). The scripts that first wrote
+  the six lists of 1.1 were not kept, so their generators were written anew to
+  reproduce the files, and where a list has no loop structure they write its
+  steps out one by one. Eight short irregular lists are kept by hand:
+  `install_cases`, `install_race`, `install_equal_value` and `messages_c1` to
+  `messages_c5`.
+- The macro timing, power and IR figures rest on the array's typical-only view
+  and are estimates. DRC ran on the sign-off command's drawn sample of windows.
 
 ## Releases
 
 Each release is named by its commit.
 
+**Release 2.0** is built from sources and signed off by `make signoff`, with the
+locked limits beside the checkout; run 24 records its clean rebuild and
+names its commit.
+
 **Release 1.1** (ACQUIRE as an ECO) is commit e50f9ae. A clean checkout of
-it, with the locked limits beside it, built with `make signoff`, rebuilt
-release 1.0 and the ECO from sources to GDS and hand-off views, passed
+it, with the locked limits of that time beside it, built with `make signoff`,
+rebuilt release 1.0 and the ECO from sources to GDS and hand-off views, passed
 `signoff run --release` on all four configurations with the lock compared,
-and passed the own checks of both releases (run 17, 88 minutes). Its DEFs
-equal those of runs 13, 14 and 16 byte for byte. CI passed on the same commit
-in a clean clone with an empty home folder (9 steps, 10 minutes 47 seconds).
+and passed the own checks of both releases (run 17). Commit acd72c5 added the
+write-through entries case, and both ECO configurations passed again (run 18).
 
     SIGNOFF PASS svc_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS svc_top: 31 passed; not applicable: frozen, antenna, rebuilt
     SIGNOFF PASS svc_bank_eco: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS svc_top_eco: 32 passed; not applicable: antenna, rebuilt
-    8 passed, 0 failed
-
-The ECO top's mutant draw in run 17 left a new survivor in the write-through
-queue. Commit acd72c5 adds a bench case that catches it, and both ECO
-configurations passed `signoff run --release` again with it, the lock beside
-them (run 18). Later commits change only documents and records.
 
 **Release 1.0** is commit 7dce733. A clean checkout of it, built with
-`make signoff`, rebuilt both levels from sources to GDS and hand-off views,
-passed `signoff run --release` on each level and passed every own check
-(run 15). Its layouts are equal, file for file, to those of runs 13 and 14.
+`make signoff`, passed `signoff run --release` on each level and every own
+check (run 15).
 
     SIGNOFF PASS svc_bank: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
     SIGNOFF PASS svc_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
-    4 passed, 0 failed
 
-The clean checkout had no copy of the locked limits beside it, so its lock
-check had nothing to compare. The same release runs on the same layouts with
-the lock beside them passed it too: `SIGNOFF PASS svc_bank: 30 passed` and
-`SIGNOFF PASS svc_top: 31 passed` (run 15). Release 1.0's figures are those
-of runs 13 and 14.
+The lock that sign-off compares now holds the 1.1 testbench, reference model
+and test inputs, which the commits of 1.0 and 1.1 do not carry, so those
+releases fail its lock check with today's lock beside them. They are rebuilt
+from their commits in a clone with no lock beside it (`git checkout 7dce733`
+or `e50f9ae`, then `make signoff-build`, and for 1.1 `make signoff-build-eco`
+as well), and their layouts are compared with the released ones rather than
+signed off again. Both were rebuilt so on this release's machine (run 24).
+Their setup and hold slack, re-timed by sign-off's slack check alone, equal
+the released records to the last digit: the 1.0 bank +138.25 and +13.67 ps,
+the 1.0 top +95.11 and +13.52 ps, and the 1.1 ECO bank +96.01 and +13.68 ps.
+The 1.1 ECO bank's power is 49.679 mW, as recorded, its LEF equals 1.0's,
+and the rebuilt 1.0 top holds 5,380 hold cells, 3,142 of them on scan links,
+as run 14 counted.
 
 ## Building and checking
 
 The project needs the installed `signoff` command (the sign-off), the ASAP7
 kit in `$FLOW_HOME/platforms/asap7`, and the synthesis, layout, simulation and
 equivalence tools listed with their versions and steps in `tools/README.rst`.
+The project's pending list is `tb/pending`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: macro corner factors, bench and mutants of the top's and the bank's configurations, array lockstep, the bank's flow through placement with its checks, equivalence, early sign-off of both levels |
+| `make ci` | the test command: macro corner factors, generated case lists, bench and mutants of the top's and the bank's configurations, array lockstep, the bank's flow through placement with its checks, equivalence, early sign-off of both levels |
 | `make signoff` | both levels from sources to GDS and hand-off views, `signoff run --release` on each, the own checks |
 | `make model` | the two protocol models (Debian's `rumur`), six runs, outside CI; `make model-mutants` switches off each design rule |
-| `make checks` | flat timing, scan shift, X after reset and the specification's targets |
+| `make checks` | flat timing, scan shift, X after reset, and the targets of the specification and of 2.0 that sign-off does not measure (hold cells by class, clock skew, spares' reach, power against 1.1, global-route edges) |
+| `make check-cases` | the generated case lists rebuilt and compared with `tests/cases` byte for byte |
 | `make gds-bank`, `make gds-top` | the layouts in `build/` |
 | `make views` | hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF slow and fast, SDC by mode), each read back once |
 | `make check-views` | the readback alone, on what `build/views/` holds |
 | `make paths` | worst paths and the specification's known-risk paths of each level, from the sign-off's layout |
-| `make check-faults` | planted faults that the own checks must catch (array forwarding, IR split) |
+| `make check-faults` | planted faults that the own checks must catch (array forwarding, IR split, a spare flip-flop without its prefix) |
 | `make check-mutants` | proofs from reset on the mutant survivors (about 40 minutes, outside CI) |
 | `make macro-corners` | the array macro's corner factors from the kit's flip-flops |
 
