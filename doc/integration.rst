@@ -701,8 +701,8 @@ at 100 MHz in the shift mode. Each chain stays in one clock domain and holds
 at most 1,000 flip-flops, and the macros are outside the chains. The
 allocation of chains to the levels is given in the *SVC Specification*,
 section 13. The scan shift simulation passed through all 46 chains and
-35,174 flip-flops with 987 shift cycles (run 14). The chains of run 24 have
-the same lengths, and the simulation has not yet been run on them.
+35,174 flip-flops with 987 shift cycles, with the spare flip-flops off the
+chains and three lockup latches on them (run 24).
 
 9. Power supply
 ===============
@@ -806,12 +806,12 @@ every figure is an estimate.
      - 0.57%, 4.00 mV (run 24)
    * - ``svc_top``
      - 1.5%
-     - 1.38%, 9.67 mV (run 14)
-     - 1.22%, 8.57 mV (run 14)
+     - 1.22%, 8.57 mV (run 24)
+     - 1.10%, 7.73 mV (run 24)
    * - Sum
      - 3%
-     - 2.03% (runs 24 and 14)
-     - 1.79% (runs 24 and 14)
+     - 1.87% (run 24)
+     - 1.67% (run 24)
 
 The top drew 405 mW at TT on the sustained workload, of which 398 mW in the
 eight banks at 49.76 mW each (run 24, estimates).
@@ -899,7 +899,7 @@ level.
 
 Each view is read by the tool that consumes it, as the following table
 shows, with the figures of the readback on the routed layouts of run 24
-(commit 5e6d26d).
+(commit 1659689).
 
 .. list-table::
    :header-rows: 1

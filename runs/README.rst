@@ -288,6 +288,17 @@ estimates. Each run has a record of its own under its number.
      - 11 edges (7 in run 24)
      - not run
      - n/a
+   * - 24
+     - 1659689
+     - svc_bank, svc_top
+     - release 2.0 from a clean checkout; delay cells for the top's hold
+       repair, single-cycle checks on latch-launched scan links
+     - +158.9 / +97.4
+     - 0
+     - +16.2 / +14.9
+     - 0 / 7 edges
+     - 0
+     - 2,188 / 3,422
 
 The records are *Run 01: first synthesis and wake depth*, *Run 02: first top
 placements*, *Run 03: routed bank and its first sign-off*, *Run 04: routed top
@@ -305,4 +316,5 @@ clean checkout*, *Run 18: merges and the replacement guard on every
 queue entry*, *Run 19: first layout from the 2.0 sources, a moved reset
 tree*, *Run 20: spare-cell groups at both levels*, *Run 21: scan chains by
 clock leaf, with lockup latches*, *Run 22: clock gates of each tap balanced
-at the top* and *Run 23: edges over capacity at the top's global route*.
+at the top*, *Run 23: edges over capacity at the top's global route* and
+*Run 24: release 2.0 from a clean checkout*.

@@ -43,7 +43,7 @@ section 8), so every slack, power and IR figure is an estimate.
 | Channels between partitions, spine included | <= 12 um | n/a | 3.7 um, spine 11.88 um | same |
 | SLVT share | <= 28% | 0% | 0% | 0% |
 | Routing layers | M1-M6 / M7, M8-M9 power | M2-M6 | to M7, grid to M9 | same |
-| Static IR drop per rail | 1.5% + 1.5% | 0.65% | 1.22% (run 23's grid, as released) | 1.02% / 1.39% |
+| Static IR drop per rail | 1.5% + 1.5% | 0.65% | 1.22% | 1.02% / 1.39% |
 | DRC / LVS | no class beyond stock | pass / pass | pass / pass | pass / pass |
 | Power at TT, workload | none | 49.76 mW, clock network 1.10 mW | 404.81 mW with the banks (run 24), clock network 1.86 mW of the top's own | 49.68 / 404.18 mW |
 | Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% | 96.7% / 100% (run 18) |
@@ -138,9 +138,19 @@ Open points and known weaknesses:
 
 Each release is named by its commit.
 
-**Release 2.0** is built from sources and signed off by `make signoff`, with the
-locked limits beside the checkout; run 24 records its clean rebuild and
-names its commit.
+**Release 2.0** is commit 1659689. A clean checkout of it, with the locked
+files beside it, built with `make signoff`, laid out both levels from
+sources to GDS and hand-off views, read every view back, passed
+`signoff run --release` on each level with the lock compared, and passed the
+own checks, three goals printed as pending (run 24, 51 minutes). Its routed
+DEFs equal the working copy's byte for byte. CI passed on the same commit in
+a clean clone with an empty home folder (10 steps, 9 minutes). Later commits
+change only documents and records.
+
+    SIGNOFF PASS svc_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS svc_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    signoff: checks passed
+    4 passed, 0 failed
 
 **Release 1.1** (ACQUIRE as an ECO) is commit e50f9ae. A clean checkout of
 it, with the locked limits of that time beside it, built with `make signoff`,
