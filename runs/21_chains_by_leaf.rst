@@ -88,3 +88,8 @@ Order by leaf was judged at global route. On the same tree, with and without
 the re-stitch, the top's first routes overflowed on 73,760 and 75,001 edges
 and its hold cells came to 2,929 and 6,078, so keeping each region's leaves
 together did not cost routing, unlike the 1.x trial without region order.
+
+.. image:: ../doc/img/svc_top.png
+
+The routed top of release 2.0 (run 24), the layout in which these figures
+were last measured.

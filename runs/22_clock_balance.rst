@@ -68,3 +68,8 @@ one, and the hold cells before output ports rose from 1 to 1,018. With the
 re-stitch and spares in, the reference moved again and that count is 6.
 Which register is nearest the mean is a matter of a few picoseconds once
 the tree is balanced, so this count may move between layouts.
+
+.. image:: ../doc/img/svc_top.png
+
+The routed top of release 2.0 (run 24), the layout in which these figures
+were last measured.

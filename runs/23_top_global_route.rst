@@ -71,3 +71,8 @@ release and 3 as the best layout seen, and is listed as pending.
 ::
 
     [INFO GRT-9038] Overflow: 7 tracks on 7 gcell edges, 0 edges short of tracks.
+
+.. image:: ../doc/img/svc_top.png
+
+The routed top of release 2.0 (run 24), the layout in which these figures
+were last measured.
