@@ -91,5 +91,5 @@ together did not cost routing, unlike the 1.x trial without region order.
 
 .. image:: ../doc/img/svc_top.png
 
-The routed top of release 2.0 (run 24), the layout in which these figures
-were last measured.
+The routed top of release 2.0 (run 24). The figures above come from the
+layouts that the text names.

@@ -71,5 +71,5 @@ the tree is balanced, so this count may move between layouts.
 
 .. image:: ../doc/img/svc_top.png
 
-The routed top of release 2.0 (run 24), the layout in which these figures
-were last measured.
+The routed top of release 2.0 (run 24). The figures above come from the
+layouts that the text names.

@@ -74,5 +74,5 @@ release and 3 as the best layout seen, and is listed as pending.
 
 .. image:: ../doc/img/svc_top.png
 
-The routed top of release 2.0 (run 24), the layout in which these figures
-were last measured.
+The routed top of release 2.0 (run 24). The figures above come from the
+layouts that the text names.
