@@ -131,6 +131,12 @@ Open points and known weaknesses:
   steps out one by one. Eight short irregular lists are kept by hand:
   `install_cases`, `install_race`, `install_equal_value` and `messages_c1` to
   `messages_c5`.
+- The power goal of 2.0 is judged by the targets check, not as a goal of the
+  sign-off configurations, where an unmet goal could only stand as an open
+  item and the release bars allow none; sign-off reports the power itself.
+- The protocol models (`make model`) and the mutant proofs
+  (`make check-mutants`) were not run again for 2.0. Neither reads the
+  layout, and the RTL equals release 1.1's patched sources.
 - The macro timing, power and IR figures rest on the array's typical-only view
   and are estimates. DRC ran on the sign-off command's drawn sample of windows.
 
