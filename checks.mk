@@ -146,12 +146,17 @@ latest_db      = $(lastword $(sort $(wildcard $(1)/[0-9]_*.odb)))
 BANK_TARGET_DB ?= $(call latest_db,$(BANK_DIR))
 TOP_TARGET_DB  ?= $(call latest_db,$(TOP_DIR))
 
-# targets_db: level, database, stage, script (check_targets.tcl if none)
+# An ECO's list of the spare gates it used, for each level.
+BANK_SPARES_USED ?=
+TOP_SPARES_USED  ?=
+
+# targets_db: level, database, stage, script (check_targets.tcl if none),
+# list of used spares (none if empty)
 define targets_db
 if [ -z "$(2)" ] || [ ! -s "$(2)" ]; then \
   echo "FAIL  check-targets  $(1): no database '$(2)'"; exit 1; \
 fi; \
-LEVEL=$(1) STAGE=$(3) INPUT_DB=$(2) $(PNR_RUN) -log $(CHECKS_DIR)/targets/$(1)_$(3).log \
+LEVEL=$(1) STAGE=$(3) INPUT_DB=$(2) SPARES_USED=$(5) $(PNR_RUN) -log $(CHECKS_DIR)/targets/$(1)_$(3).log \
   $(or $(4),scripts/check_targets.tcl) < /dev/null > /dev/null; status=$$?; \
 grep -h 'check-targets' $(CHECKS_DIR)/targets/$(1)_$(3).log; \
 if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECKS_DIR)/targets/$(1)_$(3).log; then \
@@ -174,8 +179,8 @@ check-targets:
 check-targets-layout:
 	@mkdir -p $(CHECKS_DIR)/targets
 	@status=0; \
-	( $(call targets_db,bank,$(BANK_TARGET_DB),final) ) || status=1; \
-	( $(call targets_db,top,$(TOP_TARGET_DB),final) ) || status=1; \
+	( $(call targets_db,bank,$(BANK_TARGET_DB),final,,$(BANK_SPARES_USED)) ) || status=1; \
+	( $(call targets_db,top,$(TOP_TARGET_DB),final,,$(TOP_SPARES_USED)) ) || status=1; \
 	exit $$status
 
 # Hold repair cells of each level by class.

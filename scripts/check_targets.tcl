@@ -143,12 +143,20 @@ if {$::env(LEVEL) eq "top"} {
 # Spare cells
 # ----------------------------------------------------------------------------
 # Spare cells are named by group (spare_<group>_<kind>_<index>). A group
-# stands at the centre of the bounding box of its gates and tie cell. Every
-# logic cell, that is neither physical, a clock cell (one that drives a clock
-# net) nor a spare, must lie within reach of a group: 15 um in a bank and
-# 30 um at the top. Spare flip-flops must hang on a clock leaf, so a clock
-# buffer drives their CLK net, and stay off the chains with D, SI and SE on
-# a tie cell. At the top their leaf must come from a register tap.
+# stands at the centre of the bounding box of its unused gates and tie cell,
+# and a group whose gates are all used drops out. Every logic cell, that is
+# neither physical, a clock cell (one that drives a clock net) nor a spare,
+# must lie within reach of a group: 15 um in a bank and 30 um at the top.
+# Spare flip-flops must hang on a clock leaf, so a clock buffer drives their
+# CLK net, and stay off the chains with D, SI and SE on a tie cell. At the top
+# their leaf must come from a register tap.
+#
+# An ECO that uses spare gates writes them to a list, which SPARES_USED names
+# for the level judged, one gate a line as instance, master, x and y in um
+# and output net. A listed gate must drive a load, and neither dont_touch nor
+# ties are asked of it. Every other gate must stay dont_touch, drive nothing
+# and have every input on a tie cell. The tie net of every group must be
+# dont_touch, since the ECO clears that mark while it edits.
 source flow/common/scan_stitch.tcl
 set spare_reach [expr {$::env(LEVEL) eq "bank" ? 15.0 : 30.0}]
 
@@ -184,12 +192,69 @@ proc clock_path {iterm} {
     return $path
 }
 
+# Spares used by an ECO
+set used_list   [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+set used        {}
+set list_faults {}
+set lines       {}
+if {$used_list ne ""} {
+    if {[catch {set channel [open $used_list r]; set text [read $channel]; close $channel} reason]} {
+        lappend list_faults "cannot be read: $reason"
+    } else {
+        set lines [split $text "\n"]
+    }
+}
+set number 0
+foreach line $lines {
+    incr number
+    set fields [regexp -all -inline {\S+} $line]
+    if {![llength $fields] || [string match #* [lindex $fields 0]]} {
+        continue
+    }
+    lassign $fields instance master x y net
+    if {[llength $fields] != 5 || ![string is double -strict $x] || ![string is double -strict $y]} {
+        lappend list_faults "line $number is not '<instance> <master> <x_um> <y_um> <output_net>'"
+        continue
+    }
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} {
+        lappend list_faults "$instance is not in the database"
+        continue
+    }
+    set kind [[$inst getMaster] getName]
+    if {![string match $spare_prefix* $instance] || [string match TIE* $kind] || [string match SDF* $kind]} {
+        lappend list_faults "$instance is not a spare gate"
+        continue
+    }
+    if {[dict exists $used $instance]} {
+        lappend list_faults "$instance is listed twice"
+    }
+    if {$kind ne $master} {
+        lappend list_faults "$instance is $kind, listed as $master"
+    }
+    set outputs [lmap iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        [$iterm getNet] getName
+    }]
+    if {$net ni $outputs} {
+        lappend list_faults "$instance drives [join $outputs {, }], listed as $net"
+    }
+    dict set used $instance 1
+}
+if {$used_list ne ""} {
+    judge [expr {![llength $list_faults]}] spare_list \
+        [format "%s: %d used spares read from %s %s" $::env(LEVEL) [dict size $used] $used_list \
+             [join [lrange $list_faults 0 4] "; "]]
+}
+
 set spare_kinds  {}
 set spare_boxes  {}
+set spare_unused {}
 set spare_cells  0
 set spare_area   0.0
 set spare_flops  {}
 set spare_faults {}
+set tie_nets     0
 set logic_cells  {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -206,15 +271,49 @@ foreach inst [$block getInsts] {
             lappend spare_flops $inst
             continue
         }
+        set listed [dict exists $used [$inst getName]]
+        set loads  {}
+        set untied {}
+        set ties   {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [string match TIE* $name]} {
+                incr tie_nets
+                lappend ties [$net getName]
+                if {![$net isDoNotTouch]} {
+                    lappend spare_faults "tie net [$net getName] is not dont_touch"
+                }
+            } elseif {[$iterm isOutputSignal] && $net ne "NULL" &&
+                      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend loads [$net getName]
+            } elseif {[$iterm isInputSignal]} {
+                set driver [driver_of $net]
+                if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]]} {
+                    lappend untied [[$iterm getMTerm] getName]
+                }
+            }
+        }
+        if {$listed} {
+            if {![llength $loads]} {
+                lappend spare_faults "[$inst getName] is listed as used but drives nothing"
+            }
+            continue
+        }
+
+        # An unlisted gate with a load has its inputs off the tie net as well,
+        # so only the missing entry is reported.
+        if {[llength $loads]} {
+            lappend spare_faults "[$inst getName] is used but not listed, drives [join $loads {, }]"
+        } elseif {[llength $untied]} {
+            lappend spare_faults "[$inst getName] has [join $untied {, }] off the tie net"
+        }
         if {![$inst isDoNotTouch]} {
             lappend spare_faults "[$inst getName] is not dont_touch"
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {[$iterm isOutputSignal] && $net ne "NULL" && ![string match TIE* $name] &&
-                [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-                lappend spare_faults "[$inst getName] drives [$net getName]"
-            }
+        if {[string match TIE* $name] && ![llength $ties]} {
+            lappend spare_faults "[$inst getName] drives no tie net"
+        } elseif {![string match TIE* $name]} {
+            dict incr spare_unused $group
         }
         set box [$inst getBBox]
         if {[dict exists $spare_boxes $group]} {
@@ -244,6 +343,9 @@ foreach inst [$block getInsts] {
 
 set centres {}
 dict for {group box} $spare_boxes {
+    if {![dict exists $spare_unused $group]} {
+        continue
+    }
     lassign $box x0 y0 x1 y1
     lappend centres [list $group [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
 }
@@ -278,10 +380,11 @@ set farthest [expr {$farthest / $dbu}]
 set placed [expr {[info exists ::env(STAGE)] && $::env(STAGE) eq "placed"}]
 set reached [expr {$placed || $farthest <= $spare_reach}]
 set cell_share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
-judge [expr {[llength $centres] && $reached && ![llength $spare_faults]}] spares \
-    [format "%s: %d groups, %d cells (%.1f um2, %.1f%% of the cell area), farthest of %d logic cells %s at %.2f um from %s, reach %.0f um from the centre of a group's gates %s" \
-         $::env(LEVEL) [llength $centres] $spare_cells $spare_area $cell_share [llength $logic_cells] \
-         $farthest_cell $farthest $farthest_from $spare_reach \
+set used_text [expr {$used_list eq "" ? "none used (no list)" : "[dict size $used] used as listed in $used_list"}]
+judge [expr {[llength $centres] && $tie_nets && $reached && ![llength $spare_faults]}] spares \
+    [format "%s: %d groups, %d cells (%.1f um2, %.1f%% of the cell area), %s, %d tie nets, farthest of %d logic cells %s at %.2f um from %s, reach %.0f um from the centre of a group's unused gates %s" \
+         $::env(LEVEL) [llength $centres] $spare_cells $spare_area $cell_share $used_text $tie_nets \
+         [llength $logic_cells] $farthest_cell $farthest $farthest_from $spare_reach \
          "[expr {$placed ? {(not judged when placed) } : {}}][join [lrange $spare_faults 0 4] {; }]"]
 dict for {name count} $spare_kinds {
     puts [format "      check-targets  %-12s %s: %4d %s" spare_kind $::env(LEVEL) $count $name]
