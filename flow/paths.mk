@@ -55,7 +55,9 @@ paths_bank_libs      = $(call paths_signoff_libs,$(BANK),$(LIBS_$(1)))
 bank_lefs      = $(CELL_LEFS) $(MACRO_LEFS)
 top_sdc_func   = $(TOP_SDC_FUNC)
 top_sdc_shift  = $(TOP_SDC_SHIFT)
-paths_top_libs       = $(call paths_signoff_libs,$(TOP),$(LIBS_$(1))) $(BANK_VIEWS)/$(BANK)_$(call paths_lower,$(1)).lib
+# The bank's views that the top is timed with: the ECO bank's for the ECO top.
+PATHS_BANK_VIEWS    ?= $(BANK_VIEWS)
+paths_top_libs       = $(call paths_signoff_libs,$(TOP),$(LIBS_$(1))) $(PATHS_BANK_VIEWS)/$(BANK)_$(call paths_lower,$(1)).lib
 top_lefs       = $(CELL_LEFS) $(MACRO_LEFS) $(TOP_BANK_LEF)
 
 # paths_all: level, prefix of its files

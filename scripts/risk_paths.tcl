@@ -185,6 +185,12 @@ if {$level eq "svc_bank"} {
     # the bank's share of the crossing
     lappend risks bank_input "request pins to the bank input register" \
         [inputs req0_* req1_*] {} [data_pins [registers u_input.in_*]]
+
+    # places that form the address from the bank field, changed in 2.1
+    lappend risks wake_address "result tag registers to address bits 2 to 0 of the wake entries" \
+        [registers u_atomic.result_tag*] {} [data_pins [registers u_wake.g_entry*data*16\[012\]*]]
+    lappend risks wt_address "entry tag registers through the head select to address bits 2 to 0 of word" \
+        [registers u_wt.entry_tag*] {} [data_pins [registers u_wt.word*3\[234\]*]]
 } else {
     set ports [registers u_port_in.bus*]
     set mid [registers u_mid_spine.east*]
@@ -207,6 +213,13 @@ if {$level eq "svc_bank"} {
         {} [pins $west rsp_*] [data_pins $lanes]
     lappend risks lane_east "lane register to the east region" \
         $lanes {} [data_pins [registers u_east.*]]
+
+    # places that form the bank field, changed in 2.1
+    lappend risks request_hash "request pins through the bank hash to the ready and select registers" \
+        [inputs req0_data* req1_data*] {} \
+        [data_pins [registers u_port_in.bus?_sel* u_port_in.req?_ready* u_port_in.held* u_port_in.bus1_late*]]
+    lappend risks wt_acknowledge "write-through register to the acknowledge register" \
+        [registers u_east.u_wt_fifo.out_word*] {} [data_pins [registers u_east.wt_ack_q*]]
 }
 
 foreach {check delay} {setup max hold min} {

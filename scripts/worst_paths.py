@@ -27,6 +27,7 @@ LABEL_LINE = re.compile(
     r"output external delay|max_delay|min_delay|data arrival time|data required time|"
     r"time borrowed from endpoint|time given to startpoint)$" % NUMBER)
 SLACK_LINE = re.compile(r"^\s*(%s)\s+slack \((?:MET|VIOLATED)\)$" % NUMBER)
+BORROW_LINE = re.compile(r"^(-+|[A-Za-z_][\w ]*\s+-?\d+\.\d+)$")
 NET_LINE = re.compile(r"^\s+\S+ \(net\)$")
 POINT_LINE = re.compile(r"^(Startpoint|Endpoint): (\S+)(?: \((.*)\))?$")
 CONTINUED = re.compile(r"^\s+\((.*)\)$")
@@ -57,10 +58,23 @@ def parse(path, scale, input_pins):
     header = {}
     risk = None
     current = None
+    borrowing = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
             where = "%s:%d" % (path, number)
+
+            # A latch's time borrowing follows its path's slack line and ends
+            # at a blank line.
+            if line == "Time Borrowing Information" and current is None:
+                borrowing = True
+                continue
+            if borrowing:
+                if not line.strip():
+                    borrowing = False
+                elif not BORROW_LINE.match(line):
+                    raise ReportError("%s: time borrowing line not understood: %r" % (where, line))
+                continue
             if line.startswith("# "):
                 key, _, value = line[2:].partition(" ")
                 if key == "risk":
