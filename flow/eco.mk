@@ -134,6 +134,8 @@ check-eco-lef: $(ECO_BANK_VIEWS)/$(BANK).lef $(BANK_VIEWS)/$(BANK).lef
 # ----------------------------------------------------------------------------
 # ECO on the routed 2.0 top
 # ----------------------------------------------------------------------------
+# The request hash takes new cells and the acknowledge spares, so this level
+# is an all-layer change.
 # Starts from the routed 2.0 top, timed with the 2.0 bank's slow view: the
 # bank's change lies inside its registers and leaves its port timing as it
 # was.
@@ -142,8 +144,8 @@ ECO_TOP_DB    := $(ECO_TOP_DIR)/8_eco.odb
 ECO_TOP_FINAL := $(ECO_TOP_DIR)/final
 
 $(ECO_TOP_DIR)/eco.stamp: FORCE | $(ECO_TOP_START)
-	$(call content_stamp,$(ECO_TOP_START) flow/top/eco.tcl flow/common/spare_xor.tcl flow/common/kit.tcl \
-	  flow/top/settings.tcl $(TOP_SDC_FUNC) $(TOP_BANK_LIB) $(PNR_HOOK),$(PNR_DONT_USE) $(top_libs))
+	$(call content_stamp,$(ECO_TOP_START) flow/top/eco.tcl flow/common/spare_xor.tcl flow/common/spares.tcl \
+	  flow/common/kit.tcl flow/top/settings.tcl $(TOP_SDC_FUNC) $(TOP_BANK_LIB) $(PNR_HOOK),$(PNR_DONT_USE) $(top_libs))
 
 $(ECO_TOP_DB) $(ECO_TOP_FINAL)/$(TOP).def $(ECO_TOP_FINAL)/$(TOP).v &: $(ECO_TOP_DIR)/eco.stamp
 	@mkdir -p $(ECO_TOP_FINAL)
@@ -432,7 +434,7 @@ $(ECO_BANK_DIR)/$(BANK)_eco.png: $(ECO_BANK_FINAL)/$(BANK).def $(ECO_BANK_DIR)/e
 $(ECO_TOP_DIR)/$(TOP)_eco.png: $(ECO_TOP_FINAL)/$(TOP).def $(ECO_TOP_DIR)/eco_spares.rpt scripts/eco_picture.py \
                                $(TOP_BANK_LEF)
 	$(PYTHON) scripts/eco_picture.py --def $< --lef $(CELL_LEFS) $(TOP_BANK_LEF) \
-	  --spares $(ECO_TOP_DIR)/eco_spares.rpt --unused --scale 3 --out $@
+	  --spares $(ECO_TOP_DIR)/eco_spares.rpt --cells $(ECO_TOP_DIR)/eco_cells.rpt --unused --scale 3 --out $@
 
 .PHONY: pictures-eco
 pictures-eco: $(ECO_BANK_DIR)/$(BANK)_eco.png $(ECO_TOP_DIR)/$(TOP)_eco.png

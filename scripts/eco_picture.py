@@ -3,8 +3,9 @@
 # eco_picture.py : placed cells of an ECO layout, spare cells marked
 # ============================================================================
 """Draws every placed instance of a DEF as a filled box: macros dark grey,
-cells light grey, the spares that the ECO used red inside a red frame, and,
-when asked, the unused spares blue inside a smaller blue frame."""
+cells light grey, the spares that the ECO used red inside a red frame, the
+cells that it added green inside a green frame and, when asked, the unused
+spares blue inside a smaller blue frame."""
 
 import argparse
 import re
@@ -16,6 +17,7 @@ MACRO = (90, 90, 90)
 CELL = (200, 200, 200)
 USED = (220, 30, 30)
 UNUSED = (30, 80, 220)
+ADDED = (20, 160, 40)
 BACKGROUND = (255, 255, 255)
 
 
@@ -72,6 +74,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--spares", required=True, help="the ECO's list of used spares")
     parser.add_argument("--prefix", default="spare_", help="name prefix of the spare cells")
+    parser.add_argument("--cells", help="the ECO's list of added cells")
     parser.add_argument("--unused", action="store_true", help="mark the unused spares too")
     parser.add_argument("--scale", type=float, default=8.0, help="pixels per micron")
     parser.add_argument("--frame", type=float, default=3.0, help="half width of a used spare's frame, um")
@@ -86,7 +89,16 @@ def main():
             words = text.split()
             if words and not words[0].startswith("#"):
                 used.add(words[0])
-    if not used:
+    added = set()
+    if args.cells:
+        with open(args.cells) as report:
+            for text in report:
+                words = text.split()
+                if words and not words[0].startswith("#"):
+                    added.add(words[0])
+        if not added:
+            sys.exit(f"eco_picture: {args.cells} lists no cell")
+    if not used and not added:
         sys.exit(f"eco_picture: {args.spares} lists no spare")
 
     width = int(die[0] / units * args.scale) + 1
@@ -109,13 +121,15 @@ def main():
     def kind_of(name, is_macro):
         if name in used:
             return "used"
+        if name in added:
+            return "added"
         if args.unused and name.startswith(args.prefix):
             return "unused"
         return "macro" if is_macro else "cell"
 
-    drawn = {"macro": 0, "cell": 0, "unused": 0, "used": 0}
-    colours = {"macro": MACRO, "cell": CELL, "unused": UNUSED, "used": USED}
-    for layer in ("macro", "cell", "unused", "used"):
+    drawn = {"macro": 0, "cell": 0, "unused": 0, "used": 0, "added": 0}
+    colours = {"macro": MACRO, "cell": CELL, "unused": UNUSED, "used": USED, "added": ADDED}
+    for layer in ("macro", "cell", "unused", "used", "added"):
         for name, master, x, y, orient in instances:
             if master not in sizes or master.startswith(("FILLER", "TAPCELL")):
                 continue
@@ -128,16 +142,17 @@ def main():
             x0, y0 = x / units * args.scale, y / units * args.scale
             x1, y1 = x0 + w * args.scale - 1, y0 + h * args.scale - 1
             fill(x0, y0, x1, y1, colours[kind])
-            if kind in ("used", "unused"):
-                margin = args.frame * args.scale * (1.0 if kind == "used" else 0.5)
+            if kind in ("used", "unused", "added"):
+                margin = args.frame * args.scale * (0.5 if kind == "unused" else 1.0)
                 frame(x0 - margin, y0 - margin, x1 + margin, y1 + margin, colours[kind])
             drawn[kind] += 1
 
-    if drawn["used"] != len(used):
-        sys.exit(f"eco_picture: drew {drawn['used']} of the {len(used)} listed spares")
+    if drawn["used"] != len(used) or drawn["added"] != len(added):
+        sys.exit(f"eco_picture: drew {drawn['used']} of the {len(used)} listed spares and "
+                 f"{drawn['added']} of the {len(added)} added cells")
     write_png(args.out, width, height, pixels)
-    print(f"eco_picture: {drawn['used']} used spares, {drawn['unused']} unused spares marked, "
-          f"{drawn['macro']} macros, {width} x {height} pixels")
+    print(f"eco_picture: {drawn['used']} used spares, {drawn['added']} added cells, "
+          f"{drawn['unused']} unused spares marked, {drawn['macro']} macros, {width} x {height} pixels")
 
 
 if __name__ == "__main__":

@@ -190,7 +190,7 @@ if {$level eq "svc_bank"} {
     lappend risks wake_address "result tag registers to address bits 2 to 0 of the wake entries" \
         [registers u_atomic.result_tag*] {} [data_pins [registers u_wake.g_entry*data*16\[012\]*]]
     lappend risks wt_address "entry tag registers through the head select to address bits 2 to 0 of word" \
-        [registers u_wt.entry_tag*] {} [data_pins [registers u_wt.word*3\[234\]*]]
+        [registers u_wt.g_entry*tag*] {} [data_pins [registers u_wt.word*3\[234\]*]]
 } else {
     set ports [registers u_port_in.bus*]
     set mid [registers u_mid_spine.east*]

@@ -106,12 +106,11 @@ start  = "build/svc_bank/final/svc_bank.def"
 keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline"]
 reason = "address bits 27 to 25 join the bank field in metal alone: spare gates are rewired where they stand, so every cell, fill included, the clock tree, the pins and the outline stay as the routed 2.0 bank and the top's views have them"
 
-# No cell changes. The script edits 26 nets: six XOR functions from eleven
-# spare gates, whose inputs, outputs and inner nets are 20 nets, the four tie
-# nets whose loads leave, and the leaf and D nets whose loads move. Ten more
-# are allowed for neighbours that the router rips up and routes again, since
-# that number follows the crowding around the spares, not the size of the
-# change.
+# No cell changes. The script edits 26 nets: the six leaf nets whose loads
+# move, the six nets of the new terms, the output nets of the eleven spares
+# it uses and the three tie nets that they leave. Ten more are allowed for
+# neighbours that the router rips up and routes again, since that number
+# follows the crowding around the spares, not the size of the change.
 [[goal]]
 figure = "cells_added"
 max    = 0

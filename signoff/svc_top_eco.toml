@@ -112,22 +112,23 @@ from   = ["u_ring_west.snapshot_q", "u_ring_east.snapshot_q"]
 reason = "each counter snapshot is held in clk from its request until the acknowledge toggle has crossed and loads the ring copy"
 
 # -----------------------------------------------------------------------------
-# Metal-only ECO on the routed 2.0 top
+# ECO on the routed 2.0 top
 # -----------------------------------------------------------------------------
 [frozen]
 start  = "build/svc_top/final/svc_top.def"
-keep   = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline"]
-reason = "address bits 27 to 25 join the bank field of both request ports and of the write-through acknowledge in metal alone: spare gates are rewired where they stand, so every cell, fill included, the clock tree, the pins and the outline stay as the routed 2.0 top has them"
+keep   = ["placement", "clock_tree", "ports", "pins", "outline"]
+reason = "address bits 27 to 25 join the bank field of both request ports and of the write-through acknowledge. The acknowledge rewires spare gates; the request hash, the top's worst path, missed flat timing by 3.1 ps with spares, so it takes six new XOR2 cells beside its leaf gates and the base layers are not kept. No cell of the routed 2.0 top moves or is removed, and its clock tree, pins and outline stay as they are"
 
-# No cell changes. The script edits 42 nets: nine XOR functions from twenty
-# spare gates, whose inputs, outputs and inner nets are 28 nets, the five tie
-# nets whose loads leave, and the nine leaf nets whose loads move. Ten more
-# are allowed for neighbours that the router rips up and routes again, since
-# that number follows the crowding around the spares, not the size of the
-# change.
+# Six XOR2 are added and no cell is removed, resized or moved. The script
+# edits 32 nets: at the request hash the six leaf nets, the six pin nets of
+# the new terms and the six XOR outputs; at the acknowledge the three leaf
+# nets, the three register nets of the new terms, the output nets of the six
+# spares it uses and the two tie nets that they leave. Ten more are allowed
+# for neighbours that the router rips up and routes again, since that number
+# follows the crowding around the edits, not the size of the change.
 [[goal]]
 figure = "cells_added"
-max    = 0
+max    = 6
 
 [[goal]]
 figure = "cells_removed"
@@ -143,7 +144,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 52
+max    = 42
 
 # -----------------------------------------------------------------------------
 # Faults of the own checks

@@ -1,9 +1,10 @@
 # ============================================================================
-# eco.tcl : wider bank hash in metal on the routed top
+# eco.tcl : wider bank hash on the routed top
 # ============================================================================
 # Address bits 27 to 25 join the bank field of both request ports and of the
-# write-through acknowledge. Each place takes one XOR a bit, made from spare
-# gates; no cell is added, removed, resized or moved.
+# write-through acknowledge, one XOR a bit. The acknowledge takes spare gates.
+# The request hash takes new XOR2 cells beside its leaf gates, so the top is
+# an all-layer change; no cell of the routed top moves or changes.
 
 set results $::env(TOP_RESULTS)
 set eco_dir $::env(ECO_DIR)
@@ -12,6 +13,7 @@ source flow/common/kit.tcl
 source flow/common/report.tcl
 source $::env(SETTINGS)
 source flow/common/scan_stitch.tcl
+source flow/common/spares.tcl
 source flow/common/spare_xor.tcl
 read_db $::env(INPUT_DB)
 set_dont_use $::env(DONT_USE)
@@ -43,12 +45,18 @@ set joins {}
 # buffered pin nets. Bit 25 + b joins at the leaf of the three with the most
 # slack. A leaf's loads are those whose cones end anywhere but the port's
 # word register, which is all that the pins feed besides the hash.
+#
+# The hash is the top's worst path. Made from the spares of the two groups
+# nearest the pins, it passed sign-off at +49.7 ps but missed flat timing by
+# 3.1 ps, so each XOR here is a new XOR2 placed beside its leaf gate.
 proc not_word {port end} {
     expr {![string match "*bus${port}_word*" $end] && ![string match port:* $end]}
 }
 
+set block    [ord::get_db_block]
+set xor_cell [[ord::get_db] findMaster XOR2x2_ASAP7_75t_R]
+set added    {}
 foreach port {0 1} {
-    set places {}
     for {set bit 0} {$bit < 3} {incr bit} {
         set best ""
         foreach address [list $bit [expr {19 + $bit}] [expr {22 + $bit}]] {
@@ -64,14 +72,38 @@ foreach port {0 1} {
                 set best [list $slack $address $pins]
             }
         }
-        lappend places [list {*}$best $bit]
-    }
-
-    # The XOR2 of the nearest group goes to the bit with the least slack.
-    foreach place [lsort -real -index 0 $places] {
-        lassign $place slack address pins bit
+        lassign $best slack address pins
+        set leaf [[lindex $pins 0] getNet]
         set term [eco_port_net req${port}_data\[[expr {$request_lsb + 25 + $bit}]\]]
-        lappend joins [eco_join "request $port bank\[$bit\] a\[$address\]" $pins $term 0]
+
+        # The XOR stands on its leaf gate's place and region until
+        # legalization, which moves it alone.
+        set name   eco_hash${port}_$bit
+        set xor    [odb::dbInst_create $block $xor_cell $name]
+        set output [odb::dbNet_create $block ${name}_y]
+        $output setSigType SIGNAL
+        [$xor findITerm A] connect $leaf
+        [$xor findITerm B] connect $term
+        [$xor findITerm Y] connect $output
+        foreach iterm $pins {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        foreach net [list $leaf $term $output] {
+            eco_touch $net
+        }
+        set gate [[lindex $pins 0] getInst]
+        lassign [$gate getLocation] x y
+        $xor setLocation $x $y
+        $xor setPlacementStatus PLACED
+        set region [spare_region $block $x $y]
+        if {$region ne "NULL"} {
+            [lindex [$region getGroups] 0] addInst $xor
+        }
+        lappend added $xor
+        lappend joins [format "%-26s %-10s leaf %-22s term %-22s loads %-2d %s" \
+                           "request $port bank\[$bit\] a\[$address\]" new_xor2 [$leaf getName] [$term getName] \
+                           [llength $pins] $name]
     }
 }
 
@@ -101,12 +133,43 @@ close $report
 puts [join $joins \n]
 
 # ----------------------------------------------------------------------------
+# Placement of the new cells
+# ----------------------------------------------------------------------------
+# Every cell of the routed top is locked while the new ones are legalized, so
+# only they move; fill is then placed again around them.
+remove_fillers
+set start_status [dict create]
+foreach inst [$block getInsts] {
+    if {$inst in $added} {
+        continue
+    }
+    dict set start_status $inst [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+dict for {inst status} $start_status {
+    $inst setPlacementStatus $status
+}
+
+set report [open $eco_dir/eco_cells.rpt w]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst $added {
+    lassign [$inst getLocation] x y
+    puts $report [format "%-14s %-22s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
+                      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+close $report
+
+# ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 eco_close $eco_dir/eco_spares.rpt
 set_thread_count $::env(ROUTE_THREADS)
 eco_route M2 M7 $eco_dir
 set_thread_count $::env(THREADS)
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 
