@@ -141,8 +141,8 @@ signoff-top-eco:
 IMAGE_CONVERT ?= convert
 
 .PHONY: pictures
-pictures: doc/img/svc_top.png doc/img/svc_bank.png doc/img/svc_bank_placed.png doc/img/svc_bank_eco.png \
-          doc/img/svc_top_eco.png
+pictures: doc/img/svc_top.png doc/img/svc_bank.png doc/img/svc_bank_placed.png doc/img/svc_bank_hash.png \
+          doc/img/svc_top_hash.png
 
 doc/img/svc_top.png: $(TOP_DIR)/$(TOP)_routed.png
 	$(IMAGE_CONVERT) $< -resize 640x -colors 64 $@
@@ -156,8 +156,8 @@ doc/img/svc_bank_placed.png: $(BANK_DIR)/$(BANK)_placed.png
 
 # The ECO layouts, their used spares framed in red; the top's unused spares
 # are framed in blue too.
-doc/img/svc_bank_eco.png: $(ECO_BANK_DIR)/$(BANK)_eco.png
+doc/img/svc_bank_hash.png: $(ECO_BANK_DIR)/$(BANK)_eco.png
 	$(IMAGE_CONVERT) $< -resize 480x -colors 64 $@
 
-doc/img/svc_top_eco.png: $(ECO_TOP_DIR)/$(TOP)_eco.png
+doc/img/svc_top_hash.png: $(ECO_TOP_DIR)/$(TOP)_eco.png
 	$(IMAGE_CONVERT) $< -resize 960x -colors 64 $@

@@ -22,19 +22,19 @@ svc_bank_eco,bench_latency_max_cycles,9
 svc_bank_eco,bench_latency_min_cycles,9
 svc_bank_eco,bench_ops_per_cycle,2
 svc_bank_eco,bench_wakes_per_cycle,1
-svc_bank_eco,cell_area_um2,2173.15
-svc_bank_eco,core_area_um2,7421.1
-svc_bank_eco,die_area_um2,7804.62
+svc_bank_eco,cell_area_um2,2187.96
+svc_bank_eco,core_area_um2,7334.32
+svc_bank_eco,die_area_um2,7715.74
 svc_bank_eco,excepted_endpoints,280
 svc_bank_eco,exceptions,8
-svc_bank_eco,hold_slack_ns,0.013681
+svc_bank_eco,hold_slack_ns,0.015737
 svc_bank_eco,max_delays_ns,1.176
 svc_bank_eco,period_ns,1.176
-svc_bank_eco,power_mw,49.679
-svc_bank_eco,setup_slack_ns,0.09601
-svc_bank_eco,synth_cells,9656
+svc_bank_eco,power_mw,49.7737
+svc_bank_eco,setup_slack_ns,0.162533
+svc_bank_eco,synth_cells,9681
 svc_bank_eco,timed_endpoints,17024
-svc_bank_eco,wire_length_um,95323.6
+svc_bank_eco,wire_length_um,89936.1
 svc_top,bench_cycles,3759
 svc_top,bench_latency_max_cycles,9
 svc_top,bench_latency_min_cycles,9
@@ -59,17 +59,17 @@ svc_top_eco,bench_latency_max_cycles,9
 svc_top_eco,bench_latency_min_cycles,9
 svc_top_eco,bench_ops_per_cycle,2
 svc_top_eco,bench_wakes_per_cycle,1
-svc_top_eco,cell_area_um2,3705.7
-svc_top_eco,core_area_um2,97866.3
-svc_top_eco,die_area_um2,99367.8
+svc_top_eco,cell_area_um2,3422.74
+svc_top_eco,core_area_um2,97275.4
+svc_top_eco,die_area_um2,98765.9
 svc_top_eco,excepted_endpoints,440
 svc_top_eco,exceptions,16
-svc_top_eco,hold_slack_ns,0.013524
+svc_top_eco,hold_slack_ns,0.014948
 svc_top_eco,latency_spread_cycles,0
 svc_top_eco,max_delays_ns,1.176
 svc_top_eco,period_ns,1.176
-svc_top_eco,power_mw,404.179
-svc_top_eco,setup_slack_ns,0.095108
-svc_top_eco,synth_cells,11896
-svc_top_eco,timed_endpoints,23226
-svc_top_eco,wire_length_um,985657
+svc_top_eco,power_mw,405.044
+svc_top_eco,setup_slack_ns,0.063389
+svc_top_eco,synth_cells,11887
+svc_top_eco,timed_endpoints,23232
+svc_top_eco,wire_length_um,972713

@@ -201,22 +201,24 @@ def main():
                 slack, pin, mode = worst[kind]
                 passed &= line(slack >= args.hold_limit, "hold_class",
                                f"{name}: worst {kind} at FF {slack:+.1f} ps ({mode}, {pin}),"
-                               f" limit {args.hold_limit:+.1f} ps; 1.x {HOLD_1_1_PS.get(name, 0):+.1f} ps on a scan link")
+                               f" limit {args.hold_limit:+.1f} ps; 1.x {HOLD_1_1_PS.get(name.removesuffix('_eco'), 0):+.1f} ps on a scan link")
 
-        # Power at TT
+        # Power at TT. An ECO configuration is held to its level's limit and
+        # shares its pending row, since its base layers are those of 2.0.
+        level = name.removesuffix("_eco")
         power, why = power_figures(data, args.signoff, name, bank)
         if power is None:
             passed &= line(False, "power", f"{name}: {why}")
         else:
             total, clock, text = power
-            limit = power_limits.get(name)
+            limit = power_limits.get(name, power_limits.get(level))
             if limit is None:
                 passed &= line(False, "power", f"{name}: no release 1.1 figure")
             else:
                 passed &= line(total <= limit, "power",
                                f"{name}: {total:.3f} mW at TT in the workload, clock network {clock:.3f} mW{text};"
-                               f" limit {limit:.3f} mW" + (" (release 1.1)" if limit == POWER_1_1_MW.get(name) else ""),
-                               pending=f"target-power-{name}")
+                               f" limit {limit:.3f} mW" + (" (release 1.1)" if limit == POWER_1_1_MW.get(level) else ""),
+                               pending=f"target-power-{level}")
 
     # Edges over the adjusted capacity at the end of the top's global route
     if args.route_log:

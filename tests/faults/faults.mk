@@ -6,7 +6,7 @@ FAULTS_DIR := $(BUILD)/faults
 
 .PHONY: check-faults check-array-fault check-ir-split-fault check-spare-prefix-fault check-spare-list-fault
 
-check-faults: check-array-fault check-ir-split-fault check-spare-prefix-fault
+check-faults: check-array-fault check-ir-split-fault check-spare-prefix-fault check-spare-list-fault
 
 # ----------------------------------------------------------------------------
 # Array wrapper without same-row forwarding
