@@ -364,3 +364,105 @@ following table gives each finding, its severity, the fix and its cover. Runs
        lock beside them, and their layouts are compared with the released
        ones.
      - The README's release section.
+
+5. Findings on the release 2.1 plan
+===================================
+
+The plan for release 2.1 was first to make opcode 13 a WAIT_GE in metal on
+the 2.0 layouts. Its review against the requirements, the 2.0 sources,
+scripts and run records found M1 and M2, which showed that the change could
+not be made with spare cells, so the function was replaced by the wider bank
+hash (*SVC Specification*, section 16), whose edits are XOR functions at nets
+fixed by pins and registers. A second review of the revised plan found H1 to
+H3, and found the five places that form or use the bank field complete in
+the RTL. The following table gives each finding, its severity, the fix and
+its cover. Runs 25 to 27 are the records of 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - M1
+     - high
+     - The compare ``old < operand`` is probably not a net of the 2.0
+       netlist, since synthesis merges the atomic stage's decode and
+       compare, and spare cells cannot rebuild a 32-bit compare on two
+       bypass sources (a bank has 234 spare gates and 18 XOR2; the 1.1
+       equality compare took 126 cells). A compare valid for one bypass
+       source would sleep for ever on a value that the row ahead changed.
+     - The function was replaced by the wider bank hash, which joins only
+       at pins, register outputs and register inputs.
+     - The replacement itself.
+   * - M2
+     - medium
+     - The wait term must reach three consumers gated by the hit and valid
+       terms (the bitmap select, the status and the result write), so five
+       to eight gates cannot carry it without a phantom waiter on a miss.
+     - As M1.
+     - The replacement itself.
+   * - M3
+     - medium
+     - The spare check of the targets script fails on any layout that uses
+       a spare, and a used spare renamed would show as one cell removed and
+       one added in the frozen check.
+     - Used spares keep their names, each ECO script writes the list of
+       the spares it used, and the spare check accepts exactly those as
+       used and judges reach and tie-offs on the rest.
+     - The targets check on both ECO layouts, and the planted fault
+       ``spare_list_short``, in which the list lacks one used spare and the
+       check fails (run 27).
+   * - M4
+     - low
+     - An unsigned WAIT_GE passes at once for a ticket taken after
+       ``now_serving`` wrapped (0xFFFFFFFE against 0).
+     - As M1.
+     - The replacement itself.
+   * - M5
+     - low
+     - A rerouted-net ceiling equal to the script's own count fails when
+       the router rips up a neighbour (in 1.1 the script edited 390 nets
+       and sign-off counted 427).
+     - Each ceiling is the change's own nets plus ten for neighbours,
+       written beside the goal.
+     - The goals of both ECO configurations (run 27).
+   * - H1
+     - high
+     - Only two spare groups stand within about 8 um of the request address
+       pins, and the request hash is the top's worst setup path at SS
+       (+97.4 ps). Three of six XOR2 at 45 um would end near -5 to -40 ps.
+     - The change was timed on a copy of the routed 2.0 top before any
+       patch was written. Each new term joins at the leaf with the most
+       slack, and the XOR functions are made from the XOR2, the AOI22 with
+       both INV and the AND2 with both NOR2 of the two nearest groups.
+     - Run 25: with spares the hash passed sign-off at +49.7 ps at SS but
+       missed flat timing by 3.1 ps, and no other assignment of the forms
+       closed it, so the top's request hash takes six new XOR2 cells beside
+       its leaf gates as an all-layer change and the bank stays in metal.
+       Run 26: flat +13.0 ps at SS; the paths before and after in runs 26
+       and 27.
+   * - H2
+     - medium
+     - The write-through address is formed from the head select and
+       registered in ``word`` with the grant, and its tag term alone may
+       have no net. A change after ``word`` would leave the bank's output
+       pins unregistered.
+     - The D net of each of ``word``'s address bits 2 to 0 is XORed with
+       the D net of bit 25 + b, which is exact because both are ANDed with
+       the grant.
+     - Equivalence of the ECO bank with the patched RTL synthesized, the
+       bench's write-through cases on the routed ECO netlists, and the
+       path report of the write-through address (run 27).
+   * - H3
+     - low
+     - One tie net per group ties every gate input and the spare
+       flip-flops' D, SI and SE, and it is dont-touch, so the mark cannot
+       be cleared for the used spares alone.
+     - The ECO scripts clear the marks of the used spares and of their
+       groups' tie nets for the edit and set the tie nets' marks again.
+     - The targets check's spare item on both ECO layouts, which confirms
+       the mark of every tie net (run 27).

@@ -1020,6 +1020,82 @@ into use joins a chain in metal, between two neighbours on its clock leaf,
 and loses its ``spare_`` prefix, so that the chain check counts it. Only the
 changed nets are then routed again.
 
+Release 2.1 used spare gates as the following tables give, each with its
+place in um (lower left corner). The used spares keep their names. Every
+bank carries the bank's eleven, since the eight banks are one hardened
+block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 32
+
+   * - ``svc_bank`` spare
+     - Cell
+     - Place
+     - Function
+   * - ``spare_16_nor2_0``, ``spare_16_ao21_0``
+     - ``NOR2x1``, ``AO21x1``
+     - 76.4, 62.6; 79.4, 63.2
+     - wake entry *a*\ [0], XNOR
+   * - ``spare_16_inv_0``, ``spare_16_xor2_0``
+     - ``INVx1``, ``XOR2x2``
+     - 75.2, 62.9; 77.7, 62.6
+     - wake entry *a*\ [1], XNOR
+   * - ``spare_17_nor2_0``, ``spare_17_ao21_0``
+     - ``NOR2x1``, ``AO21x1``
+     - 93.5, 62.9; 96.5, 62.9
+     - wake entry *a*\ [2], XNOR
+   * - ``spare_17_xor2_0``
+     - ``XOR2x2``
+     - 94.8, 62.6
+     - write-through *a*\ [0]
+   * - ``spare_17_inv_0``, ``spare_17_inv_1``, ``spare_17_aoi22_0``
+     - ``INVx1``, ``INVx1``, ``AOI22x1``
+     - 92.4, 62.6; 92.6, 62.6; 95.4, 62.6
+     - write-through *a*\ [1]
+   * - ``spare_11_xor2_0``
+     - ``XOR2x2``
+     - 94.8, 45.4
+     - write-through *a*\ [2]
+
+At the top the acknowledge uses six spares, and the request hash six new
+cells, which the following table lists too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 32
+
+   * - ``svc_top`` cell
+     - Cell
+     - Place
+     - Function
+   * - ``spare_15_nor2_0``, ``spare_15_ao21_0``
+     - ``NOR2x1``, ``AO21x1``
+     - 446.2, 97.2; 449.8, 50.8
+     - acknowledge bank bit 0, XNOR
+   * - ``spare_15_inv_0``, ``spare_15_xor2_0``
+     - ``INVx1``, ``XOR2x2``
+     - 445.2, 97.2; 449.2, 50.5
+     - acknowledge bank bit 1, XNOR
+   * - ``spare_30_nor2_0``, ``spare_30_ao21_0``
+     - ``NOR2x1``, ``AO21x1``
+     - 467.9, 84.0; 470.8, 84.5
+     - acknowledge bank bit 2, XNOR
+   * - ``eco_hash0_0`` to ``eco_hash0_2`` (new)
+     - ``XOR2x2``
+     - 4.6 to 5.6, 105.6 to 106.1
+     - port 0 bank bits 0 to 2
+   * - ``eco_hash1_0`` to ``eco_hash1_2`` (new)
+     - ``XOR2x2``
+     - 4.8 to 5.6, 91.8 to 93.4
+     - port 1 bank bits 0 to 2
+
+In the bank, release 2.1 changed wires on M1 to M6 and vias V1 to V5 (26
+nets, no cell and no fill). At the top it changed wires on M1 to M7 and vias
+V1 to V6 (35 nets), and the base layers under the six new cells and the
+fill around them; every other cell stands where 2.0 placed it. The ECO
+layouts' pictures mark the used spares, and the top's its unused ones too.
+
 12. Known limits
 ================
 
@@ -1033,10 +1109,9 @@ The following points bound what the figures above can be taken for.
   drop) is an estimate.
 - DRC ran on the sign-off command's drawn sample of windows, in the bank and
   at the top. Markers in rules that stock blocks also break were not judged.
-- The top's global route ends with 4 gcell edges over their adjusted
-  capacity by one track each, all with free tracks, at the east corners of
-  the last bank column and in the strips (run 23). Detailed routing is
-  clean.
+- The top's global route ends with 7 gcell edges over their adjusted
+  capacity by one track each, all with free tracks (run 24). Detailed
+  routing is clean.
 - The kit has one set of extraction rules, so the slow and fast SPEF carry
   the same wire parasitics.
 - The IR drop is static, with ideal supplies at the points of section 9.2.
@@ -1053,3 +1128,15 @@ The following points bound what the figures above can be taken for.
   the *SVC Interface Specification* (section 8) leaves without meaning.
 - The number of cycles from the end of a core reset to ready is bounded by
   the testbench's check (256 to 600 cycles) but not recorded in a run.
+- Release 2.1 is in metal alone in the bank, where every spare and fill cell
+  stands where 2.0 placed it. At the top it is an all-layer change: six new
+  ``XOR2x2`` cells and the fill around them, because the request hash made
+  from spares missed flat timing by 3.1 ps (runs 25 and 26). A revision of
+  the top therefore needs new base layers in the west region.
+- The legalizer of 2.0 spread some spare groups over more than one row pair:
+  group 15 of the top has gates 46 um apart, so the acknowledge XNOR of bank
+  bit 0 joins an ``NOR2`` and an ``AO21`` that far apart. That path keeps over
+  300 ps of setup slack.
+- The request hash keeps 13.0 ps of setup slack at SS in flat timing with
+  the ECO banks (run 26), against 42.0 ps in 2.0, because flat the ports'
+  budgets count from the mean clock arrival of the banks' registers too.

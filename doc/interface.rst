@@ -438,36 +438,52 @@ The statuses are given in the following table.
 --------
 
 Each 40-bit word address *a* maps to one bank, one row index and one tag as
-follows.
+follows. Release 2.1 adds *a*\ [27:25] to the bank field, so that addresses
+that differ only in those bits fall in different banks. Tag and index are
+those of 2.0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 40 40
 
    * - Field
-     - Function of the address
+     - Release 2.1
+     - Release 2.0
    * - tag (29 bits)
+     - *a*\ [39:11]
      - *a*\ [39:11]
    * - index (8 bits)
      - *a*\ [10:3] XOR *a*\ [18:11]
+     - *a*\ [10:3] XOR *a*\ [18:11]
    * - bank (3 bits)
+     - *a*\ [2:0] XOR *a*\ [21:19] XOR *a*\ [24:22] XOR *a*\ [27:25]
      - *a*\ [2:0] XOR *a*\ [21:19] XOR *a*\ [24:22]
 
 The address is rebuilt from the three fields as follows, because
-*a*\ [18:11] and *a*\ [24:19] are bits of the tag.
+*a*\ [18:11] and *a*\ [27:19] are bits of the tag.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 40 40
 
    * - Address bits
-     - Function of the fields
+     - Release 2.1
+     - Release 2.0
    * - *a*\ [39:11]
+     - tag
      - tag
    * - *a*\ [10:3]
      - index XOR tag[7:0]
+     - index XOR tag[7:0]
    * - *a*\ [2:0]
+     - bank XOR tag[10:8] XOR tag[13:11] XOR tag[16:14]
      - bank XOR tag[10:8] XOR tag[13:11]
+
+Two requests of one cycle are a same-bank pair when their bank fields, as
+given above for the release, are equal. Addresses that differ only in
+*a*\ [39:28] share a bank and a row in both releases, so at most one of them
+is resident at a time and the others return NOT_RESIDENT while it holds
+waiters.
 
 Bank *b* lies in column *b* mod 4, counted from the west, and in row *b* / 4,
 the lower row being row 0.

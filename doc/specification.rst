@@ -1108,3 +1108,100 @@ its use are given in the *SVC Integration Notes*, section 11.
    * - Groups, as built
      - 18
      - 50
+
+16. Release 2.1: wider bank hash
+================================
+
+Release 2.1 folds address bits 27 to 25 into the bank field, as a change on
+the routed 2.0 layouts of both levels: in metal alone in the bank, and with
+six new cells at the top. In 2.0 addresses that
+differ only in those bits fall in the same bank and row, so up to eight
+variables at a stride of 2\ :sup:`25` words take turns in one direct-mapped
+row. Opcodes, outcomes, ports, pins, clocks, modes, latency and every target
+are those of 2.0. The protocol is unchanged, so the message and pipeline
+models of section 14 are too.
+
+16.1 Function
+-------------
+
+The bank field becomes *a*\ [2:0] XOR *a*\ [21:19] XOR *a*\ [24:22] XOR
+*a*\ [27:25], and the rebuilt address takes *a*\ [2:0] = bank XOR
+tag[10:8] XOR tag[13:11] XOR tag[16:14]. Tag and index are unchanged. The
+*SVC Interface Specification*, section 6.1, gives both releases' hash. Two
+requests of one cycle are a same-bank pair when the new fields are equal.
+
+16.2 Change at each level
+-------------------------
+
+The bank field is formed or used in five places, and each takes one XOR a
+bit. Every bank is the same hardened ``svc_bank``, so one change to its
+routed database serves all eight. The following table gives the places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 44 20
+
+   * - Level
+     - Place
+     - Where the new term joins
+     - Made from
+   * - top
+     - request hash of ports 0 and 1
+     - at the leaf of the three request pins of each bank bit whose loads
+       have the most slack
+     - new XOR2 cells
+   * - top
+     - write-through acknowledge
+     - at the loads of the write-through register's *a*\ [24:22] that lead
+       to the acknowledge register
+     - spare gates
+   * - bank
+     - wake entry address
+     - at the loads of ``result_tag[13:11]`` that lead to the entries'
+       *a*\ [2:0], ahead of their fanout
+     - spare gates
+   * - bank
+     - write-through address
+     - on the D nets of ``word``'s *a*\ [2:0], each XORed with the D net of
+       *a*\ [27:25], both of which hold their bit ANDed with the grant
+     - spare gates
+
+The bank's change is in metal alone: the same cells stand in the same
+places, fill included, and the clock tree and scan chains are unchanged. A
+spare group gives three XOR functions, from its XOR2, from its AOI22 with
+both INV, and from its AND2 with both NOR2. Where the new term comes from a
+register, which has only an inverted output, an XNOR takes its place: an
+AO21 with a NOR2, the AOI22 with both INV in the other order, or the XOR2
+with an INV. The script takes the nearest group with a form left. The used
+spares keep their names. Their dont-touch marks and those of their groups'
+tie nets are cleared for the edit, and the tie nets' marks are set again.
+Only the changed nets are routed again.
+
+The top's change is an all-layer change. The request hash is the top's
+worst path, and only two spare groups stand near the request pins. Made
+from their gates, it passed sign-off at +49.7 ps at SS but missed flat
+timing by 3.1 ps, because flat the ports' budgets count from the mean clock
+arrival of the banks' registers as well (runs 25 and 26). Each of its six
+XOR functions is therefore a new ``XOR2x2`` legalized beside its leaf gate
+while every other cell stays locked, and the fill is placed again around
+them. No cell of the routed 2.0 top moves or is removed, and its clock
+tree, pins and outline are unchanged. The acknowledge, with over 300 ps to
+spare, keeps its spare gates.
+
+16.3 Flow and checks
+--------------------
+
+The 2.0 RTL and scripts stay as they are, so that ``make`` rebuilds both
+routed 2.0 databases. The RTL, reference-model and testbench changes are
+patches in ``eco/``, applied to a copy of the sources. ``flow/bank/eco.tcl``
+and ``flow/top/eco.tcl`` make the change on the routed databases, find their
+nets by the registers' and ports' names, and write the spares that they used
+with their places. The configurations ``svc_bank_eco`` and ``svc_top_eco``
+sign the change off with the locked targets. Their frozen check keeps the
+placement, clock tree, ports, pins and outline of the routed 2.0 levels, and
+the bank's the base layers as well. Their equivalence compares the ECO
+netlist with the patched RTL synthesized, and the top's reads eight ECO
+banks. Their goals allow no cell removed, resized or moved, no cell added
+in the bank and six at the top, and a number of rerouted nets of the
+change's own nets plus ten for neighbours. The spare check of the targets
+script accepts exactly the listed spares as used.
