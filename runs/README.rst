@@ -299,6 +299,28 @@ estimates. Each run has a record of its own under its number.
      - 0 / 7 edges
      - 0
      - 2,188 / 3,422
+   * - 25
+     - 6b2b7c4
+     - svc_top_eco
+     - the top's hash change in spare gates, timed first; flat timing
+       missed by 3.1 ps
+     - +49.7 (flat -3.1)
+     - 0 (flat -3.3)
+     - +14.9
+     - 7 edges (2.0's)
+     - 0
+     - 3,422
+   * - 26
+     - 3a1a791
+     - svc_bank_eco, svc_top_eco
+     - the wider bank hash: the bank in spares, the top's hash in six new
+       XOR2; record runs of both ECO configurations
+     - +162.5 / +63.4 (flat +13.0)
+     - 0
+     - +15.7 / +14.9
+     - 0 / 7 edges (2.0's)
+     - 0
+     - 2,188 / 3,423
 
 The records are *Run 01: first synthesis and wake depth*, *Run 02: first top
 placements*, *Run 03: routed bank and its first sign-off*, *Run 04: routed top
@@ -316,5 +338,7 @@ clean checkout*, *Run 18: merges and the replacement guard on every
 queue entry*, *Run 19: first layout from the 2.0 sources, a moved reset
 tree*, *Run 20: spare-cell groups at both levels*, *Run 21: scan chains by
 clock leaf, with lockup latches*, *Run 22: clock gates of each tap balanced
-at the top*, *Run 23: edges over capacity at the top's global route* and
-*Run 24: release 2.0 from a clean checkout*.
+at the top*, *Run 23: edges over capacity at the top's global route*,
+*Run 24: release 2.0 from a clean checkout*, *Run 25: the top's
+request-hash change in spare gates, timed first* and *Run 26: the wider
+bank hash on both routed 2.0 levels*.

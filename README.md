@@ -10,10 +10,50 @@ decrement or wait in one request), registers waits and queues wakes. The top
 (`svc_top`) merges the results onto two response ports, a credit-based wake
 port and a write-through port to the L2 data pipeline. It is built on ASAP7
 for 850 MHz, with a register ring on its own clock behind a boundary-scan TAP.
+Release 2.1 adds address bits 27 to 25 to the bank field, as an ECO on the
+routed 2.0 layouts: in metal alone in the bank, and with six new cells at the
+top.
 
 ![svc_top after routing: eight banks in two rows along the spine, result strips on M7 over them](doc/img/svc_top.png)
 
 ## Targets and results
+
+Release 2.1 folds address bits 27 to 25 into the bank field (specification,
+section 16), so that addresses that differ only in those bits spread over
+the eight banks. It is made on the routed 2.0 databases, whose RTL and
+scripts stay as they are; the RTL, reference-model and testbench changes are
+patches in `eco/`. The bank's change is in metal alone: eleven spare gates
+rewired, no cell added, removed, resized or moved. The top's is an all-layer
+change: its write-through acknowledge uses six spare gates, but its request
+hash, made from spares, missed flat timing by 3.1 ps (run 25), so it takes
+six new `XOR2x2` cells beside its leaf gates; no other cell moves. The
+following table gives 2.1's figures from the sign-off of `svc_bank_eco` and
+`svc_top_eco` and the own checks on the ECO layouts (run 27), and the paths
+that the change touches. Every other figure is that of 2.0, in the table
+after it.
+
+| Target | Limit | svc_bank 2.1 | svc_top 2.1, with eight 2.1 banks |
+|---|---|---|---|
+| Setup at SS, 5% OCV, 35 ps | >= 0 | +162.5 ps | +63.4 ps; flat +13.0 ps |
+| Hold at FF (SS) | >= 0 | +15.7 ps (+39.9 ps) | +14.9 ps (+33.0 ps); flat +15.1 ps (+31.7 ps) |
+| Cells added, removed, resized, moved | 0 (top: new cells allowed under the fallback) | 0, 0, 0, 0 | 6, 0, 0, 0 |
+| Nets rerouted | own nets + 10 | 26 of 26 + 10 | 35 of 32 + 10 |
+| Frozen against the routed 2.0 level | base layers, placement, clock tree, ports, pins, outline | all kept | all but the base layers kept |
+| Spares used | listed | 11, reach of the rest 12.6 um | 6, reach of the rest 27.0 um |
+| Response latency, ops and wakes a cycle | 9, 2.0, 1.0 | 9, 2.0, 1.0 with a[27:25] spread (RTL and routed netlists) | same |
+| Static IR drop per rail | 1.5% + 1.5% | 0.65% | 1.22% |
+| DRC / LVS | no class beyond stock | pass / pass | pass / pass |
+| Power at TT, workload | none (2.0 goal: not above 1.1) | 49.77 mW | 405.04 mW, pending as 2.0's |
+| Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% |
+
+| Path that the change touches | Setup at SS, 2.0 / 2.1 | Hold at FF, 2.0 / 2.1 |
+|---|---|---|
+| Top: request pins through the hash to the ready and select registers | +97.4 / +63.4 ps | +22.0 / +24.1 ps |
+| Top: write-through register to the acknowledge register | +628.0 / +319.0 ps | +86.1 / +90.3 ps |
+| Bank: entry tags through the head select to `word`'s a[2:0] | +751.5 / +662.7 ps | +54.0 / +60.1 ps |
+| Bank: `result_tag` to the wake entries' a[2:0] | +760.7 / +627.3 ps | +49.8 / +51.1 ps |
+
+![svc_top after the 2.1 ECO: new request-hash cells framed in green at the west edge, used spares in red, unused spares in blue](doc/img/svc_top_hash.png)
 
 Release 2.0 lays out both levels again from sources that hold the ACQUIRE
 change (opcode 12: take one unit of a semaphore, or wait at 0), which
@@ -77,6 +117,35 @@ them.
 ![svc_bank placed, with its spare groups marked in orange](doc/img/svc_bank_placed.png)
 
 ## What is closed and what is open
+
+Release 2.1 is made by `make` on both routed 2.0 databases, which `make`
+rebuilds from the 2.0 sources, and both ECO configurations pass sign-off at
+the release bars with the lock compared (run 27). The bank is metal-only; the
+top is not, because its request hash needed new cells to pass flat timing
+(runs 25 and 26). The own checks pass on the ECO layouts: flat timing of the
+top with eight ECO banks, the scan shift through all 46 chains, no unknown
+control output after reset, and the targets, whose spare check accepts
+exactly the listed spares and fails when one is left out. The hand-off views
+of the ECO bank and of the top with ECO banks are read back. 2.1 adds no
+pending row; its power stands under 2.0's rows, since it keeps 2.0's base
+layers and clock networks (bank 49.77 mW, top 405.04 mW).
+
+Open points and weaknesses of 2.1:
+
+- The top is an all-layer change. A metal-only revision of the top's request
+  hash would need spare XOR2 cells closer to the request pins' leaf gates
+  than the two groups of 2.0, which stand 8 to 12 um away.
+- Flat timing keeps 13.0 ps of setup slack on the request hash, against
+  42.0 ps in 2.0, because flat the ports' budgets count from the mean clock
+  arrival of every register, the banks' included.
+- The legalizer of 2.0 spread spare group 15 of the top over 46 um, so one
+  acknowledge XNOR joins two gates that far apart; that path keeps +319 ps.
+- The directed hash cases run in the conflicts run after both resets, since
+  the design files allow twelve runs. The acknowledge test waits a fixed 48
+  cycles, because the interface gives no bound for the acknowledge, and it
+  does not check the bank that a wrong acknowledge would reach.
+- The random and workload runs now use addresses with a[27:25] spread, so
+  their stimulus differs from 2.0's; they keep 2.0's figures.
 
 Both levels of release 2.0 are laid out from sources to GDS and hand-off views
 by `make`, and signed off at the release bars in both modes and at every
@@ -200,8 +269,10 @@ The project's pending list is `tb/pending`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: macro corner factors, generated case lists, bench and mutants of the top's and the bank's configurations, array lockstep, the bank's flow through placement with its checks, equivalence, early sign-off of both levels |
-| `make signoff` | both levels from sources to GDS and hand-off views, `signoff run --release` on each, the own checks |
+| `make ci` | the test command: macro corner factors, generated case lists, bench and mutants of the top's and the bank's configurations and of both ECO configurations, array lockstep, the bank's flow through placement with its checks, equivalence, early sign-off of both levels |
+| `make signoff` | both levels from sources to GDS and hand-off views, `signoff run --release` on each, the own checks; then release 2.1: the ECO on both routed levels, its views read back, `signoff run --release` on `svc_bank_eco` and `svc_top_eco`, the own checks on the ECO layouts |
+| `make eco-bank`, `make eco-top` | the 2.1 ECO of one level on its routed 2.0 database, in `build/svc_bank_eco` and `build/svc_top_eco`, with the list of used spares (`eco_spares.rpt`) and the top's new cells (`eco_cells.rpt`) |
+| `make checks-eco`, `make check-views-eco` | the own checks on the ECO layouts, and the ECO hand-off views in `build/views_eco/` read back |
 | `make model` | the two protocol models (Debian's `rumur`), six runs, outside CI; `make model-mutants` switches off each design rule |
 | `make checks` | flat timing, scan shift, X after reset, and the targets of the specification and of 2.0 that sign-off does not measure (hold cells by class, clock skew, spares' reach, power against 1.1, global-route edges) |
 | `make check-cases` | the generated case lists rebuilt and compared with `tests/cases` byte for byte |
@@ -209,7 +280,7 @@ The project's pending list is `tb/pending`.
 | `make views` | hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF slow and fast, SDC by mode), each read back once |
 | `make check-views` | the readback alone, on what `build/views/` holds |
 | `make paths` | worst paths and the specification's known-risk paths of each level, from the sign-off's layout |
-| `make check-faults` | planted faults that the own checks must catch (array forwarding, IR split, a spare flip-flop without its prefix) |
+| `make check-faults` | planted faults that the own checks must catch (array forwarding, IR split, a spare flip-flop without its prefix, a used spare left out of the ECO's list) |
 | `make check-mutants` | proofs from reset on the mutant survivors (about 40 minutes, outside CI) |
 | `make macro-corners` | the array macro's corner factors from the kit's flip-flops |
 
