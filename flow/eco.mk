@@ -443,7 +443,8 @@ pictures-eco: $(ECO_BANK_DIR)/$(BANK)_eco.png $(ECO_TOP_DIR)/$(TOP)_eco.png
 # Paths that the change touches, before and after
 # ----------------------------------------------------------------------------
 # The path reports of each ECO level, read from its sign-off run, which a
-# link gives the level's name. The 2.0 reports come from make paths.
+# link gives the level's name, with the paths through every used spare and
+# new cell. The 2.0 reports come from make paths.
 ECO_PATHS_SIGNOFF := $(BUILD)/signoff_eco
 
 .PHONY: paths-eco
@@ -452,4 +453,5 @@ paths-eco:
 	@ln -sfn $(abspath $(SIGNOFF_DIR)/$(BANK)_eco) $(ECO_PATHS_SIGNOFF)/$(BANK)
 	@ln -sfn $(abspath $(SIGNOFF_DIR)/$(TOP)_eco) $(ECO_PATHS_SIGNOFF)/$(TOP)
 	@$(MAKE) --no-print-directory PATHS_SIGNOFF=$(ECO_PATHS_SIGNOFF) PATHS_DIR=$(BUILD)/paths_eco \
-	  PATHS_BANK_VIEWS=$(ECO_BANK_VIEWS) paths
+	  PATHS_BANK_VIEWS=$(ECO_BANK_VIEWS) PATHS_ECO_LISTS_$(BANK)=$(ECO_BANK_DIR)/eco_spares.rpt \
+	  PATHS_ECO_LISTS_$(TOP)="$(ECO_TOP_DIR)/eco_spares.rpt $(ECO_TOP_DIR)/eco_cells.rpt" paths

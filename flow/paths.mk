@@ -28,6 +28,7 @@ rm -rf $$dir; mkdir -p $$dir; \
 LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=$(4) LIBS="$(5)" TECH_LEF=$(TECH_LEF) LEFS="$(6)" \
 DEF=$$def SPEF=$$spef REPORT_DIR=$$dir COUNT=$(PATHS_COUNT) COMMIT=$(PATHS_COMMIT) \
 RISK_CHECKS="$(if $(filter func_SS,$(2)_$(3)),setup)$(if $(filter func_FF,$(2)_$(3)),hold)" \
+ECO_LISTS="$(PATHS_ECO_LISTS_$(1))" \
   $(STA_RUN) -log $$dir/session.log scripts/risk_paths.tcl < /dev/null > /dev/null \
   || { grep -h -m5 -E '^Error|\[ERROR' $$dir/session.log; echo "FAIL  paths  $(1) $(2) $(3) (see $$dir/session.log)"; exit 1; }; \
 grep -h '^paths:' $$dir/session.log

@@ -245,4 +245,52 @@ foreach {check delay} {setup max hold min} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Paths through the cells of an ECO
+# ----------------------------------------------------------------------------
+# Every cell that an ECO rewired or added (first word of each line of the
+# lists in ECO_LISTS) is timed through its output, with the risks' checks.
+if {[info exists ::env(ECO_LISTS)] && $::env(ECO_LISTS) ne ""} {
+    set cells {}
+    foreach list $::env(ECO_LISTS) {
+        set channel [open $list]
+        foreach line [split [read $channel] "\n"] {
+            set name [lindex $line 0]
+            if {$name ne "" && ![string match #* $name]} {
+                lappend cells $name
+            }
+        }
+        close $channel
+    }
+    if {![llength $cells]} {
+        error "paths: no cell in $::env(ECO_LISTS)"
+    }
+    foreach {check delay} {setup max hold min} {
+        if {$check ni $::env(RISK_CHECKS)} {
+            continue
+        }
+        set file $out/eco_$check.rpt
+        set channel [open $file w]
+        header $channel "eco $check"
+        foreach name $cells {
+            set pin [get_pins -quiet $name/Y]
+            if {![llength $pin]} {
+                error "paths: no output Y on $name"
+            }
+            set path [lindex [find_timing_paths -through $pin -path_delay $delay] 0]
+            if {$path eq ""} {
+                error "paths: no path through $name/Y"
+            }
+            puts $channel [format "# eco %-22s %s slack %s ps, %s to %s" $name $check \
+                               [sta::format_time [$path slack] 1] [get_full_name [get_property $path startpoint]] \
+                               [get_full_name [$path pin]]]
+        }
+        close $channel
+        foreach name $cells {
+            report_checks -through [get_pins $name/Y] -path_delay $delay -group_path_count 1 \
+                -endpoint_path_count 1 -format full_clock_expanded -fields $fields -digits 4 >> $file
+        }
+    }
+}
+
 puts "paths: $level $mode $corner written to $out, $unannotated drivers without parasitics"
