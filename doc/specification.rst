@@ -1205,3 +1205,20 @@ banks. Their goals allow no cell removed, resized or moved, no cell added
 in the bank and six at the top, and a number of rerouted nets of the
 change's own nets plus ten for neighbours. The spare check of the targets
 script accepts exactly the listed spares as used.
+
+16.4 Verification
+-----------------
+
+The ECO bench is the 2.0 testbench with its patch. Its reference model keeps
+its own copy of the 2.1 hash, so that it does not follow the design's
+package. The random, workload, flag and semaphore addresses spread
+*a*\ [27:25] over all seven non-zero values, and a run fails unless each was
+accepted. The directed cases put eight addresses that differ only in
+*a*\ [27:25] into eight banks and read the counters through the ring, make
+28 pairs of one cycle that 2.0 would split or join the other way, check the
+full address of wakes and write-throughs of such addresses, and check that
+the acknowledge of such a write-through lets a later INSTALL of its index
+in. The bench allows twelve runs, so these cases follow the conflicts run
+after both resets. Against the 2.0 RTL the conflicts run fails at its first
+same-bank pair. Each changed path is timed through every spare and new cell
+that it passes, for setup at SS and hold at FF, by ``make paths-eco``.

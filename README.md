@@ -46,12 +46,16 @@ after it.
 | Power at TT, workload | none (2.0 goal: not above 1.1) | 49.77 mW | 405.04 mW, pending as 2.0's |
 | Mutants caught, all / control | >= 85% / 70% | 96.7% / 100% | 96.7% / 100% |
 
-| Path that the change touches | Setup at SS, 2.0 / 2.1 | Hold at FF, 2.0 / 2.1 |
-|---|---|---|
-| Top: request pins through the hash to the ready and select registers | +97.4 / +63.4 ps | +22.0 / +24.1 ps |
-| Top: write-through register to the acknowledge register | +628.0 / +319.0 ps | +86.1 / +90.3 ps |
-| Bank: entry tags through the head select to `word`'s a[2:0] | +751.5 / +662.7 ps | +54.0 / +60.1 ps |
-| Bank: `result_tag` to the wake entries' a[2:0] | +760.7 / +627.3 ps | +49.8 / +51.1 ps |
+| Path that the change touches | Cells it passes | Worst of the path group, setup at SS / hold at FF, 2.0 and 2.1 | Worst through those cells, setup at SS / hold at FF |
+|---|---|---|---|
+| Top: request pins through the hash to the ready and select registers | new `eco_hash0_0` to `eco_hash1_2` | +97.4 / +22.0 ps, +63.4 / +24.1 ps | +63.4 ps (`eco_hash1_0`, `req1_data[49]` to `bus1_sel[3]`) / +39.6 ps (`eco_hash0_0`) |
+| Top: write-through register to the acknowledge register | `spare_15_*`, `spare_30_*` | +628.0 / +86.1 ps, +319.0 / +90.3 ps | +319.0 ps (`spare_15_nor2_0`, `spare_15_ao21_0`) / +125.5 ps (`spare_15_xor2_0`) |
+| Bank: head select of the entries' tags to `word`'s a[2:0] | `spare_17_xor2_0`, `spare_17_inv_*`, `spare_17_aoi22_0`, `spare_11_xor2_0` | +751.5 / +54.0 ps, +662.7 / +60.1 ps | +459.8 ps (`spare_11_xor2_0`, from `u_wt.head[0]`) / +60.1 ps (`spare_17_xor2_0`) |
+| Bank: `result_tag` to the wake entries' a[2:0] | `spare_16_*`, `spare_17_nor2_0`, `spare_17_ao21_0` | +760.7 / +49.8 ps, +627.3 / +51.1 ps | +627.3 ps (`spare_17_nor2_0`, `spare_17_ao21_0`) / +68.0 ps (`spare_16_ao21_0`) |
+
+The path groups are those of `make paths` from the entry tag registers and
+the request pins; the paths through the cells come from `make paths-eco`,
+which times every path through each used spare and new cell (run 27).
 
 ![svc_top after the 2.1 ECO: new request-hash cells framed in green at the west edge, used spares in red, unused spares in blue](doc/img/svc_top_hash.png)
 
