@@ -321,6 +321,17 @@ estimates. Each run has a record of its own under its number.
      - 0 / 7 edges (2.0's)
      - 0
      - 2,188 / 3,423
+   * - 27
+     - 116b3a0
+     - svc_bank, svc_top, svc_bank_eco, svc_top_eco
+     - release 2.1 from a clean checkout: 2.0 rebuilt and signed off, the
+       ECO at both levels, all four configurations at the release bars
+     - +158.9 / +97.4; +162.5 / +63.4 (flat +13.0)
+     - 0
+     - +16.2 / +14.9; +15.7 / +14.9
+     - 0 / 7 edges
+     - 0
+     - 2,188 / 3,422; 2,188 / 3,423
 
 The records are *Run 01: first synthesis and wake depth*, *Run 02: first top
 placements*, *Run 03: routed bank and its first sign-off*, *Run 04: routed top
@@ -341,4 +352,5 @@ clock leaf, with lockup latches*, *Run 22: clock gates of each tap balanced
 at the top*, *Run 23: edges over capacity at the top's global route*,
 *Run 24: release 2.0 from a clean checkout*, *Run 25: the top's
 request-hash change in spare gates, timed first* and *Run 26: the wider
-bank hash on both routed 2.0 levels*.
+bank hash on both routed 2.0 levels* and *Run 27: release 2.1 from a clean
+checkout*.

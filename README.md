@@ -217,7 +217,27 @@ Open points and known weaknesses:
 
 Each release is named by its commit.
 
-**Release 2.0** is commit 1659689. A clean checkout of it, with the locked
+**Release 2.1** (address bits 27 to 25 in the bank field, as an ECO on the
+routed 2.0 levels) is commit 116b3a0. A clean checkout of it, with the locked
+files beside it, built with `make signoff`, rebuilt release 2.0 from sources
+and signed it off, applied the ECO at both levels, read back the views of the
+ECO bank and of the top with ECO banks, passed `signoff run --release` on all
+four configurations with the lock compared, and passed the own checks on
+both releases' layouts, with 2.0's pending goals printed as OPEN (run 27,
+91 minutes).
+All four routed DEFs equal the working build's byte for byte. CI passed on
+the same commit in a clean clone with an empty home folder (11 steps, 14
+minutes). The bank is metal-only; the top is an all-layer change with six
+new cells. Later commits add records, documents and the path report through
+the ECO's cells, which `make signoff` does not run.
+
+    SIGNOFF PASS svc_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS svc_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS svc_bank_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS svc_top_eco: 32 passed; not applicable: antenna, rebuilt
+    8 passed, 0 failed
+
+**Release 2.0** is commit 1659689, and commit 116b3a0 rebuilds it as well. A clean checkout of it, with the locked
 files beside it, built with `make signoff`, laid out both levels from
 sources to GDS and hand-off views, read every view back, passed
 `signoff run --release` on each level with the lock compared, and passed the
