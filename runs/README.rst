@@ -351,6 +351,6 @@ tree*, *Run 20: spare-cell groups at both levels*, *Run 21: scan chains by
 clock leaf, with lockup latches*, *Run 22: clock gates of each tap balanced
 at the top*, *Run 23: edges over capacity at the top's global route*,
 *Run 24: release 2.0 from a clean checkout*, *Run 25: the top's
-request-hash change in spare gates, timed first* and *Run 26: the wider
+request-hash change in spare gates, timed first*, *Run 26: the wider
 bank hash on both routed 2.0 levels* and *Run 27: release 2.1 from a clean
 checkout*.
