@@ -512,9 +512,11 @@ of 3.0.
        1.176 x 1.05 = 1.51% at 1 GHz, against its 1.5% share.
      - The energy goal is 3% above 2.1's. The drop is estimated at each
        level's placement with 3.53 mW macros, and the top's grid is
-       strengthened before routing if it exceeds 1.35%. The macro power
-       stays the specification's 3 mW scaled with frequency, not the
-       stand-in macro's Liberty energy.
+       strengthened before routing if it exceeds 1.35%. The limits' macro
+       power is the specification's 3 mW scaled with frequency, 3.53 mW.
+       Sign-off adds it to each macro instance's Liberty power, for the
+       power and the IR drop alike, and counts each bank at the top at the
+       power of its own run (P2 in section 7).
      - The IR check of both levels (bank 0.76%, top 1.40%) and the energy
        item of the targets check (58.5 and 476.3 pJ), both in run 30.
    * - S3
@@ -536,3 +538,119 @@ read 0.53%, below 1.35%, so the grid was kept. Sign-off's VSS drop on the
 routed top is 1.40%, above 1.35%, because the estimate reads low
 (*SVC Specification*, section 17.6), and the grid was not strengthened in
 release 3.0. The drop stays within the top's 1.5% share.
+
+7. Findings on the release 3.1 plan
+===================================
+
+The plan for release 3.1 (a clock gate on each array macro clock pin, valid
+enables on the bank pipeline's data registers and recovery of the top's hold
+cells, with both levels laid out again from sources at 1 GHz) was reviewed
+against the requirements before any work began. Its energy, IR, hold-cell
+and area figures were computed again from the 3.0 records, the kit's macro
+Liberty and the sign-off command's help, and the array wrapper's cases were
+worked through the gated clocks. The following were found sound: 5.38 pJ a
+cycle of clock energy per macro, 55% of a bank's energy, and about 4.04 pJ a
+bank after gating at 0.25 reads and 0.25 writes a cycle. The wrapper still
+equals the withdrawn array under gated clocks for a read and a write of one
+row in one cycle (the macro's result is replaced by the forwarded write
+data), for back-to-back updates to one row, for the reset sweep, whose write
+gate opens every cycle, and for the read-data select registers, which load
+only with a read. The read gate's enable is about two gates after the bank's
+input register, with roughly +300 ps left at SS. The die and bank outlines
+hold at 53.5% utilization, with about 37 um\ :sup:`2` of headroom before
+54%. The review did not check the clock gates' setup and hold values at each
+corner, the hand-off views, or the equivalence checker's treatment of macro
+clock pins. The following table gives each finding, its severity, the fix
+and its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - P1
+     - high
+     - Sign-off counts each pin's internal energy at both clock edges and
+       adds ``power.macro_mw`` to each macro instance. A bank's 58.5 pJ a
+       cycle is then 32.3 pJ of macro clock pins in the stand-in view
+       (6 macros, 2 pins, 2 edges, 1.345 pJ), 0.8 pJ of macro leakage,
+       21.2 pJ of the added 3.53 mW per macro and about 4.3 pJ of standard
+       cells. Gating the macro clocks alone leaves about 30.3 pJ a bank and
+       250.7 pJ at the top, 52% and 53% of 3.0's, so a goal of 70% of the
+       total energy is met by the stand-in view and the register work is
+       never judged.
+     - The goal is on the standard cells' energy,
+       ``(power_mw - macro_power_mw) * period_ns``, and the macros' Liberty
+       energy is reported apart as an estimate on the stand-in view. The
+       documents state the idle cycle's floor of about 22 pJ a bank, the
+       added 21.2 pJ and the leakage.
+     - The standard cells' energy goal in both levels' configurations
+       (``[[goal]]``), and the breakdown tables of the first 3.1 run record
+       and of the release record.
+   * - P2
+     - medium
+     - The IR check uses the same per-instance power as the power check, so
+       in 3.0 a macro counts at about 5.5 + 3.53 = 9.0 mW and each bank at
+       the top at its own run's 58.5 mW. Gating the macro clocks lowers the
+       drops to about 0.39% in the bank and 0.74% at the top with no change
+       to the cells or the grid. S2 in section 6, the README, the *SVC
+       Specification* and the *SVC Integration Notes* said that the macro's
+       Liberty energy is not used for the IR drop. No limit is broken,
+       because a macro still counts at 3.53 mW or more.
+     - The documents say what sign-off counts and give the part of each
+       drop that comes from the stand-in's macro energy. The top's goal of
+       at most 1.35% per rail stays.
+     - The IR check of both levels in the release run, and the corrected
+       *SVC Specification* (sections 3, 11, 17.1 and 17.6), *SVC
+       Integration Notes* (section 9.3) and S2 in section 6.
+   * - P3
+     - medium
+     - The project's clock gate is an ``ICGx1``, whose gated output allows
+       46 fF and reaches about 230 ps of fall transition at SS with 23 fF.
+       A macro clock pin is 25 fF against the macro view's default
+       transition limit of 227 ps, and the three macros of one half stand at
+       x of about 9, 44 and 79 um, so one gate per half would drive about
+       86 fF. The bank's clock-tree script also moves every macro's
+       ``rclk`` and ``wclk`` to a new buffer on the ungated tree, which
+       would leave the gates without loads and clock every macro in every
+       cycle again.
+     - One gate per macro clock pin, twelve in a bank, each beside its macro
+       and followed by the macro clock buffer that the flow adds today. The
+       clock-tree script hangs each gate where it hangs that buffer now.
+     - Sign-off's slew and capacitance checks, equivalence at the macro
+       clock pins, the macro line of the power breakdown, and the macro
+       clock insertion reported at SS and FF.
+   * - P4
+     - medium
+     - By the targets check's classes the top went from 105 scan-link,
+       1,102 port-path and 524 other hold cells in 2.0 to 277, 278 and
+       1,403 in 3.0. The check counts a port-path cell only when it traces
+       back to a pin through buffers and delay cells, so cells placed after
+       the first gate moved to other. The real rise is 172 cells on scan
+       links and 55 on port and other paths together. Removing all 55 still
+       leaves 1,903 against a total goal of 1,731, and a goal of 690 other
+       can be met by moving cells ahead of the first gate with no change in
+       count.
+     - The goals are 2.0's by class: at most 105 on scan links, 1,626 on
+       port and other paths together and 1,731 in total. The trace covers
+       the top's scan stitch order and lockup latches.
+     - The hold-cell item of the targets check on the 3.1 top.
+   * - P5
+     - low
+     - The wake, write-through and output queues are already behind clock
+       gates in 3.0, and the pipeline's ``in_word``, read, row and result
+       registers load every cycle, so they have no enable for a gate to
+       use. Only ``forward_data_q``, the select registers and the top's
+       ``bus1_word`` load under an enable. ``in_word`` loads the request bus
+       shared by the eight banks, so about seven of eight of its loads serve
+       other banks.
+     - Valid enables go on the bank's input register, from its own bank
+       select, and on the pipeline's data registers, which are then gated
+       with any synchronous reset kept in the gate's enable. The saving is
+       judged against the standard cells' 4.3 pJ.
+     - The bank's standard cells' energy goal, the locked testbench,
+       mutants on the new enables, and equivalence.

@@ -813,12 +813,14 @@ The static drop limit of 3% per rail is split between the levels, because
 their drops add. The bank takes 1.5%, with its sources at the crossings of
 the top's M7 straps with its M6 straps, and the top takes 1.5%, with its
 sources at the bumps. The logic's activity comes from the sustained-workload
-run of the testbench. Release 3.0 counts each macro at 3.53 mW, the
-specification's 3 mW at 850 MHz scaled to 1 GHz, where 2.x counted 3 mW.
-The stand-in macro's Liberty energy of 1.345 pJ on every clock edge is not a
-measured figure and is not used. The macros' power rests on their
-typical-only view, so every figure is an estimate. The measured drops are
-given in the following table.
+run of the testbench. Sign-off counts each macro instance at its Liberty
+power plus an added power, 3.53 mW in release 3.0 (the specification's 3 mW
+at 850 MHz scaled to 1 GHz) and 3 mW in 2.x. At the top each bank draws the
+power of its own sign-off run. The stand-in macro's Liberty view charges 1.345 pJ on every
+edge of both clock pins, whether the macro is accessed or not, so a macro
+counts at about 9.0 mW at 1 GHz (*SVC Specification*, section 17.1). That
+view is typical-only and not a measured figure, so every drop is an
+estimate. The measured drops are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -856,9 +858,10 @@ strengthened before routing. Release 3.0 does not strengthen the grid: the
 decision was taken on the estimate at placement, which read 0.53% at the top
 and 0.32% in the bank (run 30). Sign-off takes its own layer and via
 resistances and draws each bank's current at the bank's middle, where the
-estimate spreads it over the bank's supply pins, so the estimate reads 2.4
-to 2.6 times below sign-off and serves only to compare one grid with
-another.
+estimate spreads it over the bank's supply pins. In the bank the estimate
+also counts each macro at 3.53 mW alone, where sign-off counts the macro's
+Liberty power as well. The estimate therefore reads 2.4 to 2.6 times below
+sign-off and serves only to compare one grid with another.
 
 9.4 Power
 ---------
@@ -883,7 +886,10 @@ The macros' views are typical only, so every figure is an estimate.
 The energy per cycle (power times period) in 3.0 is 58.5 pJ for a bank and
 476.3 pJ for the top, against 2.1's 58.5 pJ and 476.3 pJ. The supply
 currents therefore rise with the clock, by about 18%, and the energy per
-cycle of each level is held to at most 3% above 2.1's.
+cycle of each level is held to at most 3% above 2.1's. Most of a bank's
+energy comes from the stand-in macro view, and its split between the
+macros' clock pins and leakage, their added power and the standard cells is
+given in the *SVC Specification*, section 17.6.
 
 10. Hand-off views
 ==================
@@ -1063,7 +1069,8 @@ at the top, so that every logic cell lies within 15 um of a group in a bank
 and within 30 um at the top (12.6 um and 27.1 um as built). At the top, spare
 flip-flops stand only in the west and east regions and in the strips, near
 register leaves. Spares take 36.5 um2 in a bank and 92.6 um2 at the top. They
-count in the bank's utilization and not in the cell counts of the README.
+count in the bank's utilization and not in the cell counts of the *SVC
+Releases*, section 4.1.
 
 Each spare's name is ``spare_<group>_<kind>_<index>``, its tie cell's
 ``spare_<group>_tie`` and the tie net ``spare_<group>_low``. The following

@@ -137,8 +137,8 @@ release 2.1.
      - M1 to M6 in a bank and up to M7 in the top, with M8 and M9 for power
        only
    * - Static IR drop
-     - within 3% per rail, with 3.53 mW for each macro (3 mW at 850 MHz
-       scaled to 1 GHz)
+     - within 3% per rail, with 3.53 mW (3 mW at 850 MHz scaled to 1 GHz)
+       added to each macro's Liberty power
    * - Modes
      - functional and scan shift, with full scan and clock gating
 
@@ -858,13 +858,16 @@ their drops add. The following table gives the split.
 
 A bank is signed off with its sources only at those M7-to-M6 crossings, so the
 drop along its M6 straps between two crossings is counted in the bank's share.
-In release 3.0 each macro is counted at 3.53 mW, the specification's 3 mW at
-850 MHz scaled to 1 GHz, which gives 21.2 mW per bank and 169.4 mW for the 48
-macros (section 17.6). Up to release 2.1 each was counted at 3 mW, 18 mW per
-bank and 144 mW in all. This figure rests on the macros' typical-only views
-and is an estimate. The
-power of the logic comes from the activity of the sustained-workload run of
-the testbench.
+Sign-off counts each macro instance at its Liberty power plus a power that
+the locked limits add to every instance, and it uses the same power for the
+power figure and for the IR drop. At the top each bank draws the power of its
+own sign-off run. In release 3.0 the added power is 3.53 mW, the
+specification's 3 mW at 850 MHz scaled to 1 GHz, which gives 21.2 mW per bank
+and 169.4 mW for the 48 macros (section 17.6). Up to release 2.1 it was 3 mW,
+18 mW per bank and 144 mW in all. The macros' Liberty power comes from their
+typical-only stand-in view, so every power and drop figure is an estimate.
+The power of the logic comes from the activity of the sustained-workload run
+of the testbench.
 
 12. Sizing
 ==========
@@ -1305,7 +1308,7 @@ are those of 2.x, so the acceptance cycle loses the whole 176 ps.
      - 1.176 ns
      - 1.000 ns
      - one core period
-   * - Power of each array macro, for IR drop
+   * - Power added to each array macro, for power and IR drop
      - 3 mW
      - 3.53 mW
      - scaled with frequency
@@ -1318,10 +1321,14 @@ are those of 2.x, so the acceptance cycle loses the whole 176 ps.
      - 10 ns
      - none
 
-The macro power scales the specification's 3 mW at 850 MHz with frequency,
-because an access costs the same energy at either clock. The stand-in
-macro's Liberty gives 1.345 pJ on every clock edge, but that table is not a
-measured figure, and it is not used for the IR figure. The locked testbench
+The added macro power scales the specification's 3 mW at 850 MHz with
+frequency, because an access costs the same energy at either clock. Sign-off
+adds it to each macro instance's Liberty power (section 11). The stand-in
+macro's Liberty view charges 1.345 pJ on every edge of both clock pins,
+whether the macro is accessed or not. With its leakage that is about 5.5 mW
+a macro at 1 GHz, so a macro counts at about 9.0 mW. That view is not a
+measured figure, and the part of each power and drop figure that comes from
+it is an estimate. The locked testbench
 defaults to a period of 1.176 ns, so every bench run of 3.0 passes
 ``+period_ns=1.000``.
 
@@ -1501,6 +1508,27 @@ estimates.
      - 1.5%
      - 1.40%
 
+The stand-in macro view charges its clock energy whether the macro is
+accessed or not (section 17.1), so most of a bank's energy comes from that
+view. The power breakdown of release 3.0 splits a bank's 58.5 pJ a cycle as
+the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Part of a bank's energy per cycle
+     - 3.0
+   * - Array macro clock pins in the stand-in view (6 macros, 2 pins,
+       2 edges, 1.345 pJ)
+     - 32.3 pJ
+   * - Array macro leakage in the stand-in view
+     - 0.8 pJ
+   * - 3.53 mW added to each macro
+     - 21.2 pJ
+   * - Standard cells, clock network included
+     - about 4.3 pJ
+
 The top's drop is worst at the banks' middles, where sign-off feeds each
 bank's current. The top's grid was to be strengthened before routing if its
 drop exceeded 1.35% at placement. The estimate below read 0.53% there, so
@@ -1513,7 +1541,9 @@ power of the last sign-off (``make ir-estimate``). On the 3.0 layouts it
 gave 0.32% for the bank and 0.53% for the top, against sign-off's 0.76% and
 1.40% (run 30). Sign-off takes its own layer and via resistances, and at the
 top it draws each bank's current at the bank's middle, where the estimate
-spreads it over the bank's supply pins. The estimate is therefore a
+spreads it over the bank's supply pins. In the bank the estimate also counts
+each macro at 3.53 mW alone, where sign-off counts the macro's Liberty power
+as well. The estimate is therefore a
 relative figure only, and a threshold on it stands for a higher drop at
 sign-off.
 
@@ -1560,4 +1590,4 @@ no figure.
      - reported before and after
 
 The figures that release 3.0 reaches against these goals are given with the
-release, in its run record and the README.
+release, in its run record and the *SVC Releases*, section 2.
