@@ -42,11 +42,15 @@ ci-function-bank:
 # ----------------------------------------------------------------------------
 # The bench's summary and verdict are printed. A log without them, from a
 # failed build or a crash, is shown by its last lines and fails too.
+# The wrapper gates each macro clock, so the clock gate and the cell's model
+# join the locked list of sources.
 ARRAY_SEED ?= 1
+ARRAY_EXTRA := rtl/common/svc_clock_gate.sv model/cells/ICGx1_ASAP7_75t_R.v
 
 ci-array:
 	@mkdir -p $(CI_DIR)
-	@$(call sim_run,tests/cases/array_lockstep.f,svc_array_lockstep_tb,$(ARRAY_SEED),+seed=$(ARRAY_SEED)) \
+	@{ grep -v '^//' tests/cases/array_lockstep.f; printf '%s\n' $(ARRAY_EXTRA); } > $(CI_DIR)/array_lockstep.f
+	@$(call sim_run,$(CI_DIR)/array_lockstep.f,svc_array_lockstep_tb,$(ARRAY_SEED),+seed=$(ARRAY_SEED)) \
 	  > $(CI_DIR)/array_lockstep.log 2>&1; status=$$?; \
 	if grep -q "^array lockstep summary" $(CI_DIR)/array_lockstep.log; then \
 	  sed -n '/^array lockstep summary/,/^ARRAY LOCKSTEP/p' $(CI_DIR)/array_lockstep.log; \

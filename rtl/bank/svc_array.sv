@@ -4,6 +4,8 @@
 
 module svc_array (
   input  logic         clk,
+  // Low where the wrapper is simulated without the bank
+  input  logic         scan_en = 1'b0,
   input  logic         rd_en,
   input  logic [7:0]   rd_addr,
   output logic [191:0] rd_data,
@@ -29,6 +31,110 @@ module svc_array (
   assign same_row   = rd_en & wr_en & (rd_addr == wr_addr);
 
   // ==========================================================================
+  // Macro clock gates
+  // ==========================================================================
+
+  // One gate per macro clock pin, because a gate cannot drive the pins of a
+  // whole half. Each stands beside its macro, and the layout adds the clock
+  // buffer after it.
+  logic rclk_h0_c0;
+  logic rclk_h0_c1;
+  logic rclk_h0_c2;
+  logic rclk_h1_c0;
+  logic rclk_h1_c1;
+  logic rclk_h1_c2;
+  logic wclk_h0_c0;
+  logic wclk_h0_c1;
+  logic wclk_h0_c2;
+  logic wclk_h1_c0;
+  logic wclk_h1_c1;
+  logic wclk_h1_c2;
+
+  svc_clock_gate u_rclk_gate_h0_c0 (
+    .clk       (clk),
+    .enable    (read_low),
+    .scan_en   (scan_en),
+    .gated_clk (rclk_h0_c0)
+  );
+
+  svc_clock_gate u_rclk_gate_h0_c1 (
+    .clk       (clk),
+    .enable    (read_low),
+    .scan_en   (scan_en),
+    .gated_clk (rclk_h0_c1)
+  );
+
+  svc_clock_gate u_rclk_gate_h0_c2 (
+    .clk       (clk),
+    .enable    (read_low),
+    .scan_en   (scan_en),
+    .gated_clk (rclk_h0_c2)
+  );
+
+  svc_clock_gate u_rclk_gate_h1_c0 (
+    .clk       (clk),
+    .enable    (read_high),
+    .scan_en   (scan_en),
+    .gated_clk (rclk_h1_c0)
+  );
+
+  svc_clock_gate u_rclk_gate_h1_c1 (
+    .clk       (clk),
+    .enable    (read_high),
+    .scan_en   (scan_en),
+    .gated_clk (rclk_h1_c1)
+  );
+
+  svc_clock_gate u_rclk_gate_h1_c2 (
+    .clk       (clk),
+    .enable    (read_high),
+    .scan_en   (scan_en),
+    .gated_clk (rclk_h1_c2)
+  );
+
+  svc_clock_gate u_wclk_gate_h0_c0 (
+    .clk       (clk),
+    .enable    (write_low),
+    .scan_en   (scan_en),
+    .gated_clk (wclk_h0_c0)
+  );
+
+  svc_clock_gate u_wclk_gate_h0_c1 (
+    .clk       (clk),
+    .enable    (write_low),
+    .scan_en   (scan_en),
+    .gated_clk (wclk_h0_c1)
+  );
+
+  svc_clock_gate u_wclk_gate_h0_c2 (
+    .clk       (clk),
+    .enable    (write_low),
+    .scan_en   (scan_en),
+    .gated_clk (wclk_h0_c2)
+  );
+
+  svc_clock_gate u_wclk_gate_h1_c0 (
+    .clk       (clk),
+    .enable    (write_high),
+    .scan_en   (scan_en),
+    .gated_clk (wclk_h1_c0)
+  );
+
+  svc_clock_gate u_wclk_gate_h1_c1 (
+    .clk       (clk),
+    .enable    (write_high),
+    .scan_en   (scan_en),
+    .gated_clk (wclk_h1_c1)
+  );
+
+  svc_clock_gate u_wclk_gate_h1_c2 (
+    .clk       (clk),
+    .enable    (write_high),
+    .scan_en   (scan_en),
+    .gated_clk (wclk_h1_c2)
+  );
+
+  // ==========================================================================
   // Macros: rows 0..127 in h0, rows 128..255 in h1, 64 bits per column
   // ==========================================================================
 
@@ -36,11 +142,11 @@ module svc_array (
   logic [191:0] data_high;
 
   fakeregfile_128x64 u_mem_h0_c0 (
-    .rclk      (clk),
+    .rclk      (rclk_h0_c0),
     .ren_in    (read_low),
     .raddr_in  (rd_addr[6:0]),
     .rdata_out (data_low[63:0]),
-    .wclk      (clk),
+    .wclk      (wclk_h0_c0),
     .wen_in    (write_low),
     .waddr_in  (wr_addr[6:0]),
     .wdata_in  (wr_data[63:0]),
@@ -48,11 +154,11 @@ module svc_array (
   );
 
   fakeregfile_128x64 u_mem_h0_c1 (
-    .rclk      (clk),
+    .rclk      (rclk_h0_c1),
     .ren_in    (read_low),
     .raddr_in  (rd_addr[6:0]),
     .rdata_out (data_low[127:64]),
-    .wclk      (clk),
+    .wclk      (wclk_h0_c1),
     .wen_in    (write_low),
     .waddr_in  (wr_addr[6:0]),
     .wdata_in  (wr_data[127:64]),
@@ -60,11 +166,11 @@ module svc_array (
   );
 
   fakeregfile_128x64 u_mem_h0_c2 (
-    .rclk      (clk),
+    .rclk      (rclk_h0_c2),
     .ren_in    (read_low),
     .raddr_in  (rd_addr[6:0]),
     .rdata_out (data_low[191:128]),
-    .wclk      (clk),
+    .wclk      (wclk_h0_c2),
     .wen_in    (write_low),
     .waddr_in  (wr_addr[6:0]),
     .wdata_in  (wr_data[191:128]),
@@ -72,11 +178,11 @@ module svc_array (
   );
 
   fakeregfile_128x64 u_mem_h1_c0 (
-    .rclk      (clk),
+    .rclk      (rclk_h1_c0),
     .ren_in    (read_high),
     .raddr_in  (rd_addr[6:0]),
     .rdata_out (data_high[63:0]),
-    .wclk      (clk),
+    .wclk      (wclk_h1_c0),
     .wen_in    (write_high),
     .waddr_in  (wr_addr[6:0]),
     .wdata_in  (wr_data[63:0]),
@@ -84,11 +190,11 @@ module svc_array (
   );
 
   fakeregfile_128x64 u_mem_h1_c1 (
-    .rclk      (clk),
+    .rclk      (rclk_h1_c1),
     .ren_in    (read_high),
     .raddr_in  (rd_addr[6:0]),
     .rdata_out (data_high[127:64]),
-    .wclk      (clk),
+    .wclk      (wclk_h1_c1),
     .wen_in    (write_high),
     .waddr_in  (wr_addr[6:0]),
     .wdata_in  (wr_data[127:64]),
@@ -96,11 +202,11 @@ module svc_array (
   );
 
   fakeregfile_128x64 u_mem_h1_c2 (
-    .rclk      (clk),
+    .rclk      (rclk_h1_c2),
     .ren_in    (read_high),
     .raddr_in  (rd_addr[6:0]),
     .rdata_out (data_high[191:128]),
-    .wclk      (clk),
+    .wclk      (wclk_h1_c2),
     .wen_in    (write_high),
     .waddr_in  (wr_addr[6:0]),
     .wdata_in  (wr_data[191:128]),
@@ -128,10 +234,17 @@ module svc_array (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (same_row) begin
-      forward_data_q <= wr_data;
-    end
+  logic forward_clk;
+
+  svc_clock_gate u_forward_gate (
+    .clk       (clk),
+    .enable    (same_row),
+    .scan_en   (scan_en),
+    .gated_clk (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    forward_data_q <= wr_data;
   end
 
   assign rd_data = ({192{select_forward_q}} & forward_data_q)

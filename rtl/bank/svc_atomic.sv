@@ -7,6 +7,7 @@ module svc_atomic
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // row register
   input  logic               row_valid,
@@ -240,9 +241,21 @@ module svc_atomic
     end
   end
 
+  // Only a valid op loads the data fields. The response, queue entries,
+  // sweep write and both bypasses read them only with result_valid or with
+  // the flags that it qualifies.
+  logic result_clk;
+
+  svc_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (row_valid),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
   // The waiters field keeps the bitmap before a wake clears it, because the
   // wake word carries that bitmap. The cleared row is formed at the output.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     result_port     <= row_port;
     result_late     <= row_late;
     result_opcode   <= row_opcode;

@@ -89,6 +89,7 @@ module svc_bank
   svc_bank_input u_input (
     .clk       (clk),
     .rst       (core_rst),
+    .scan_en   (scan_en),
     .req0_sel  (req0_sel),
     .req0_late (req0_late),
     .req0_word (req0_word),
@@ -148,6 +149,7 @@ module svc_bank
 
   svc_array u_array (
     .clk     (clk),
+    .scan_en (scan_en),
     .rd_en   (rd_en),
     .rd_addr (rd_addr),
     .rd_data (rd_data),
@@ -159,6 +161,7 @@ module svc_bank
   svc_bank_pipe u_pipe (
     .clk          (clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .in_valid     (in_valid),
     .in_port      (in_port),
     .in_late      (in_late),
@@ -197,6 +200,7 @@ module svc_bank
   svc_atomic u_atomic (
     .clk                (clk),
     .rst                (core_rst),
+    .scan_en            (scan_en),
     .row_valid          (row_valid),
     .row_port           (row_port),
     .row_late           (row_late),

@@ -7,6 +7,7 @@ module svc_bank_input
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // request buses
   input  logic             req0_sel,
@@ -23,15 +24,28 @@ module svc_bank_input
   output logic [REQ_W-1:0] in_word
 );
 
+  logic selected;
+  logic word_clk;
+
+  assign selected = req0_sel | req1_sel;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= req0_sel | req1_sel;
+      in_valid <= selected;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Request of this bank only
+  svc_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (selected),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     in_port <= req1_sel;
     in_late <= req0_sel ? req0_late : req1_late;
     in_word <= req0_sel ? req0_word : req1_word;

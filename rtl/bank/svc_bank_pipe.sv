@@ -7,6 +7,7 @@ module svc_bank_pipe
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   // bank input register
   input  logic               in_valid,
@@ -73,7 +74,19 @@ module svc_bank_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Only a valid op loads the stage. Every reader is qualified by read_valid,
+  // and the queue matches that probe_index feeds are taken only with
+  // row_valid one cycle later.
+  logic read_clk;
+
+  svc_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_port     <= in_port;
     read_late     <= in_late;
     read_opcode   <= in_word[REQ_OP_LSB       +: 4];
@@ -117,7 +130,17 @@ module svc_bank_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Only a valid op loads the stage, as in the read stage
+  logic row_clk;
+
+  svc_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (read_valid),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     row_port     <= read_port;
     row_late     <= read_late;
     row_opcode   <= read_opcode;
