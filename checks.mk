@@ -11,7 +11,7 @@ SIGNOFF_DIR  ?= $(BUILD)/signoff
 KIT_VERILOG  := $(PLATFORM_DIR)/verilog/stdcell
 
 .PHONY: checks ci-checks check-flat-timing check-scan check-xprop check-targets check-targets-layout check-equiv \
-        check-floorplan-targets
+        check-floorplan-targets check-macro-clocks
 
 # Every check runs, whatever the others give, and the target fails if one
 # does. CI runs the flow through global placement first.
@@ -19,7 +19,7 @@ CHECKS_MAKEFILES ?= Makefile
 checks_make       = $(MAKE) --no-print-directory -k $(addprefix -f ,$(CHECKS_MAKEFILES))
 
 checks:
-	@$(checks_make) check-flat-timing check-scan check-xprop check-targets
+	@$(checks_make) check-flat-timing check-scan check-xprop check-targets check-macro-clocks
 
 ci-checks:
 	@$(checks_make) check-equiv check-floorplan-targets
@@ -40,6 +40,20 @@ check-equiv:
 	  $(EQUIV_RUN)
 
 # ============================================================================
+# Array clock pins behind their gates
+# ============================================================================
+# The routed bank: each macro clock pin through buffers alone to a clock gate
+# that serves it alone.
+MACRO_CLOCKS_DB ?= $(BANK_TARGET_DB)
+
+check-macro-clocks:
+	@mkdir -p $(CHECKS_DIR)
+	@INPUT_DB=$(MACRO_CLOCKS_DB) MACRO=fakeregfile_128x64 $(PNR_RUN) -log $(CHECKS_DIR)/macro_clocks.log \
+	  scripts/macro_clocks.tcl < /dev/null > /dev/null; status=$$?; \
+	grep -h -E '^(PASS|FAIL)' $(CHECKS_DIR)/macro_clocks.log || echo "FAIL  check-macro-clocks  no verdict in $(CHECKS_DIR)/macro_clocks.log"; \
+	test $$status -eq 0 && grep -q '^PASS  check-macro-clocks' $(CHECKS_DIR)/macro_clocks.log
+
+# ============================================================================
 # Unknown control outputs after reset
 # ============================================================================
 # The RTL from three seeds, then the synthesized netlists from one, whose
@@ -49,7 +63,13 @@ XPROP_RTL     ?= $(TOP_RTL) $(filter rtl/bank/%,$(BANK_RTL))
 XPROP_MODELS  := model/fakeregfile_128x64.sv model/cells/ICGx1_ASAP7_75t_R.v
 XPROP_BENCH   := tb/xprop/svc_xprop_tb.sv
 XPROP_SEEDS   ?= 1 2 3
-XPROP_NETLISTS ?= $(BANK_NETLIST) $(TOP_NETLIST)
+XPROP_BANK_NETLIST ?= $(BANK_NETLIST)
+XPROP_TOP_NETLIST  ?= $(TOP_NETLIST)
+XPROP_NETLISTS     ?= $(XPROP_BANK_NETLIST) $(XPROP_TOP_NETLIST)
+
+# The netlist run binds the bench's clock gate probe into every ICG cell that
+# has a model, and passes the ICG count of each netlist for the bench to match.
+xprop_icg_count = $$(grep -cE '^\s*ICG\w+\s' $(1) || true)
 
 # xprop_judge: run name, log, simulator exit status
 define xprop_judge
@@ -73,10 +93,19 @@ check-xprop:
 	if python3 scripts/sim_cells.py --kit $(KIT_VERILOG) --model model/cells/ICGx1_ASAP7_75t_R.v \
 	     --macro fakeregfile_128x64 --macro $(BANK) --out $(XPROP_DIR)/cells.v $(XPROP_NETLISTS) \
 	     > $(XPROP_DIR)/cells.log 2>&1; then \
+	  sed -n 's/^ *module \(ICG[A-Za-z0-9_]*\).*/bind \1 svc_xprop_gate_probe u_xprop_probe (.clk(CLK), .enable(ENA), .gated_clk(GCLK));/p' \
+	    $(XPROP_DIR)/cells.v > $(XPROP_DIR)/gate_binds.sv; \
 	  printf '%s\n' $(XPROP_DIR)/cells.v model/fakeregfile_128x64.sv $(XPROP_NETLISTS) $(XPROP_BENCH) \
-	    > $(XPROP_DIR)/netlist.f; \
-	  $(call sim_netlist_run,$(XPROP_DIR)/netlist.f,svc_xprop_tb,1,+seed=1) > $(XPROP_DIR)/netlist.log 2>&1; \
-	  run=$$?; $(call xprop_judge,synthesized netlists,$(XPROP_DIR)/netlist.log,$$run); \
+	    $(XPROP_DIR)/gate_binds.sv > $(XPROP_DIR)/netlist.f; \
+	  gates="+bank_gates=$(call xprop_icg_count,$(XPROP_BANK_NETLIST)) +top_gates=$(call xprop_icg_count,$(XPROP_TOP_NETLIST))"; \
+	  if [ -s $(XPROP_DIR)/gate_binds.sv ]; then \
+	    $(call sim_netlist_run,$(XPROP_DIR)/netlist.f,svc_xprop_tb,1,$(call sim_define,XPROP_NETLIST) +seed=1 $$gates) \
+	      > $(XPROP_DIR)/netlist.log 2>&1; \
+	    run=$$?; \
+	  else \
+	    echo "xprop: no ICG cell model in $(XPROP_DIR)/cells.v" > $(XPROP_DIR)/netlist.log; run=1; \
+	  fi; \
+	  $(call xprop_judge,synthesized netlists,$(XPROP_DIR)/netlist.log,$$run); \
 	else \
 	  cat $(XPROP_DIR)/cells.log; echo "FAIL  check-xprop  synthesized netlists: no cell models or netlists"; status=1; \
 	fi; \

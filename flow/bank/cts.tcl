@@ -19,21 +19,35 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # ----------------------------------------------------------------------------
-# Array clock pins
+# Array clock gates
 # ----------------------------------------------------------------------------
-# The tree builder would give the macros a tree of their own, clocked apart
-# from the registers that feed and read them. Their clock pins leave the net
-# while the trees are built and join the register tree afterwards.
-set macro_clocks {}
+# Each macro clock pin has a clock gate of its own. The tree builder would give
+# the gates a tree of their own, clocked apart from the registers that feed and
+# read the macros, so the gates leave clk while the trees are built and join
+# the register tree afterwards.
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} {
         continue
     }
     foreach pin {rclk wclk} {
         set iterm [$inst findITerm $pin]
-        dict lappend macro_clocks $inst [list $iterm [[$iterm getNet] getName]]
-        $iterm disconnect
+        set gate ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal] && [[$other getMTerm] getName] eq "GCLK"} {
+                set gate [$other getInst]
+            }
+        }
+        if {$gate eq ""} {
+            error "cts: [$inst getName]/$pin is not driven by a clock gate"
+        }
+        set gate_clock [$gate findITerm CLK]
+        dict set macro_gates $gate [list $inst $iterm]
+        $gate_clock disconnect
     }
+}
+if {[dict size $macro_gates] != 12} {
+    error "cts: [dict size $macro_gates] array clock gates, 12 expected"
 }
 
 # ----------------------------------------------------------------------------
@@ -44,10 +58,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 report_cts
 
 # ----------------------------------------------------------------------------
-# Array clocks on the register tree
+# Array clock gates on the register tree
 # ----------------------------------------------------------------------------
-# Each macro gets a buffer of its own beside its clock pins, driven from the
-# ungated clk tree clock_macro_lift levels above the nearest leaf buffer.
+# Each gate stands beside its macro's clock pin, driven from the ungated clk
+# tree clock_macro_lift levels above the nearest leaf buffer, and drives the
+# pin through a buffer of its own, since the gate cannot drive the pin within
+# the macro's transition limit.
 proc ungated_root {net port} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set bterms [$net getBTerms]
@@ -94,8 +110,10 @@ if {![llength $leaves]} {
 }
 
 set macro_buffer [$db findMaster $clock_macro_buffer]
-dict for {macro pins} $macro_clocks {
-    set pin_box [[lindex $pins 0 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+dict for {gate target} $macro_gates {
+    lassign $target macro pin
+    set pin_box [$pin getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set nearest ""
@@ -118,26 +136,36 @@ dict for {macro pins} $macro_clocks {
             }
         }
     }
-    set name "clock_macro_[string map {. _ \\ {} [ _ ] _} [$macro getName]]"
+    [$gate findITerm CLK] connect $parent
+
+    # buffer between the gate and the pin
+    set gated [[$gate findITerm GCLK] getNet]
+    $gated setSigType CLOCK
+    set name "clock_macro_[string map {. _ \\ {} [ _ ] _} [$macro getName]]_[[$pin getMTerm] getName]"
     set buffer [odb::dbInst_create $block $macro_buffer $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    $pin disconnect
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $net
-    foreach pin $pins {
-        [lindex $pin 0] connect $net
-    }
-    # beside the pin edge, on the side away from the macro
+    $pin connect $net
+
+    # beside the pin edge, on the side away from the macro, the gate outside the buffer
     set macro_box [$macro getBBox]
-    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set gate_width [[$gate getMaster] getWidth]
     if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} {
         set bx [expr {[$macro_box xMin] - $halo - [$macro_buffer getWidth]}]
+        set gx [expr {$bx - $gate_width}]
     } else {
         set bx [expr {[$macro_box xMax] + $halo}]
+        set gx [expr {$bx + [$macro_buffer getWidth]}]
     }
     $buffer setLocation $bx $y
     $buffer setPlacementStatus PLACED
-    puts "cts: [$macro getName] clocked by $name from [$parent getName]"
+    $gate setLocation $gx $y
+    $gate setPlacementStatus PLACED
+    puts "cts: [$macro getName]/[[$pin getMTerm] getName] clocked by [$gate getName] and $name from [$parent getName]"
 }
 
 # ----------------------------------------------------------------------------
