@@ -169,6 +169,146 @@ dict for {gate target} $macro_gates {
 }
 
 # ----------------------------------------------------------------------------
+# Gated branches against the ungated registers
+# ----------------------------------------------------------------------------
+# The tree builder balances each gate's clock pin with the registers, so the
+# registers behind a gate come a gate and a subtree later than the others, and
+# the paths between them and from the ports then take hold cells. Each gate's
+# clock pin moves up the tree, a level at a time, while that brings its
+# registers nearer the mean arrival of the ungated registers at the slow
+# corner. An array gate
+# aims clock_macro_lead ahead of that mean, as its macros need 50 ps of input
+# hold.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_arrival {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        set pin [sta::find_pin [string map {\\ {}} $name]]
+    }
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {r [-\d.]+:([-\d.]+)} $text -> late]} {
+        error "cts: no clock arrival at [[$iterm getInst] getName]"
+    }
+    return $late
+}
+
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] in $::clock_buffers || [string match clock_macro_* [$inst getName]]} {
+            lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc mean_of {iterms} {
+    set step [expr {max(1, [llength $iterms] / 24)}]
+    set values {}
+    for {set index 0} {$index < [llength $iterms]} {incr index $step} {
+        lappend values [pin_arrival [lindex $iterms $index]]
+    }
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+set ungated {}
+foreach leaf $leaves {
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+            [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend ungated $iterm
+        }
+    }
+}
+set ungated_mean [mean_of $ungated]
+puts [format "cts: ungated clk registers, mean arrival %.1f ps over %d" $ungated_mean [llength $ungated]]
+
+proc lift_pin {clock} {
+    set net [$clock getNet]
+    if {[llength [$net getBTerms]]} {
+        return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ni $::clock_buffers} {
+        return ""
+    }
+    $clock disconnect
+    $clock connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    return $net
+}
+
+# The array gates aim clock_macro_lead ahead of the registers that write the
+# macros: they go up until they are at or ahead of the aim, and delay buffers
+# ahead of the gate then bring them to it.
+set writers {}
+foreach inst [$block getInsts] {
+    if {[string match u_atomic.result_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+        lappend writers [$inst findITerm CLK]
+    }
+}
+set macro_aim [expr {[mean_of $writers] - $clock_macro_lead}]
+puts [format "cts: result registers, mean arrival %.1f ps, array aim %.1f ps" [expr {$macro_aim + $clock_macro_lead}] $macro_aim]
+
+set pad_count 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {![ungated_root [$clock getNet] clk] && [[$clock getNet] getBTerms] eq ""} continue
+    set sinks [clock_sinks [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} continue
+    set macro [dict exists $macro_gates $inst]
+    set aim [expr {$macro ? $macro_aim : $ungated_mean}]
+    set arrival [mean_of $sinks]
+    set start $arrival
+    set levels 0
+    while {$arrival - $aim > 0} {
+        set below [lift_pin $clock]
+        if {$below eq ""} break
+        set lifted [mean_of $sinks]
+        if {!$macro && abs($lifted - $aim) >= abs($arrival - $aim)} {
+            $clock disconnect
+            $clock connect $below
+            estimate_parasitics -placement
+            break
+        }
+        set arrival $lifted
+        incr levels
+    }
+    set pads 0
+    while {$macro && $aim - $arrival > 3.0 && $pads < 6} {
+        set name clock_pad_[incr pad_count]
+        set name [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R \
+            -load_pins [list [sta::find_pin [$inst getName]/CLK]] -buffer_name $name -net_name ${name}_net]]
+        estimate_parasitics -placement
+        set padded [mean_of $sinks]
+        if {$padded - $aim > $aim - $arrival} {
+            set pad [$block findInst $name]
+            set pad_out [[$pad findITerm Y] getNet]
+            $clock disconnect
+            $clock connect [[$pad findITerm A] getNet]
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $pad_out
+            estimate_parasitics -placement
+            break
+        }
+        set arrival $padded
+        incr pads
+    }
+    puts [format "cts: %-36s %d levels up, %d pads, %6.1f to %6.1f ps against %6.1f" [$inst getName] $levels $pads $start $arrival $aim]
+}
+
+# ----------------------------------------------------------------------------
 # Small clocks
 # ----------------------------------------------------------------------------
 # A clock port that still drives registers straight, as the tree builder

@@ -8,15 +8,17 @@
 # Clock wires are estimated on M5, where the tree's upper levels run. The skew
 # bound keeps every port register well within sign-off's window of the mean
 # arrival, and the slew aim lies below the clock pins' limit of 60 ps. The
-# macros hang on the register tree two levels above its leaves: clocked a
-# little ahead of the registers, they need fewer hold buffers on their 50 ps
-# input hold, and their read data comes earlier.
+# macros' clock gates hang on the register tree two levels above its leaves
+# and then move up until the macros are clocked clock_macro_lead (slow corner)
+# ahead of the ungated registers: so they need fewer hold buffers on their
+# 50 ps input hold, and their read data comes earlier.
 set clock_layer          M5
 set clock_routing_layers M4-M6
 set clock_buffers        {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer    BUFx12f_ASAP7_75t_R
 set clock_macro_buffer   BUFx12f_ASAP7_75t_R
 set clock_macro_lift     2
+set clock_macro_lead     30
 set clock_root_fix       BUFx4_ASAP7_75t_R
 set clock_max_skew       30
 set clock_max_slew       45
