@@ -59,6 +59,9 @@ module svc_xprop_tb;
   int responses;
   int wakes;
   int writes;
+  int gate_samples;
+  int gate_unknown_samples;
+  bit gates_ok;
 
   // ==========================================================================
   // Stimulus
@@ -133,10 +136,11 @@ module svc_xprop_tb;
       end
     end
     if (core_cycles_after_reset == core_run) begin
-      $display("xprop: %0d core and %0d ring samples, %0d unknown, seed %0d, from cycle %0d after each reset",
-               core_samples, ring_samples, unknown_samples, seed, CORE_SETTLE);
+      gates_ok = gates_found();
+      $display("xprop: %0d core, %0d ring and %0d clock gate samples, %0d unknown, seed %0d, from cycle %0d after each reset",
+               core_samples, ring_samples, gate_samples, unknown_samples + gate_unknown_samples, seed, CORE_SETTLE);
       $display("xprop: %0d responses, %0d wakes and %0d write-throughs seen", responses, wakes, writes);
-      if (unknown_samples == 0) begin
+      if (unknown_samples == 0 && gate_unknown_samples == 0 && gates_ok) begin
         $display("XPROP PASS");
       end else begin
         $error("XPROP FAIL");
@@ -160,4 +164,123 @@ module svc_xprop_tb;
     end
   end
 
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+  // A probe is bound into every clock gate, the project's wrapper in RTL and
+  // every ICG cell in netlists, so no list of instances is kept here. Each
+  // probe registers its path at time zero and samples its gate in its own
+  // clock domain. A netlist run gives the counts of ICG cells in the bank
+  // and top netlists, which every bank and the top must match.
+  localparam int BANKS = 8;
+
+  int bank_gates [BANKS];
+  int top_gates;
+  int expected_bank_gates;
+  int expected_top_gates;
+
+  initial begin
+    if (!$value$plusargs("bank_gates=%d", expected_bank_gates)) begin
+      expected_bank_gates = -1;
+    end
+    if (!$value$plusargs("top_gates=%d", expected_top_gates)) begin
+      expected_top_gates = -1;
+    end
+  end
+
+  function automatic int bank_of(string path);
+    for (int position = 0; position + 8 < path.len(); position++) begin
+      if (path.substr(position, position + 6) == "g_bank[") begin
+        return path.getc(position + 7) - "0";
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void register_gate(string path);
+    int bank;
+    bank = bank_of(path);
+    if (bank >= 0 && bank < BANKS) begin
+      bank_gates[bank]++;
+    end else begin
+      top_gates++;
+    end
+  endfunction
+
+  // Only the first unknown samples are printed, since every later cycle of
+  // an unknown gate repeats them.
+  function automatic void sample_gate(string path, logic enable, logic gated_clk, logic gate_clk);
+    gate_samples++;
+    if ($isunknown({enable, gated_clk})) begin
+      gate_unknown_samples++;
+      if (gate_unknown_samples <= 20) begin
+        $error("xprop: unknown clock gate %s at core cycle %0d after reset: enable %b gated_clk %b with clk %b",
+               path, core_cycles_after_reset, enable, gated_clk, gate_clk);
+      end
+    end
+  endfunction
+
+  // Every bank holds the same gates, and a netlist run also checks the
+  // counts that its netlists give.
+  function automatic bit gates_found();
+    bit found;
+    found = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (expected_bank_gates >= 0 && bank_gates[bank] != expected_bank_gates) begin
+        $error("xprop: bank %0d has %0d clock gates, its netlist %0d", bank, bank_gates[bank],
+               expected_bank_gates);
+        found = 1'b0;
+      end else if (bank_gates[bank] == 0 || bank_gates[bank] != bank_gates[0]) begin
+        $error("xprop: bank %0d has %0d clock gates, bank 0 has %0d", bank, bank_gates[bank], bank_gates[0]);
+        found = 1'b0;
+      end
+    end
+    if (expected_top_gates >= 0 && top_gates != expected_top_gates) begin
+      $error("xprop: the top has %0d clock gates outside the banks, its netlist %0d", top_gates, expected_top_gates);
+      found = 1'b0;
+    end
+    $display("xprop: %0d clock gates in each of %0d banks, %0d at the top", bank_gates[0], BANKS, top_gates);
+    return found;
+  endfunction
+
 endmodule
+
+// ============================================================================
+// Clock gate probe
+// ============================================================================
+// The gate is sampled shortly after each edge of its input clock, once both
+// resets have ended and that clock has run the settling cycles. The bench
+// releases both resets together, so each gate settles in its own clock.
+module svc_xprop_gate_probe (
+  input logic clk,
+  input logic enable,
+  input logic gated_clk
+);
+
+  int edges_after_reset;
+
+  initial begin
+    svc_xprop_tb.register_gate($sformatf("%m"));
+  end
+
+  always @(clk) begin
+    if (clk === 1'b1 && svc_xprop_tb.rst_n && svc_xprop_tb.ring_rst_n &&
+        edges_after_reset < svc_xprop_tb.CORE_SETTLE) begin
+      edges_after_reset++;
+    end
+    if (edges_after_reset >= svc_xprop_tb.CORE_SETTLE) begin
+      #0.1;
+      svc_xprop_tb.sample_gate($sformatf("%m"), enable, gated_clk, clk);
+    end
+  end
+
+endmodule
+
+// Netlist runs bind the probe into the ICG cells in a file of their own.
+`ifndef XPROP_NETLIST
+bind svc_clock_gate svc_xprop_gate_probe u_xprop_probe (
+  .clk       (clk),
+  .enable    (enable),
+  .gated_clk (gated_clk)
+);
+`endif
