@@ -97,7 +97,27 @@ set east_end  [trunk_buffer clock_repeat_east $trunk_master [expr {($east_x + $m
 # Each tap has a name, a parent net and a place. Clock gates take a tap of their own in their region,
 # ahead of the padding of the region's tap, since the gate and the tree behind it delay their
 # registers by some 200 ps.
+# The request words' port registers take a tap of their own, padded to come port_words_lead ahead of
+# the others. Their inputs have a minimum delay of 0 from the mean arrival, so a register clocked with
+# the rest needs about two hold cells a bit, while their setup from the port keeps over 300 ps.
+set port_words_lead 40.0
+set port_words_x 0.0
+set port_words_y 0.0
+set port_words_count 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_port_in\.bus[01]_word} [$inst getName]]} continue
+    lassign [pin_center [$inst findITerm CLK]] x y
+    set port_words_x [expr {$port_words_x + $x}]
+    set port_words_y [expr {$port_words_y + $y}]
+    incr port_words_count
+}
+if {$port_words_count != 256} {
+    error "cts: $port_words_count request word registers, 256 expected"
+}
+set port_words_place [list [expr {$port_words_x / $port_words_count}] [expr {$port_words_y / $port_words_count}]]
+
 set taps [list \
+    port_words  $west_end   $port_words_place \
     west        $west_end   [list $west_x $spine_y] \
     west_gated  $west_end   [list $west_x [expr {$spine_y - 3.0}]] \
     east        $east_end   [list $east_x $spine_y] \
@@ -139,6 +159,11 @@ foreach iterm [$clock_net getITerms] {
         set tap bank_[expr {$bank % 4}]
         lappend tap_sinks($tap) $iterm
         lappend tap_registers($tap) [$inst getName]/clk
+        continue
+    }
+    if {[regexp {^u_port_in\.bus[01]_word} [$inst getName]]} {
+        lappend tap_sinks(port_words) $iterm
+        lappend tap_registers(port_words) [$inst getName]/CLK
         continue
     }
     set group [$inst getGroup]
@@ -440,7 +465,8 @@ while {1} {
 }
 set target [tcl::mathfunc::max {*}[dict values $arrival]]
 foreach {name parent place} $taps {
-    dict set arrival $name [pad_pin $name clock_tap_$name/A $tap_place($name) [list tap_arrival $name] $target]
+    set aim [expr {$name eq "port_words" ? $target - $port_words_lead : $target}]
+    dict set arrival $name [pad_pin $name clock_tap_$name/A $tap_place($name) [list tap_arrival $name] $aim]
 }
 dict for {name time} $arrival {
     puts [format "cts: arrival %-11s %6.1f ps" $name $time]
@@ -472,6 +498,17 @@ estimate_parasitics -placement
 # ============================================================================
 # Repair
 # ============================================================================
+# The wake port registers keep their synthesized size. Sized up to SDFHx4 in LVT for the setup
+# margin, which their paths do not need, they launched each scan link between them within the hold
+# margin, and some 170 of those links took hold cells in 3.0.
+set wake_registers [get_cells -quiet {u_east.wake_data* u_east.wake_valid*}]
+if {[llength $wake_registers] != 201} {
+    error "cts: [llength $wake_registers] wake port registers, 201 expected"
+}
+foreach cell $wake_registers {
+    set_dont_touch $cell
+}
+
 repair_design
 repair_timing -setup -setup_margin 60
 unset_dont_use $hold_cells
