@@ -152,51 +152,41 @@ set total [tcl::mathop::+ {*}[dict values $classes]]
 # ----------------------------------------------------------------------------
 # Limits
 # ----------------------------------------------------------------------------
-# The top's port paths and other paths may not exceed release 1.x. Its own
-# count was by the pin fed, so the 1.x top rebuilt from its commit was
-# classed again by path with this script: 3,142 scan link, 1,548 port path
-# and 690 other. Scan links are held to 300 and the bank to 513 in all.
+# Release 2.0's top held 105 hold cells on scan links and 1,626 on port and
+# other paths, 1,731 in all, and release 3.0's bank 289; release 3.1 may not
+# exceed them. Port and other paths count together, since a cell placed after
+# a path's first gate moves from one class to the other.
 set text [format "%s: %d hold cells, %d scan link, %d port path, %d other" $level $total \
               [dict get $classes scan_link] [dict get $classes port_path] [dict get $classes other]]
 if {$total == 0} {
     judge 0 hold_cells "$level: no hold cells named hold* in $::env(INPUT_DB)"
 } elseif {$level eq "top"} {
-    set limits {scan_link 300 port_path 1548 other 690}
+    set limits {scan_link 105 port_and_other 1626 total 1731}
     if {[info exists ::env(HOLD_LIMITS)]} {
         set limits $::env(HOLD_LIMITS)
-        if {[llength $limits] == 1} {
-            set limits [list scan_link $limits port_path $limits other $limits]
-        }
     }
+    set counts [dict create scan_link [dict get $classes scan_link] \
+                    port_and_other [expr {[dict get $classes port_path] + [dict get $classes other]}] total $total]
     set misses {}
     dict for {class limit} $limits {
-        if {[dict get $classes $class] > $limit} {
+        if {[dict get $counts $class] > $limit} {
             lappend misses "$class over $limit"
         }
     }
     judge [expr {![llength $misses]}] hold_cells \
         "$text; limits [join [lmap {class limit} $limits { format "%s %d" $class $limit }] {, }][expr {[llength $misses] ? "; [join $misses {, }]" : ""}]" \
-        [expr {$misses eq {{other over 690}} ? "target-top-hold-other" : ""}]
+        target-top-hold-cells
 } else {
-    set limit 513
+    set limit 289
     if {[info exists ::env(HOLD_LIMITS)]} {
         set limit $::env(HOLD_LIMITS)
     }
-    judge [expr {$total <= $limit}] hold_cells "$text; limit $limit in all"
+    judge [expr {$total <= $limit}] hold_cells "$text; limit $limit in all" target-bank-hold-cells
 }
 set block_pin [expr {$level eq "top" ? "bank pin" : "array pin"}]
 puts [format "      check-targets  %-12s %s: by pin fed, SI %d, register data %d, output port %d, %s %d, logic %d%s" \
           hold_cells $level [dict get $fed si] [dict get $fed data] [dict get $fed output] $block_pin [dict get $fed bank] \
           [dict get $fed logic] [expr {[dict get $fed none] ? ", unloaded [dict get $fed none]" : ""}]]
-# The same against run 14's count of the 1.x top by the pin fed: 2,001 before
-# data pins and output ports, 237 before bank pins and logic.
-if {$level eq "top" && $total > 0} {
-    set ports [expr {[dict get $fed data] + [dict get $fed output]}]
-    set rest  [expr {[dict get $fed bank] + [dict get $fed logic]}]
-    judge [expr {$ports <= 2001 && $rest <= 237}] hold_by_pin \
-        "top: $ports before data pins and output ports (1.x 2001), $rest before bank pins and logic (1.x 237)" \
-        target-top-hold-other
-}
 puts [format "      check-targets  %-12s %s: %s" hold_cells $level \
           [join [lmap {master count} [lsort -stride 2 -index 0 $masters] { format "%d %s" $count $master }] {, }]]
 

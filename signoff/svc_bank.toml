@@ -60,6 +60,15 @@ figure = "energy_per_cycle_pj"
 value  = "power_mw * period_ns"
 max    = 60.3
 
+# Energy of the standard cells per cycle, without the macros' Liberty and
+# added power and, at the top, without the banks. Release 3.0's cells spent
+# 4.26 pJ (58.508 - 54.248 mW) in the breakdown of its sign-off power (run 31), and
+# release 3.1 holds the bank to 80% of that.
+[[goal]]
+figure = "cell_energy_per_cycle_pj"
+value  = "(power_mw - macro_power_mw) * period_ns"
+max    = 3.41
+
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------

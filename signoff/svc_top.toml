@@ -31,6 +31,15 @@ figure = "energy_per_cycle_pj"
 value  = "power_mw * period_ns"
 max    = 490.6
 
+# Energy of the standard cells per cycle, without the macros' Liberty and
+# added power and, at the top, without the banks. Release 3.0's cells spent
+# 8.26 pJ (476.319 - 468.062 mW) in the breakdown of its sign-off power (run 31), and
+# release 3.1 holds the top's own cells to no more.
+[[goal]]
+figure = "cell_energy_per_cycle_pj"
+value  = "(power_mw - macro_power_mw) * period_ns"
+max    = 8.26
+
 # -----------------------------------------------------------------------------
 # Scan ports in the functional mode
 # -----------------------------------------------------------------------------
