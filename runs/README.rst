@@ -354,5 +354,6 @@ at the top*, *Run 23: edges over capacity at the top's global route*,
 request-hash change in spare gates, timed first*, *Run 26: the wider
 bank hash on both routed 2.0 levels*, *Run 27: release 2.1 from a clean
 checkout*, *Run 28: the top's request acceptance at 1 GHz, timed first*,
-*Run 29: both levels laid out and signed off at 1 GHz* and *Run 30:
-release 3.0 from a clean checkout*.
+*Run 29: both levels laid out and signed off at 1 GHz*, *Run 30:
+release 3.0 from a clean checkout* and *Run 31: the power of release 3.0
+by group, idle*.

@@ -177,10 +177,20 @@ def main():
     if bank_split:
         print(f"banks: {bank_split[0]} at their own run's {bank_split[1]:.3f} mW")
 
-    error = abs(total - figures["power_mw"]) / figures["power_mw"]
+    # Sign-off counts each bank at the power of the bank's own sign-off run.
+    # Given another bank run (an idle window), the total is the top's own
+    # cells from sign-off plus the banks at that run's power.
+    expected = figures["power_mw"]
+    if bank_split:
+        counted = figures["macro_power_mw"] / bank_split[0]
+        if abs(counted - bank_split[1]) > 1e-3 * counted:
+            expected = figures["power_mw"] - figures["macro_power_mw"] + bank_split[0] * bank_split[1]
+            print(f"banks: sign-off counted each at {counted:.3f} mW; the total with the given bank run is "
+                  f"{expected:.3f} mW")
+    error = abs(total - expected) / expected
     if error > 0.01:
-        fail(f"the groups add up to {total:.3f} mW, {100 * error:.2f}% off sign-off's {figures['power_mw']:.3f} mW")
-    print(f"power breakdown: PASS, the groups add up to sign-off's total within {100 * error:.3f}%")
+        fail(f"the groups add up to {total:.3f} mW, {100 * error:.2f}% off {expected:.3f} mW")
+    print(f"power breakdown: PASS, the groups add up to the total within {100 * error:.3f}%")
 
 
 if __name__ == "__main__":
