@@ -186,6 +186,18 @@ if {$level eq "svc_bank"} {
     lappend risks bank_input "request pins to the bank input register" \
         [inputs req0_* req1_*] {} [data_pins [registers u_input.in_*]]
 
+    # array clock gates and the stage gates: the enable into each gate
+    set gates {}
+    foreach cell [get_cells *] {
+        if {[string match ICG* [get_property $cell ref_name]] && ![string match spare_* [get_full_name $cell]]} {
+            lappend gates [get_full_name $cell]
+        }
+    }
+    lappend risks gate_enable "any start to the enable of a clock gate" \
+        {} {} [pins $gates ENA]
+    lappend risks array_write "result register to the write inputs of the six macros" \
+        [registers u_atomic.result_* u_sweep.*] {} [pins $macros waddr_in* wdata_in* wen_in]
+
     # places that form the address from the bank field, changed in 2.1
     lappend risks wake_address "result tag registers to address bits 2 to 0 of the wake entries" \
         [registers u_atomic.result_tag*] {} [data_pins [registers u_wake.g_entry*data*16\[012\]*]]
@@ -249,6 +261,38 @@ foreach {check delay} {setup max hold min} {
         report_checks -path_delay $delay {*}$points -group_path_count 1 -endpoint_path_count 1 \
             -format full_clock_expanded -fields $fields -digits 4 >> $file
     }
+}
+
+# ----------------------------------------------------------------------------
+# Array clock insertion
+# ----------------------------------------------------------------------------
+# The macro clock pins against the registers that launch the macros' inputs
+# and capture their read data, at this session's corner.
+proc arrival_of {pin} {
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
+    if {![regexp {r [-\d.]+:([-\d.]+)} $text -> late]} {
+        error "paths: no clock arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+
+if {$level eq "svc_bank" && $::env(MODE) eq "func"} {
+    set channel [open $out/clock_insertion.rpt w]
+    header $channel "array clock insertion"
+    foreach {name pins} [list \
+        "macro rclk" [pins $macros rclk] \
+        "macro wclk" [pins $macros wclk] \
+        "input register (macro address)" [pins [lmap cell [registers u_input.in_*] { get_full_name $cell }] CLK] \
+        "result register (macro write)" [pins [lmap cell [registers u_atomic.result_*] { get_full_name $cell }] CLK] \
+        "row register (macro read data)" [pins [lmap cell [registers u_pipe.row_data*] { get_full_name $cell }] CLK]] {
+        set values [lmap pin $pins { arrival_of $pin }]
+        puts $channel [format "paths: insertion %-32s %4d pins, mean %8.1f ps, %8.1f to %8.1f ps" $name \
+            [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    close $channel
+    puts [read [set channel [open $out/clock_insertion.rpt]]]
+    close $channel
 }
 
 # ----------------------------------------------------------------------------
