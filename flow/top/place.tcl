@@ -135,6 +135,31 @@ foreach inst [$block getInsts] {
 puts "lane repeaters: $repeaters"
 
 # ============================================================================
+# Spine mouth
+# ============================================================================
+# Every signal of the spine turns into the east region where the spine meets it, between the banks of
+# the last column. Cells placed there left the global route over capacity on 26 edges of that mouth,
+# so a soft blockage keeps the placer's cells out of its first microns on either side.
+set dbu [$block getDbUnitsPerMicron]
+set east_box [lindex [[$block findRegion east] getBoundaries] 0]
+set lower_bank [$block findInst {g_bank[3].u_bank}]
+set upper_bank [$block findInst {g_bank[7].u_bank}]
+set mouth [odb::dbBlockage_create $block [expr {[$east_box xMin] - 4 * $dbu}] [[$lower_bank getBBox] yMax] \
+               [expr {[$east_box xMin] + 6 * $dbu}] [[$upper_bank getBBox] yMin]]
+$mouth setSoft
+puts "spine mouth: soft blockage [expr {[[$mouth getBBox] xMin] / double($dbu)}] to [expr {[[$mouth getBBox] xMax] / double($dbu)}] um"
+
+# The merged lanes leave each strip's lane region at its east end, where the repair's cells left the
+# route over capacity too.
+foreach name {lane_lower lane_upper} {
+    set box [lindex [[$block findRegion $name] getBoundaries] 0]
+    set lane_mouth [odb::dbBlockage_create $block [expr {[$box xMax] - 6 * $dbu}] [$box yMin] \
+                        [expr {[$box xMax] + 4 * $dbu}] [$box yMax]]
+    $lane_mouth setSoft
+    puts "$name mouth: soft blockage [expr {[[$lane_mouth getBBox] xMin] / double($dbu)}] to [expr {[[$lane_mouth getBBox] xMax] / double($dbu)}] um"
+}
+
+# ============================================================================
 # Global placement
 # ============================================================================
 global_placement -timing_driven -routability_driven -density 0.60
