@@ -458,6 +458,59 @@ Inside the top, each bank's own tree adds a mean of 230.8 ps on ``clk`` and
 spread is 10.4 ps and 1.1 ps (run 24). These figures matter only to a user of
 the ``svc_bank`` views.
 
+6.3 Array macro clocks
+----------------------
+
+From release 3.1 each of the twelve clock pins of a bank's six array macros
+is driven by a clock gate of its own, ``u_rclk_gate_hH_cC`` for the read
+clock and ``u_wclk_gate_hH_cC`` for the write clock of the macro in half *H*
+and column *C*, through a clock buffer that stands with the gate beside the
+macro (*SVC Specification*, section 18.1). The gates are ``ICGx1`` cells with
+``scan_en`` as their test enable. A gated pin stays low in a cycle in which
+its gate is closed. No macro pin reaches the block's ports, but the clock
+edges that the macros see set their power and their contents, as the
+following table gives for each condition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Condition
+     - Read clock pins
+     - Write clock pins
+   * - ``func``, core running
+     - an edge in each cycle in which the macro's half is read
+     - an edge in each cycle in which the macro's half is written
+   * - Internal core reset held, after its first cycle
+     - none
+     - an edge in every cycle on the low half, which writes zeros to row 0,
+       and none on the high half
+   * - Sweep after a core reset (256 cycles)
+     - none
+     - the low half's pins for rows 0 to 127, then the high half's for rows
+       128 to 255
+   * - ``shift`` (``scan_en`` high)
+     - an edge in every ``clk`` cycle
+     - an edge in every ``clk`` cycle
+
+The sweep writes zeros, which mark a row invalid, so once it ends every row
+of the array is invalid, and only then do the request ports become ready
+(section 2.2). A ring reset alone does not touch the array, whose gates keep
+following the core's traffic. When both resets are asserted the array ends
+as after a core reset.
+
+In ``shift`` the macros are clocked in every cycle, and their enables,
+addresses and write data come from flip-flops that are shifting, so any row
+can be written with any data. The array's contents have no meaning after a
+shift, and every flip-flop holds the shifted pattern. Each clock domain must
+therefore be reset before the block carries traffic again, and the core
+reset's sweep clears the array.
+
+The read-data select registers, the forwarded write data and the bank's
+other registers behind the gates of release 3.1 have no reset. In a
+four-state simulation they stay unknown after a reset until an operation
+loads them, and nothing reads them before then.
+
 7. Pins and port timing
 =======================
 
@@ -723,7 +776,9 @@ with ``scan_en`` high in the shift mode and low in the functional mode. Chain
 45 and every chain whose number leaves 4 when divided by 5 (4, 9 and so on up
 to 39) are clocked by ``ring_clk``, and all others by ``clk``. Both clocks run
 at 100 MHz in the shift mode. Each chain stays in one clock domain and holds
-at most 1,000 flip-flops, and the macros are outside the chains. The
+at most 1,000 flip-flops, and the macros are outside the chains. From
+release 3.1 the macros' clock gates open while ``scan_en`` is high, so a shift
+can write the array (section 6.3). The
 allocation of chains to the levels is given in the *SVC Specification*,
 section 13. The scan shift simulation passed through all 46 chains and
 35,174 flip-flops with 987 shift cycles, with the spare flip-flops off the
@@ -814,11 +869,12 @@ their drops add. The bank takes 1.5%, with its sources at the crossings of
 the top's M7 straps with its M6 straps, and the top takes 1.5%, with its
 sources at the bumps. The logic's activity comes from the sustained-workload
 run of the testbench. Sign-off counts each macro instance at its Liberty
-power plus an added power, 3.53 mW in release 3.0 (the specification's 3 mW
-at 850 MHz scaled to 1 GHz) and 3 mW in 2.x. At the top each bank draws the
-power of its own sign-off run. The stand-in macro's Liberty view charges 1.345 pJ on every
-edge of both clock pins, whether the macro is accessed or not, so a macro
-counts at about 9.0 mW at 1 GHz (*SVC Specification*, section 17.1). That
+power plus an added power, 3.53 mW from release 3.0 (the specification's
+3 mW at 850 MHz scaled to 1 GHz) and 3 mW in 2.x, for the power figure and
+the IR drop alike. At the top each bank draws the power of its own sign-off
+run. The stand-in macro's Liberty view charges 1.345 pJ on every edge of both
+clock pins, whether the macro is accessed or not, so a macro counts at about
+9.0 mW at 1 GHz (*SVC Specification*, section 17.1). That
 view is typical-only and not a measured figure, so every drop is an
 estimate. The measured drops are given in the following table.
 
@@ -890,6 +946,64 @@ cycle of each level is held to at most 3% above 2.1's. Most of a bank's
 energy comes from the stand-in macro view, and its split between the
 macros' clock pins and leakage, their added power and the standard cells is
 given in the *SVC Specification*, section 17.6.
+
+From release 3.1 a macro's clock pins see an edge only when it is read or
+written (section 6.3), so the Liberty part of its power follows the
+accesses, while sign-off adds the 3.53 mW in every cycle. Both parts rest on
+the stand-in view. The standard cells' energy per cycle,
+``(power_mw - macro_power_mw) * period_ns``, does not, and it is the figure
+to compare between releases for the logic. At the top ``macro_power_mw``
+includes the eight banks.
+
+9.5 Power by group and idle power
+---------------------------------
+
+Sign-off's power of release 3.0 is split by group in run 31, as the
+following table gives in mW at TT in the workload, which at 1 GHz are also
+pJ a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Group
+     - ``svc_bank``
+     - ``svc_top`` own cells
+   * - Array macros, Liberty part
+     - 33.07
+     -
+   * - Array macros, added power
+     - 21.18
+     -
+   * - Registers
+     - 2.36
+     - 3.42
+   * - Clock network
+     - 1.43
+     - 2.18
+   * - Clock gates, hold cells and combinational cells
+     - 0.47
+     - 2.65
+   * - Total
+     - 58.51
+     - 8.26
+
+The top's 476.32 mW is these 8.26 mW and eight banks at 58.51 mW each.
+
+The testbench has no idle run, so the idle power is taken over a window of
+its ring run with seed 8, from 327,683 to 328,041 ns (358 cycles), in which
+the TAP waits in Run-Test/Idle with no request, response, wake or
+write-through, no ring access and every array enable low. The
+configurations ``signoff/svc_bank_idle.toml`` and
+``signoff/svc_top_idle.toml`` take sign-off's power over that window when
+run with ``--only power``. Sign-off's idle figure at the top counts each
+bank at the bank's workload power, not at its idle power, so its 473.03 mW
+in 3.0 is not the block's idle power. The block's idle power is the
+top's own cells in the idle window plus eight idle banks, 4.96 +
+8 x 57.78 = 467.2 mW in 3.0 (run 31), against 476.3 mW in the workload. An
+idle bank cannot draw less than its macros' added power and leakage,
+21.95 mW, whatever its cells do. Every figure that includes the macros'
+power rests on the stand-in view and is an estimate.
 
 10. Hand-off views
 ==================

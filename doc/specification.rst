@@ -9,7 +9,9 @@ The synchronization-variable cache (SVC) holds the semaphores and flags of one
 GPU L2 slice, so that warps waiting on them sleep instead of polling. It is
 built in the ASAP7 kit as one top level, ``svc_top``, which holds eight copies
 of one hardened bank partition, ``svc_bank``. Release 3.0 runs the core clock
-at 1 GHz (section 17), and releases 1.0 to 2.1 ran it at 850 MHz.
+at 1 GHz (section 17), and releases 1.0 to 2.1 ran it at 850 MHz. Release
+3.1 keeps that clock and gates the array macros' clocks and the bank's data
+registers (section 18).
 
 The top accepts two request ports and hashes every address to one of the eight
 banks. A bank looks up a direct-mapped array of 256 rows, each holding a tag, a
@@ -357,7 +359,9 @@ hold the low and high halves of the bitmap. The half select and a same-row
 flag are registered with the read. On a same-row cycle the output mux returns
 the registered write data, because the macro's own result is not defined
 then. Array read data is never used after a cycle in which the read was not
-enabled.
+enabled. From release 3.1 each macro clock pin passes a clock gate of its own,
+which opens only in a cycle in which the macro's half is read or written
+(section 18.1).
 
 A lockstep random simulation compares the wrapper with a model of the
 withdrawn array on every read, with same-row reads and writes in at least a
@@ -424,7 +428,9 @@ registers. ``ring_clk`` enters on the west edge next to the TAP controller.
 
 Clock gates are the kit's ICG cell behind a wrapper, with the test enable on
 ``scan_en``. A gate is held open while the logic behind it is in reset, so
-that every gated flip-flop sees its synchronous reset.
+that every gated flip-flop sees its synchronous reset. The gates that release
+3.1 adds take no reset term in their enables, because the macros and
+registers behind them need none (section 18).
 
 Every cell and wire is derated by 5%, early and late. The array macro has a
 typical view only, so its delays and checks are scaled to each corner by
@@ -1591,3 +1597,367 @@ no figure.
 
 The figures that release 3.0 reaches against these goals are given with the
 release, in its run record and the *SVC Releases*, section 2.
+
+18. Release 3.1: gated array clocks and hold-cell recovery
+==========================================================
+
+Release 3.1 takes back energy that release 3.0 (commit 9506b5a) spends on
+clock edges and data that no operation uses, and hold cells that the 3.0 top
+added over 2.0. Both levels are laid out again from sources. Function, ports,
+pins, the 9-cycle latency, modes, scan shift, the ring, ``clk`` at 1.000 ns,
+the port delays, the level names and the locked limits are those of 3.0, and
+the locked testbench and reference model are unchanged. A bank keeps its 3.0
+outline while its utilization stays at 53% within one point, the die does not
+grow, and the top keeps the 3.0 pin plan and clock trunk.
+
+18.1 Array clocks
+-----------------
+
+In 3.0 the wrapper drives both clock pins of every macro straight from
+``clk``, while in the workload a bank reads about 0.25 rows a cycle, and the
+stand-in macro view charges its clock energy on every edge (section 18.4).
+From 3.1 each of the twelve macro clock pins of a bank passes a clock gate of
+its own in ``svc_array``. One gate per half would not do, because the
+``ICGx1`` cannot drive even one 25 fF macro clock pin within the macro view's
+227 ps transition limit at SS, and the three macros of a half are spread
+over 69 um. The gates are given in the following table, where *H* is the
+half (0 for rows 0 to 127, 1 for rows 128 to 255) and *C* the column (0 to
+2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 36 18
+
+   * - Gate
+     - Drives
+     - Enable
+     - Test enable
+   * - ``u_rclk_gate_hH_cC``
+     - ``rclk`` of ``u_mem_hH_cC``
+     - ``read_low`` (*H* = 0) or ``read_high`` (*H* = 1), ``rd_en`` with
+       address bit 7 selecting the half
+     - ``scan_en``
+   * - ``u_wclk_gate_hH_cC``
+     - ``wclk`` of ``u_mem_hH_cC``
+     - ``write_low`` (*H* = 0) or ``write_high`` (*H* = 1), ``wr_en`` with
+       address bit 7 selecting the half
+     - ``scan_en``
+
+Each enable is the signal that drives the macro's ``ren_in`` or ``wen_in``,
+and these are unchanged, so a macro sees a clock edge only in a cycle in
+which it is read or written, and in every cycle while ``scan_en`` is high. A
+read and a write of one row in one cycle, back-to-back updates to one row,
+the reset sweep and the read-data select registers behave as in 3.0, and the
+wrapper still matches the withdrawn array cycle for cycle.
+
+The project's macro model corrupts the read data of a same-row cycle
+(section 6). Up to 3.0 it compared the write inputs at the read edge, which
+is exact only while both clocks share one net. It now stamps the time and row
+of each port's last enabled edge, and whichever of the read and the write of
+one row comes second in a time step forms the corrupted word. Such a pair
+therefore returns the inverted written bits in either order, and a lone clock
+pulse on one port flags nothing. The array lockstep compiles the clock gate
+and its cell model beside its locked list of sources.
+
+The bank's clock-tree script takes each array gate's clock pin off ``clk``
+while the trees are built, then joins it to the ungated register tree two
+levels above the nearest leaf buffer, where 3.0 joined the macro's clock
+buffer. The gate is placed beside its macro's clock pin, outside the halo,
+and drives the pin through a ``BUFx12f`` clock buffer of its own that stands
+between them. The script stops unless it finds exactly twelve gates.
+``make check-macro-clocks``, part of ``make checks``, traces every macro clock
+pin of the routed bank back through buffers that serve it alone to a clock
+gate that serves that pin alone, with a clock and an enable that is not
+tied. On the 3.0 bank it fails on all twelve pins.
+
+A gate joined where 3.0 joined the buffer clocks the macros after the result
+registers that write them, where 3.0 clocked them about 20 ps before, and
+the macros' 50 ps input hold then takes hold cells ahead of their data pins.
+The script therefore aims each array gate 30 ps (``clock_macro_lead``, slow
+corner) ahead of the mean clock arrival at the result registers. It moves the
+gate's clock pin up the tree one level at a time until its macros are at or
+ahead of that aim, and then brings them to it with up to six ``BUFx2`` cells
+ahead of the gate. Every other gate of the bank moves up the tree while that
+brings its registers nearer the mean arrival at the ungated registers. Both
+arrivals are taken at SS on the placement's parasitics, and the macro clock
+insertion is reported at SS and FF.
+
+18.2 Valid enables
+------------------
+
+The bank's data registers load only with a valid operation. Each group sits
+behind a clock gate that opens only in a cycle in which the group takes an
+operation, or for the forwarded write data a same-row write, as the
+following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 10 28
+
+   * - Gate
+     - Registers
+     - Bits
+     - Enable
+   * - ``u_input.u_word_gate``
+     - input register (``in_port``, ``in_late``, ``in_word``)
+     - 130
+     - ``req0_sel | req1_sel``
+   * - ``u_pipe.u_read_gate``
+     - read stage
+     - 127
+     - ``in_valid``
+   * - ``u_pipe.u_row_gate``
+     - row stage, row data included
+     - 319
+     - ``read_valid``
+   * - ``u_atomic.u_result_gate``
+     - result register
+     - 290
+     - ``row_valid``
+   * - ``u_array.u_forward_gate``
+     - ``forward_data_q``
+     - 192
+     - ``same_row``
+
+In 3.0 the input register loaded the request bus, which the eight banks
+share, in every cycle, so about seven of eight loads served other banks. It
+now loads only a request for its own bank. The stages behind it loaded in
+every cycle whether or not they held an operation. The wake, write-through
+and output queues were already behind gates in 3.0 and are unchanged.
+
+No gated register has a reset. The valid bits (``in_valid``,
+``read_valid``, ``row_valid``, ``result_valid`` and the result flags) stay
+plain reset flip-flops on the ungated clock, so these five gates take no
+reset in their enables and are closed during a core reset. Each gate takes
+``scan_en`` as its test enable, like every other gate.
+
+A register that skips a load keeps an older value, which is harmless only
+if no reader uses it in that cycle. Every reader of a gated register is
+therefore qualified by its producer's valid. The row stage takes the read
+stage only with ``read_valid``, and the atomic takes the row stage with
+``row_valid``. The response, the queue entries, the sweep's write and both
+bypasses read the result register only with ``result_valid`` or the flags
+that it qualifies. ``probe_index`` comes straight from the read stage and
+feeds the write-through queue's match registers, whose results are used only
+with ``row_valid`` one cycle later. The array's read data takes
+``forward_data_q`` only after a same-row read. So in every cycle in which a
+register is read it holds the value that 3.0 gave it. The four-state reset
+check binds a probe into every clock gate of the RTL and every ICG cell of
+the netlists, and fails when a gate's enable or gated clock is unknown after
+the resets, or when a bank's gate count differs from bank 0's. A bank holds
+31 clock gates in its RTL.
+
+18.3 Hold cells at the top
+--------------------------
+
+The 3.0 top holds 1,958 hold cells against 2.0's 1,731, 277 of them on scan
+links against 105. Release 3.1 holds the top to 2.0's figures by the targets
+check's classes: at most 105 on scan links, 1,626 on port and other paths
+together, and 1,731 in all. Port and other paths count together, because a
+cell placed after a path's first gate moves from one class to the other. The
+bank is held to 3.0's 289. The 1.x bound on cells ahead of logic, which a
+cell moved ahead of a path's first gate could meet at no saving, is kept as a
+report line only.
+
+Traced against 2.0, the 3.0 top's cells have the two causes of the following
+table. Each is fixed where it arises, not by a global setting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 36 28
+
+   * - Place
+     - 3.0 cells
+     - Cause
+     - Fix
+   * - Ahead of the 256 request-word port registers (``u_port_in.bus0_word``
+       and ``bus1_word``)
+     - 495, and most of the 945 ahead of logic, which fed the same
+       registers' enable multiplexers
+     - The inputs have a minimum delay of 0 from the mean clock arrival, and
+       the registers were clocked with the rest, so each bit took about two
+       cells. Their setup from the port keeps over 300 ps.
+     - The registers take a clock tap of their own (``port_words``), padded
+       to arrive 40 ps (slow corner) ahead of the other taps.
+   * - Scan links between the 201 wake port registers (``u_east.wake_data``
+       and ``wake_valid``)
+     - 152 of the 277 on scan links
+     - Setup repair sized the registers up to ``SDFHx4`` in LVT for its
+       60 ps margin, though their paths keep 70 ps and more at SS. Their fast
+       output made each link between neighbours on one clock leaf miss the
+       hold margin.
+     - The registers keep their synthesized size through repair.
+
+The top's global route is judged for edges over capacity before detailed
+routing (3 in 3.0, goal 0).
+
+18.4 Power
+----------
+
+Sign-off counts each array macro instance at its Liberty power plus the
+3.53 mW of the locked limits, and it uses that power for the power figure and
+for the IR drop alike. At the top it counts each bank at the power of the
+bank's own sign-off run. The macros' Liberty power comes from the stand-in
+view, which is typical-only and charges 1.345 pJ on every edge of both clock
+pins whether the macro is accessed or not (section 17.1), where a real
+register file's view charges its clock energy per access. Every figure that
+includes the macros' power, the totals and the IR drops included, is
+therefore an estimate. The standard cells' energy per cycle,
+``(power_mw - macro_power_mw) * period_ns``, is the part that does not rest
+on that view, and sign-off computes it at both levels. At the top
+``macro_power_mw`` includes the eight banks.
+
+Before any change of 3.1, the sign-off power of both 3.0 levels was split by
+group and by kind (internal, switching, leakage and added power) with
+``scripts/power_breakdown.py`` (run 31). The script reads a level's sign-off
+report and per-instance power table, counts the drivers of clock nets in the
+routed DEF as the clock network, and adds 3.53 mW to each macro as sign-off
+does. Its groups are the array macros (the Liberty part and the added power
+apart), the banks at the top, registers, clock network, clock gates, hold
+cells and combinational cells. It fails when the groups do not add up to
+sign-off's total within 1%.
+
+The locked testbench has no idle run, and it takes no new one. In its ring
+run with seed 8 the TAP waits in Run-Test/Idle for 558 cycles after the last
+response of a snapshot round, with no request, response, wake or
+write-through, no ring access and every array enable low. This is the longest
+idle stretch of the twelve runs. The configurations
+``signoff/svc_bank_idle.toml`` and ``signoff/svc_top_idle.toml`` take
+sign-off's power over the window from 327,683 to 328,041 ns (358 cycles, 100
+cycles in from each end). They are run with ``--only power`` on a built
+layout and are no sign-off of their own.
+
+The bank's power of 3.0 splits as the following table gives, in mW at TT,
+which at 1.000 ns are also pJ a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Group
+     - Workload
+     - Idle
+   * - Array macros, Liberty part (clock pins and 0.77 mW of leakage)
+     - 33.07
+     - 33.05
+   * - Array macros, added power
+     - 21.18
+     - 21.18
+   * - Registers
+     - 2.36
+     - 2.11
+   * - Clock network
+     - 1.43
+     - 1.42
+   * - Clock gates, hold cells and combinational cells
+     - 0.47
+     - 0.02 (remainder)
+   * - Bank
+     - 58.51
+     - 57.78
+
+The standard cells spend 4.26 pJ a cycle in the workload, and registers and
+clock network take 3.79 pJ of it. They keep loading when nothing is valid, so
+an idle bank still spends 3.53 pJ on them. A bank's idle floor is the macros'
+added power and leakage, 21.95 pJ a cycle, which no change to the cells can
+lower.
+
+The top's 476.32 mW in the workload is eight banks at the bank run's
+58.51 mW, 468.06 mW, and 8.26 mW of its own cells, which split as the
+following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Group of the top's own cells
+     - Workload
+     - Idle
+   * - Registers
+     - 3.42
+     - 2.81
+   * - Clock network
+     - 2.18
+     - 2.08
+   * - Clock gates, hold cells and combinational cells
+     - 2.65
+     - 0.07 (remainder)
+   * - Top's own cells
+     - 8.26
+     - 4.96
+
+Sign-off's idle figure at the top, 473.03 mW, counts each bank at the bank's
+workload power and is not the block's idle power. The block's idle energy is
+the top's own cells' idle figure plus eight idle banks,
+4.96 + 8 x 57.78 = 467.2 pJ a cycle, against 476.3 pJ in the workload. The
+breakdown script takes the idle bank run for this figure.
+
+The gated array clocks act on the macros' clock pins, 32.3 pJ of a bank's
+energy. At 0.25 reads and at most 0.25 writes a cycle that part should fall
+to about 4 pJ a bank, an estimate on the stand-in view. The valid enables act
+on the 3.79 pJ of registers and clock network. The goals of the standard
+cells' energy are set from run 31: at most 3.41 pJ a cycle in a bank, 80% of
+4.26 pJ, and 8.26 pJ for the top's own cells. The gated macro clocks also
+lower the IR drop of both levels, mostly through the stand-in view's macro
+energy, so each drop of 3.1 is given with the part that comes from that
+energy. The top's drop must stay at 1.35% or less on each rail.
+
+18.5 Targets of 3.1
+-------------------
+
+The targets in the following table come on top of the locked limits. They are
+the project's own goals, in each level's sign-off configuration where
+sign-off has the figure and in the targets check where it has not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Figure
+     - 3.0
+     - 3.1 goal
+   * - Setup at SS in both modes, bank / top / flat
+     - +78.4 / +24.4 / +21.5 ps
+     - at least 0 at 1.000 ns
+   * - Hold at FF in both modes, bank / top / flat
+     - +15.5 / +11.8 / +13.7 ps
+     - at least 0
+   * - Standard cells' energy per cycle at TT in the workload,
+       ``(power_mw - macro_power_mw) * period_ns``, bank / top's own cells
+     - 4.26 / 8.26 pJ (run 31)
+     - at most 3.41 / 8.26 pJ
+   * - Macros' Liberty energy per cycle, a bank (estimate on the stand-in
+       view)
+     - 33.07 pJ (run 31)
+     - reported before and after
+   * - Total energy per cycle at TT, workload and idle
+     - 58.5 pJ a bank and 476.3 pJ for the block in the workload; 57.8 pJ
+       a bank and 467.2 pJ for the block idle (run 31)
+     - reported before and after
+   * - Power by group and kind, each level
+     - run 31 (section 18.4)
+     - reported before and after
+   * - Static drop of the top on each rail
+     - VSS 1.40%, VDD 1.29%
+     - at most 1.35%, with the stand-in view's part given
+   * - Hold cells at the top: scan link, port and other, total
+     - 277, 1,681, 1,958
+     - at most 105, 1,626 and 1,731
+   * - Hold cells in a bank
+     - 289
+     - at most 289
+   * - Die area of the top; bank utilization
+     - 100,321 um\ :sup:`2`; 53.5%
+     - not above 3.0's; 53% within one point
+   * - Edges over capacity at the end of the top's global route
+     - 3
+     - 0
+   * - SLVT share of each bank, of the top's own cells and of the block
+     - 0.17%, 12.09%, 2.53%
+     - at most 28%
+   * - Skew among the top's own ``clk`` registers at SS
+     - 33.1 ps
+     - at most 60 ps
+   * - Known-risk paths, gate-enable paths, macro clock insertion
+     - 3.0's
+     - reported before and after
