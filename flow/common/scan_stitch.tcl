@@ -55,12 +55,14 @@ proc center {inst} {
 # the synchronous reset's gate), is followed by it in the chain, unless
 # another register already is. So the stages of a synchronizer stay next to
 # each other and no chain ends on a first stage.
-proc single_load {net} {
+# With skip_scan, scan inputs do not count, so that a chain stitched once
+# still shows the register after a register.
+proc single_load {net {skip_scan 0}} {
     if {$net eq "NULL" || [llength [$net getBTerms]]} {
         return ""
     }
     set loads [lmap iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
+        if {[$iterm isOutputSignal] || ($skip_scan && [[$iterm getMTerm] getName] eq "SI")} continue
         set iterm
     }]
     if {[llength $loads] != 1} {
@@ -69,8 +71,8 @@ proc single_load {net} {
     return [lindex $loads 0]
 }
 
-proc next_stage {flop} {
-    set load [single_load [[$flop findITerm QN] getNet]]
+proc next_stage {flop {skip_scan 0}} {
+    set load [single_load [[$flop findITerm QN] getNet] $skip_scan]
     for {set depth 0} {$load ne "" && $depth < 3} {incr depth} {
         set inst [$load getInst]
         if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -86,7 +88,7 @@ proc next_stage {flop} {
         if {[llength $outputs] != 1 || [[$inst getMaster] isBlock]} {
             return ""
         }
-        set load [single_load [[lindex $outputs 0] getNet]]
+        set load [single_load [[lindex $outputs 0] getNet] $skip_scan]
     }
     return ""
 }
@@ -98,8 +100,10 @@ proc register_strings {flops} {
     foreach flop $flops {
         dict set members $flop 1
     }
+    # A synchronizer's first stage may drive no flip-flop but its second one
+    # in function, so the two stay together even in a chain stitched before.
     foreach flop $flops {
-        set next [next_stage $flop]
+        set next [next_stage $flop [string match *_sync.capture_q* [$flop getName]]]
         if {$next ne "" && $next ne $flop && [dict exists $members $next] &&
             ![dict exists $followed $next]} {
             dict set follows $flop $next
@@ -712,6 +716,7 @@ proc insert_lockup_latches {scene} {
     set master [[ord::get_db] findMaster $::scan_lockup_cell]
     set count  0
     set worst  0.0
+    set strings 0
     foreach port [concat {*}[dict values $::scan_chains]] {
         set flops [lindex [trace_chain $block $port] 0]
         set arrival {}
@@ -727,6 +732,14 @@ proc insert_lockup_latches {scene} {
             set skew [expr {[dict get $arrival $capture] - [dict get $arrival $launch]}]
             set worst [expr {max($worst, $skew)}]
             if {$skew <= $::scan_lockup_skew} {
+                continue
+            }
+
+            # A synchronizer's two stages get no latch between them: the latch
+            # would be a second load on the first stage, and the data path
+            # has the same hold to meet.
+            if {[string match *_sync.capture_q* [$launch getName]] && [next_stage $launch 1] eq $capture} {
+                incr strings
                 continue
             }
             set name "scan_lockup_${port}_$added"
@@ -747,8 +760,8 @@ proc insert_lockup_latches {scene} {
         incr count $added
         puts [format "scan lockup: chain %s, %d latches" $port $added]
     }
-    puts [format "scan lockup: %d latches above %.1f ps, links up to %.1f ps late at %s" \
-              $count $::scan_lockup_skew $worst $scene]
+    puts [format "scan lockup: %d latches above %.1f ps, links up to %.1f ps late at %s, %d synchronizer links left alone" \
+              $count $::scan_lockup_skew $worst $scene $strings]
     return $count
 }
 

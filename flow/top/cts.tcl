@@ -99,8 +99,9 @@ set east_end  [trunk_buffer clock_repeat_east $trunk_master [expr {($east_x + $m
 # registers by some 200 ps.
 # The request words' port registers take a tap of their own, padded to come port_words_lead ahead of
 # the others. Their inputs have a minimum delay of 0 from the mean arrival, so a register clocked with
-# the rest needs about two hold cells a bit, while their setup from the port keeps over 300 ps.
-set port_words_lead 40.0
+# the rest needs about two hold cells a bit, while their setup from the port keeps over 300 ps. Sign-off
+# holds every port register within 50 ps of the mean arrival: a lead of 40 ps here came out as 53 ps.
+set port_words_lead 15.0
 set port_words_x 0.0
 set port_words_y 0.0
 set port_words_count 0
