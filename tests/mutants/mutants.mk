@@ -1,5 +1,5 @@
 # ============================================================================
-# mutants.mk : proofs for the mutants that the bench cannot catch
+# mutants.mk : mutants that the sign-off draw leaves out
 # ============================================================================
 # Included by the Makefile after checks.mk, which brings the equivalence
 # checker's settings. Each mutant is a patch on a copy of rtl/ in the build
@@ -21,11 +21,11 @@ MUTANT_QUIET_HARNESS := $(MUTANT_SRC)/svc_proof_clocks.sv $(MUTANT_SRC)/svc_bank
 MUTANT_RING_HARNESS  := $(MUTANT_SRC)/svc_proof_clocks.sv $(MUTANT_SRC)/svc_ring_path.sv
 
 .PHONY: check-mutants check-mutant-settings-seen check-mutant-settings-fault \
-        check-mutant-ring-capture check-mutant-ring-capture-shows
+        check-mutant-ring-capture check-mutant-ring-capture-shows check-mutant-gates
 
 check-mutants:
 	@$(MAKE) --no-print-directory -k check-mutant-settings-seen check-mutant-settings-fault \
-	  check-mutant-ring-capture check-mutant-ring-capture-shows
+	  check-mutant-ring-capture check-mutant-ring-capture-shows check-mutant-gates
 
 # ----------------------------------------------------------------------------
 # Mutated copies of rtl/
@@ -66,3 +66,77 @@ check-mutant-ring-capture: $(MUTANTS_DIR)/ring_capture_set/rtl.done
 # With core resets free it shows, in a counter read that straddles one.
 check-mutant-ring-capture-shows: $(MUTANTS_DIR)/ring_capture_set/rtl.done
 	@$(call mutant_check,$@,ring_capture_set,svc_ring_path,$(MUTANT_RING_RTL),$(MUTANT_RING_HARNESS),RATIO=8 CORE_RESETS=1,8,different)
+
+# ----------------------------------------------------------------------------
+# Clock gate enables of release 3.1
+# ----------------------------------------------------------------------------
+# Each mutant moves one gate enable: held high, held low, taken from the wrong
+# stage's valid, or swapped between the read and write gates of one macro.
+# Every run of the bench goes over the mutated RTL with the activity probe
+# bound in, and a mutant of the array or its forward register also goes
+# through the array lockstep. The unmutated RTL must pass all three first,
+# with all 17 probes of each of the 8 banks reporting in every run. A run or
+# lockstep that ends without its verdict fails the check.
+# A gate held high loads only data that no reader takes, so the bench cannot
+# see it and only the probe, which counts an edge without its stage's valid,
+# catches it.
+GATE_MUTANTS := word_gate_open read_gate_open read_gate_late_valid row_gate_early_valid result_gate_shut \
+                array_write_gate_open array_read_gate_shut array_gates_swapped forward_gate_shut
+GATE_DIR     := $(MUTANTS_DIR)/gates
+GATE_MODELS  := model/fakeregfile_128x64.sv model/cells/ICGx1_ASAP7_75t_R.v
+GATE_PROBE   := $(MUTANT_SRC)/svc_gate_activity.sv
+GATE_PROBES  := 136
+
+# gate_mutant_run: name, folder that holds its rtl/
+define gate_mutant_run
+mkdir -p $(GATE_DIR)/$(1); \
+sed "s|^rtl/|$(2)/rtl/|" $(GATE_DIR)/design.f > $(GATE_DIR)/$(1)/bench.f; \
+printf '%s\n' $(GATE_MODELS) $(GATE_PROBE) >> $(GATE_DIR)/$(1)/bench.f; \
+runs=0; failed=0; broken=0; unprobed=0; extra=0; missing=0; \
+while read -r args; do \
+  runs=$$((runs + 1)); log=$(GATE_DIR)/$(1)/run$$runs.log; \
+  $(call sim_run,$(GATE_DIR)/$(1)/bench.f,svc_tb,1,$$args) > $$log 2>&1; \
+  if grep -q '^BENCH FAIL' $$log; then failed=$$((failed + 1)); \
+  elif ! grep -q '^BENCH PASS' $$log; then broken=$$((broken + 1)); fi; \
+  [ $$(grep -c '^gate activity: .* cycles ' $$log) -eq $(GATE_PROBES) ] || unprobed=$$((unprobed + 1)); \
+  extra=$$((extra + $$(awk '/^gate activity: .* cycles /{n += $$(NF-2)} END {print n + 0}' $$log))); \
+  missing=$$((missing + $$(awk '/^gate activity: .* cycles /{n += $$NF} END {print n + 0}' $$log))); \
+done < $(GATE_DIR)/runs.txt; \
+lockstep="not run"; \
+case $(1) in original|array_*|forward_*) \
+  { grep -v '^//' tests/cases/array_lockstep.f | sed "s|^rtl/|$(2)/rtl/|"; printf '%s\n' $(ARRAY_EXTRA); } \
+    > $(GATE_DIR)/$(1)/array.f; \
+  $(call sim_run,$(GATE_DIR)/$(1)/array.f,svc_array_lockstep_tb,1,+seed=1) > $(GATE_DIR)/$(1)/array.log 2>&1; \
+  if grep -q '^ARRAY LOCKSTEP PASS' $(GATE_DIR)/$(1)/array.log; then lockstep=pass; \
+  elif grep -q '^ARRAY LOCKSTEP FAIL: read data differs' $(GATE_DIR)/$(1)/array.log; then \
+    lockstep="fail, $$(grep -m1 '^  mismatches' $(GATE_DIR)/$(1)/array.log | awk '{print $$2}') mismatches"; \
+  else lockstep="without verdict"; broken=$$((broken + 1)); fi ;; \
+esac; \
+summary="bench $$failed of $$runs runs failed, $$broken without verdict, $$unprobed short of probes, probe $$extra extra and $$missing missing edges, lockstep $$lockstep"
+endef
+
+check-mutant-gates: $(GATE_MUTANTS:%=$(MUTANTS_DIR)/%/rtl.done)
+	@mkdir -p $(GATE_DIR)
+	@python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(design["files"] + design["bench"]["files"]))' \
+	  > $(GATE_DIR)/design.f
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(GATE_DIR)/runs.txt
+	@status=0; \
+	$(call gate_mutant_run,original,.); \
+	if [ $$failed -eq 0 ] && [ $$broken -eq 0 ] && [ $$unprobed -eq 0 ] && [ $$extra -eq 0 ] && [ $$missing -eq 0 ] \
+	   && [ "$$lockstep" = pass ]; then \
+	  echo "PASS  check-mutant-gates  original: $$summary"; \
+	else \
+	  echo "FAIL  check-mutant-gates  original: $$summary"; status=1; \
+	fi; \
+	for mutant in $(GATE_MUTANTS); do \
+	  $(call gate_mutant_run,$$mutant,$(MUTANTS_DIR)/$$mutant); \
+	  if [ $$broken -gt 0 ]; then \
+	    echo "FAIL  check-mutant-gates  $$mutant not judged: $$summary"; status=1; \
+	  elif [ $$failed -gt 0 ] || [ $$extra -gt 0 ] || [ $$missing -gt 0 ] || [ "$${lockstep%%,*}" = fail ]; then \
+	    echo "PASS  check-mutant-gates  $$mutant caught: $$summary"; \
+	  else \
+	    echo "FAIL  check-mutant-gates  $$mutant survived: $$summary"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
