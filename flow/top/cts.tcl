@@ -124,6 +124,7 @@ set taps [list \
     east        $east_end   [list $east_x $spine_y] \
     east_gated  $east_end   [list $east_x [expr {$spine_y - 3.0}]] \
     spine_mid   $middle_net [list $middle_x [expr {$spine_y + 2.0}]] \
+    spine_mid_gated $middle_net [list $middle_x [expr {$spine_y + 4.0}]] \
     lane_lower  $middle_net [list $middle_x $lower_strip] \
     lane_upper  $middle_net [list $middle_x $upper_strip]]
 foreach column {0 1 2 3} {

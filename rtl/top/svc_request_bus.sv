@@ -7,6 +7,7 @@ module svc_request_bus
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // Eastbound request buses, selects of banks 2, 3, 6 and 7
   input  logic [3:0]       bus0_sel,
@@ -35,8 +36,31 @@ module svc_request_bus
   // Request buses
   // ------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // An eastern bank reads a word only under its select, which moves with
+  // the word, so each word loads only when it carries a request for one of
+  // them.
+  logic east0_clk;
+  logic east1_clk;
+
+  svc_clock_gate u_east0_gate (
+    .clk       (clk),
+    .enable    (|bus0_sel),
+    .scan_en   (scan_en),
+    .gated_clk (east0_clk)
+  );
+
+  svc_clock_gate u_east1_gate (
+    .clk       (clk),
+    .enable    (|bus1_sel),
+    .scan_en   (scan_en),
+    .gated_clk (east1_clk)
+  );
+
+  always_ff @(posedge east0_clk) begin
     east0_word <= bus0_word;
+  end
+
+  always_ff @(posedge east1_clk) begin
     east1_word <= bus1_word;
   end
 

@@ -175,6 +175,7 @@ module svc_top
   svc_request_bus u_mid_spine (
     .clk             (clk),
     .rst             (spine_rst),
+    .scan_en         (scan_en),
     .bus0_sel        ({bus0_sel[7:6], bus0_sel[3:2]}),
     .bus0_word       (bus0_word),
     .bus1_sel        ({bus1_sel[7:6], bus1_sel[3:2]}),
