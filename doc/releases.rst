@@ -293,6 +293,63 @@ commit. The run ended as follows::
 
 What release 3.0 closes and leaves open is given in the README.
 
+2.5 Open points
+---------------
+
+Release 3.0 (run 30): both levels are laid out from sources to GDS and
+hand-off views by ``make signoff`` in a clean checkout with the locked files
+beside it, and ``signoff run --release`` gives SIGNOFF PASS on ``svc_bank`` and
+``svc_top`` at 1.000 ns with the lock compared. The own checks pass on both
+layouts: flat timing of the top with all eight banks, the scan shift through
+all 46 chains, no unknown control output after reset, and the targets that
+sign-off does not measure, with two goals (three items) printed as OPEN
+from the project's pending list (``tb/pending``). The locked testbench passes at
+``+period_ns=1.000`` on the RTL and on both routed netlists (sign-off's bench
+and gate-level simulation), and each level's final netlist is equivalent to
+its RTL.
+
+The following were open or known weak at release 3.0:
+
+- The top's global route ends with 3 gcell edges over their adjusted
+  capacity by one track each, all with free tracks (2.0: 7). Four changes
+  were tried (run 29); the taller result strips were kept. Detailed routing
+  is clean. Pending as ``target-top-overflow``.
+- The top holds 1,958 hold cells against 2.0's 1,731; 1,403 of them are on
+  paths that the check classes as other, above 2.0's bound of 690, and 945
+  feed logic rather than a register pin, above 1.x's 237. Release 3.0 only
+  reports hold cells by class; 2.0's bounds stay in the check so that the
+  rise shows, and the row ``target-top-hold-other`` lists it. A trace of the
+  routed netlist ends 495 of them at the request words' port registers and
+  554 at AND5 and AO32 gates; no attempt was made to bring them down.
+- The top's sign-off drop on VSS is 1.40%, within its 1.5% share but above
+  the 1.35% at which its grid was to be strengthened. The grid was not
+  strengthened, because the estimate at placement (``make ir-estimate``) read
+  0.53%. That estimate reads low: sign-off takes its own layer and via
+  resistances and draws each bank's whole current at the bank's middle,
+  where the worst drop lies, while the estimate spreads it over the bank's
+  supply pins. In the bank it also counts each macro at 3.53 mW alone,
+  where sign-off counts the macro's Liberty power as well. It read 0.53%
+  against 1.40% at the top and 0.32% against 0.76% in the bank, so it is
+  only a relative figure.
+- The top's setup slack at SS is +24.4 ps at sign-off and +21.5 ps flat. Its
+  worst path is the wake credit input, which keeps 320 ps of the period
+  after its 645 ps input delay, and the ready inputs come next at +40.7 ps;
+  the acceptance path has +63.3 ps.
+- The equivalence checker gives no answer on one mutant proof (the bank's
+  settings seen register reset to 1), as in 2.x; pending as
+  ``check-mutants-settings-seen``.
+- The protocol models (``make model``) and the mutant proofs
+  (``make check-mutants``) were not run for 3.0, although the acceptance
+  change touches the top's RTL; sign-off's bench, coverage, mutant draw and
+  equivalence checks ran on it.
+- The macro timing, power and IR figures rest on the array's typical-only
+  view and are estimates. Sign-off counts each macro instance at its Liberty
+  power plus 3.53 mW, for the power and the IR drop alike, and each bank at
+  the top at the power of its own run. The stand-in view charges its clock
+  energy on every edge whatever the enables, so most of a bank's 58.5 pJ a
+  cycle comes from that view (specification, section 17.6).
+- DRC ran on the sign-off command's drawn sample of windows.
+
 3. Release 2.1: wider bank hash
 ===============================
 

@@ -1778,7 +1778,9 @@ table. Each is fixed where it arises, not by a global setting.
        the registers were clocked with the rest, so each bit took about two
        cells. Their setup from the port keeps over 300 ps.
      - The registers take a clock tap of their own (``port_words``), padded
-       to arrive 40 ps (slow corner) ahead of the other taps.
+       to arrive 15 ps (slow corner) ahead of the other taps. Sign-off holds
+       every port register within 50 ps of the mean arrival, and a lead of
+       40 ps at the tree's estimate came out as 53 ps.
    * - Scan links between the 201 wake port registers (``u_east.wake_data``
        and ``wake_valid``)
      - 152 of the 277 on scan links
@@ -1788,8 +1790,23 @@ table. Each is fixed where it arises, not by a global setting.
        hold margin.
      - The registers keep their synthesized size through repair.
 
+The restitch of the top's scan chains by clock leaf keeps each
+synchronizer's two stages next to each other, and puts no lockup latch
+between them, because sign-off's crossing check allows a synchronizer's
+first stage no load but its second stage in function.
+
 The top's global route is judged for edges over capacity before detailed
-routing (3 in 3.0, goal 0).
+routing (3 in 3.0, goal 0). Soft placement blockages keep cells out of a
+10 um strip across the spine's east end, where every spine signal turns into
+the east region, and across each lane region's east end, where the merged
+lanes leave for the east region.
+
+The top's own cells are held to 3.0's energy. The mid-spine registers of the
+eastbound request words (``u_mid_spine``, ``east0_word`` and ``east1_word``,
+128 bits each) load only when their bus carries a request for one of the
+four eastern banks, behind clock gates enabled by the OR of those banks'
+selects, since a bank reads a word only under its select. The spine's gates
+take a clock tap of their own (``spine_mid_gated``).
 
 18.4 Power
 ----------

@@ -355,5 +355,7 @@ request-hash change in spare gates, timed first*, *Run 26: the wider
 bank hash on both routed 2.0 levels*, *Run 27: release 2.1 from a clean
 checkout*, *Run 28: the top's request acceptance at 1 GHz, timed first*,
 *Run 29: both levels laid out and signed off at 1 GHz*, *Run 30:
-release 3.0 from a clean checkout* and *Run 31: the power of release 3.0
-by group, idle*.
+release 3.0 from a clean checkout*, *Run 31: the power of release 3.0
+by group, idle*, *Run 32: the bank laid out with gated array clocks and
+valid enables* and *Run 33: the top's hold cells traced, and its global
+route*.

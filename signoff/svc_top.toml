@@ -40,6 +40,12 @@ figure = "cell_energy_per_cycle_pj"
 value  = "(power_mw - macro_power_mw) * period_ns"
 max    = 8.26
 
+# Static drop on each rail, at most 1.35% at the top, the level at which its
+# grid was to be strengthened in 3.0 (3.0: VSS 1.40%, VDD 1.29%).
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.35
+
 # -----------------------------------------------------------------------------
 # Scan ports in the functional mode
 # -----------------------------------------------------------------------------

@@ -20,69 +20,78 @@ as signed off. The tools of each step are listed in `tools/README.rst`.
 
 ![svc_top after routing: eight banks in two rows along the spine, result strips on M7 over them](doc/img/svc_top.png)
 
-## Release 3.1
+## Release 3.1: gated array clocks, power and hold cells at 1 GHz
 
 Release 3.1 lays out both levels again from sources at 1 GHz, with function,
-ports, latency and limits unchanged, to take back energy and hold cells:
-every array macro clock pin gets its own clock gate, the bank's input and
-pipeline data registers load only with a valid operation, and the top's hold
-cells are traced and fixed at their causes.
+ports, pin sides, latency, modes, clock, port delays and the locked limits
+of 3.0. Each of a bank's twelve array macro clock pins has its own clock
+gate, opened only by its half's read or write enable; the bank's input,
+read, row and result registers and the forwarded write data load only with
+a valid operation, behind clock gates, and so do the top's eastbound
+request words in the spine. The top's hold cells were traced to their causes
+and fixed there: the request-word registers are clocked 15 ps ahead of the
+rest, the wake port registers keep their synthesized size, and each
+synchronizer's two stages stay together in a chain (specification, section
+18; runs 31 to 33).
 
-## What is closed and what is open (release 3.0)
+The following table gives the targets of 3.1 against the figures of 3.0. The
+3.1 figures come from the sign-off of both levels and the own checks of the
+layouts of run 33, which the release run rebuilds. Every figure that rests on
+the macros' typical-only view (slack, power, energy, IR) is an estimate.
 
-Release 3.0 (run 30): both levels are laid out from sources to GDS and
-hand-off views by `make signoff` in a clean checkout with the locked files
-beside it, and `signoff run --release` gives SIGNOFF PASS on `svc_bank` and
-`svc_top` at 1.000 ns with the lock compared. The own checks pass on both
-layouts: flat timing of the top with all eight banks, the scan shift through
-all 46 chains, no unknown control output after reset, and the targets that
-sign-off does not measure, with two goals (three items) printed as OPEN
-from the project's pending list (`tb/pending`). The locked testbench passes at
-`+period_ns=1.000` on the RTL and on both routed netlists (sign-off's bench
-and gate-level simulation), and each level's final netlist is equivalent to
-its RTL.
+| Figure | Goal | 3.0 (runs 30, 31) | 3.1 |
+|---|---|---|---|
+| Setup at SS, bank / top / flat | >= 0 at 1.000 ns | +78.4 / +24.4 / +21.5 ps | +91.2 / +49.0 / +44.9 ps |
+| Hold at FF, bank / top / flat | >= 0 | +15.5 / +11.8 / +13.7 ps | +15.1 / +2.6 / +6.5 ps |
+| Standard cells' energy per cycle at TT, `(power_mw - macro_power_mw) * period_ns` | bank <= 3.41 pJ (80% of 3.0), top's own <= 8.26 pJ | 4.26 / 8.26 pJ | 2.48 / 7.74 pJ |
+| Macros' Liberty energy per cycle, a bank (stand-in view) | reported | 33.07 pJ | 3.39 pJ |
+| Total energy per cycle in the workload, bank / top | reported | 58.5 / 476.3 pJ | 27.1 / 224.1 pJ |
+| Energy of an idle cycle, bank / block | reported | 57.8 / 467.2 pJ | see below |
+| Static drop of the top, VSS / VDD | <= 1.35% | 1.40% / 1.29% | 0.65% / 0.60%, of which about 0.08% from the stand-in macros' Liberty power |
+| Static drop of a bank | reported | 0.76% | 0.36% (about 0.05% from the stand-in) |
+| Hold cells at the top: scan link, port and other, total | <= 105, 1,626, 1,731 | 277, 1,681, 1,958 | 96, 1,193, 1,289 |
+| Hold cells in a bank | <= 289 | 289 | 435, pending |
+| Die area of the top; bank utilization | <= 100,321 um2; 53% +- 1 | 100,321 um2; 53.5% | 100,310 um2; 53.7% |
+| Edges over capacity at the end of the top's global route | 0 | 3 | 1, pending |
+| SLVT share: bank, top's own cells, block | <= 28% | 0.17%, 12.09%, 2.53% | 0.47%, 11.02%, 2.48% |
+| Skew among the top's own `clk` registers at SS | <= 60 ps | 33.1 ps | 46.0 ps |
+| `clk` insertion at the port registers at SS, bank / top | reported | 216.3 / 453.6 ps | 235.9 / 440.0 ps |
 
-Open points and known weaknesses of release 3.0:
+Power by group and kind, the idle window, the known-risk and gate-enable
+paths and the array clock insertion before and after are in runs 31 to 33.
+In a bank's 27.05 mW, 21.18 mW is the 3.53 mW that sign-off adds to each
+macro and 3.39 mW the macros' Liberty power, which now follows their reads
+and writes; registers draw 1.08 mW (3.0: 2.36) and the clock network 1.16
+mW (1.43).
 
-- The top's global route ends with 3 gcell edges over their adjusted
-  capacity by one track each, all with free tracks (2.0: 7). Four changes
-  were tried (run 29); the taller result strips were kept. Detailed routing
-  is clean. Pending as `target-top-overflow`.
-- The top holds 1,958 hold cells against 2.0's 1,731; 1,403 of them are on
-  paths that the check classes as other, above 2.0's bound of 690, and 945
-  feed logic rather than a register pin, above 1.x's 237. Release 3.0 only
-  reports hold cells by class; 2.0's bounds stay in the check so that the
-  rise shows, and the row `target-top-hold-other` lists it. A trace of the
-  routed netlist ends 495 of them at the request words' port registers and
-  554 at AND5 and AO32 gates; no attempt was made to bring them down.
-- The top's sign-off drop on VSS is 1.40%, within its 1.5% share but above
-  the 1.35% at which its grid was to be strengthened. The grid was not
-  strengthened, because the estimate at placement (`make ir-estimate`) read
-  0.53%. That estimate reads low: sign-off takes its own layer and via
-  resistances and draws each bank's whole current at the bank's middle,
-  where the worst drop lies, while the estimate spreads it over the bank's
-  supply pins. In the bank it also counts each macro at 3.53 mW alone,
-  where sign-off counts the macro's Liberty power as well. It read 0.53%
-  against 1.40% at the top and 0.32% against 0.76% in the bank, so it is
-  only a relative figure.
-- The top's setup slack at SS is +24.4 ps at sign-off and +21.5 ps flat. Its
-  worst path is the wake credit input, which keeps 320 ps of the period
-  after its 645 ps input delay, and the ready inputs come next at +40.7 ps;
-  the acceptance path has +63.3 ps.
-- The equivalence checker gives no answer on one mutant proof (the bank's
-  settings seen register reset to 1), as in 2.x; pending as
-  `check-mutants-settings-seen`.
-- The protocol models (`make model`) and the mutant proofs
-  (`make check-mutants`) were not run for 3.0, although the acceptance
-  change touches the top's RTL; sign-off's bench, coverage, mutant draw and
-  equivalence checks ran on it.
-- The macro timing, power and IR figures rest on the array's typical-only
-  view and are estimates. Sign-off counts each macro instance at its Liberty
-  power plus 3.53 mW, for the power and the IR drop alike, and each bank at
-  the top at the power of its own run. The stand-in view charges its clock
-  energy on every edge whatever the enables, so most of a bank's 58.5 pJ a
-  cycle comes from that view (specification, section 17.6).
-- DRC ran on the sign-off command's drawn sample of windows.
+## What is closed and what is open
+
+Closed in 3.1, in the layouts of run 33: sign-off passes every check of both
+levels; the own checks pass (flat timing at SS and FF, the scan shift
+through all 46 chains, no unknown control output or clock-gate enable after
+reset, the array clock pins each through a gate of its own, and the targets
+check); the locked testbench passes at `+period_ns=1.000` on the RTL and
+both routed netlists with 2.0 operations and 1.0 wake a cycle at latency 9;
+each level's netlist is equivalent to its RTL; the protocol models pass; the
+mutants of every new gate enable are caught, and the array lockstep passes
+five seeds of 200,000 cycles.
+
+Open, on the pending list (`tb/pending`):
+
+- A bank holds 435 hold cells against 3.0's 289 (`target-bank-hold-cells`).
+  The gated stages clock direct register-to-register paths from different
+  subtrees; three clock-tree attempts are in run 32.
+- The top's global route ends one gcell edge over its adjusted capacity, by
+  one track, with free tracks (`target-top-overflow`); detailed routing is
+  clean. Attempts are in run 33.
+- Two of the four mutant proofs of `make check-mutants` stay undecided
+  (`check-mutants-settings-seen`, `check-mutants-ring-capture`).
+
+Known weaknesses: the top's hold slack at FF is +2.6 ps (wake credit input),
+thinner than 3.0's +11.8 ps; the macro figures rest on the stand-in view;
+the idle energy comes from a 358-cycle window of the locked bench's ring
+run, since the bench has no idle run; DRC runs on sign-off's drawn sample of
+windows.
 
 ## Releases
 
@@ -134,16 +143,18 @@ The project's pending list is `tb/pending`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: macro corner factors, generated case lists, bench and mutants of the top's and the bank's configurations, array lockstep, the bank's flow through placement with its checks, equivalence, early sign-off of both levels |
-| `make signoff` | release 3.0: both levels from sources to GDS and hand-off views, each view read back, `signoff run --release` on `svc_bank` and then on `svc_top`, the own checks |
+| `make signoff` | release 3.1: both levels from sources to GDS and hand-off views, each view read back, `signoff run --release` on `svc_bank` and then on `svc_top`, the own checks |
 | `make model` | the two protocol models (Debian's `rumur`), six runs, outside CI; `make model-mutants` switches off each design rule |
-| `make checks` | flat timing, scan shift, X after reset, and the targets that sign-off does not measure (SLVT share, spares and their clock gates, hold cells by class, clock skew and span, energy per cycle, global-route edges, IR split) |
+| `make checks` | flat timing, scan shift, X after reset, the array clock pins behind their gates, and the targets that sign-off does not measure (SLVT share, spares and their clock gates, hold cells by class, clock skew and span, energy per cycle, global-route edges, IR split) |
 | `make check-cases` | the generated case lists rebuilt and compared with `tests/cases` byte for byte |
 | `make gds-bank`, `make gds-top` | the layouts in `build/` |
 | `make views` | hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF slow and fast, SDC by mode), each read back once |
 | `make check-views` | the readback alone, on what `build/views/` holds |
 | `make paths` | worst paths and the specification's known-risk paths of each level, from the sign-off's layout |
 | `make ir-estimate` | static IR drop of each level at placement, with 3.53 mW macros and the last sign-off's power; a relative figure only (it read 2.4 to 2.6 times below sign-off on the 3.0 layouts); fails above 1.35% at the top |
-| `make check-mutants` | proofs from reset on the mutant survivors (about 40 minutes, outside CI) |
+| `make check-mutants` | proofs from reset on the mutant survivors (about 40 minutes, outside CI), and the mutants of every clock gate enable (`make check-mutant-gates`, 4 minutes) |
+| `scripts/power_breakdown.py build/signoff/LEVEL --macro-mw 3.53 --period-ns 1.0` | a level's sign-off power by group and kind (at the top add `--bank-report build/signoff/svc_bank/report.json`) |
+| `signoff run signoff/svc_bank_idle.toml --only power --out DIR` | the power of an idle window of the bench's ring run (also `svc_top_idle.toml`, which counts the banks at their workload power) |
 | `make macro-corners` | the array macro's corner factors from the kit's flip-flops |
 
 `build/` is made by the flow; link it to a cache folder if you like.
