@@ -561,7 +561,7 @@ hold at 53.5% utilization, with about 37 um\ :sup:`2` of headroom before
 54%. The review did not check the clock gates' setup and hold values at each
 corner, the hand-off views, or the equivalence checker's treatment of macro
 clock pins. The following table gives each finding, its severity, the fix
-and its cover.
+and its cover; runs 31 to 34 record the covers' results.
 
 .. list-table::
    :header-rows: 1

@@ -1005,6 +1005,52 @@ idle bank cannot draw less than its macros' added power and leakage,
 21.95 mW, whatever its cells do. Every figure that includes the macros'
 power rests on the stand-in view and is an estimate.
 
+Release 3.1's power at TT, from its sign-off and the same idle window
+(runs 32 and 33), is given in the following table, in mW at 1 GHz (pJ a
+cycle), with 3.0's beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Bank, 3.0
+     - Bank, 3.1
+     - Block, 3.0
+     - Block, 3.1
+   * - Workload, total
+     - 58.51
+     - 27.05
+     - 476.32
+     - 224.14
+   * - Workload, macros' Liberty power (stand-in view)
+     - 33.07
+     - 3.39
+     - 264.5
+     - 27.1
+   * - Workload, added macro power (3.53 mW a macro)
+     - 21.18
+     - 21.18
+     - 169.44
+     - 169.44
+   * - Workload, standard cells (the top's own for the block)
+     - 4.26
+     - 2.48
+     - 8.26
+     - 7.74
+   * - Idle window, total
+     - 57.78
+     - 23.88
+     - 467.2
+     - 195.6
+
+The block's 3.1 figures count eight banks and the top's own cells; its idle
+figure is 4.63 mW of the top's own cells plus eight idle banks at 23.88 mW.
+Sign-off's static drop, which uses the same per-instance power, is 0.36% in
+a bank and 0.65% on VSS and 0.60% on VDD at the top, of which the macros'
+Liberty power, about 12% of each level's power, accounts for about 0.05% and
+0.08% (scaled by its share of the power, an estimate).
+
 10. Hand-off views
 ==================
 

@@ -7,8 +7,9 @@
 
 The synchronization-variable cache is built on ASAP7 as eight hardened bank
 partitions (``svc_bank``) under one top (``svc_top``). Releases 1.0 to 2.1
-run the core clock ``clk`` at 850 MHz (1.176 ns), and release 3.0 runs it at
-1 GHz (1.000 ns). Each release is named by its commit and recorded in the run
+run the core clock ``clk`` at 850 MHz (1.176 ns), and releases 3.0 and 3.1
+run it at 1 GHz (1.000 ns). Release 3.1's targets and results are in the
+README. Each release is named by its commit and recorded in the run
 record of its release run, and the README gives how each is rebuilt from its
 commit today. The releases are listed in the following table.
 
@@ -21,6 +22,13 @@ commit today. The releases are listed in the following table.
      - ``clk``
      - Change
      - Release run
+   * - 3.1
+     - 005262b
+     - 1.000 ns
+     - gated array macro clocks, valid enables on the bank's data registers
+       and the top's spine words, the top's hold cells traced to their
+       causes
+     - run 34
    * - 3.0
      - 9506b5a
      - 1.000 ns

@@ -357,5 +357,5 @@ checkout*, *Run 28: the top's request acceptance at 1 GHz, timed first*,
 *Run 29: both levels laid out and signed off at 1 GHz*, *Run 30:
 release 3.0 from a clean checkout*, *Run 31: the power of release 3.0
 by group, idle*, *Run 32: the bank laid out with gated array clocks and
-valid enables* and *Run 33: the top's hold cells traced, and its global
-route*.
+valid enables*, *Run 33: the top's hold cells traced, and its global
+route* and *Run 34: release 3.1 from a clean checkout*.

@@ -35,9 +35,11 @@ synchronizer's two stages stay together in a chain (specification, section
 18; runs 31 to 33).
 
 The following table gives the targets of 3.1 against the figures of 3.0. The
-3.1 figures come from the sign-off of both levels and the own checks of the
-layouts of run 33, which the release run rebuilds. Every figure that rests on
-the macros' typical-only view (slack, power, energy, IR) is an estimate.
+3.1 figures come from run 34, the release run of commit 005262b: the
+sign-off of both levels and the own checks, on layouts byte-identical to
+those of runs 32 and 33; the idle figures come from the window runs on
+those layouts. Every figure that rests on the macros' typical-only view
+(slack, power, energy, IR) is an estimate.
 
 | Figure | Goal | 3.0 (runs 30, 31) | 3.1 |
 |---|---|---|---|
@@ -46,7 +48,7 @@ the macros' typical-only view (slack, power, energy, IR) is an estimate.
 | Standard cells' energy per cycle at TT, `(power_mw - macro_power_mw) * period_ns` | bank <= 3.41 pJ (80% of 3.0), top's own <= 8.26 pJ | 4.26 / 8.26 pJ | 2.48 / 7.74 pJ |
 | Macros' Liberty energy per cycle, a bank (stand-in view) | reported | 33.07 pJ | 3.39 pJ |
 | Total energy per cycle in the workload, bank / top | reported | 58.5 / 476.3 pJ | 27.1 / 224.1 pJ |
-| Energy of an idle cycle, bank / block | reported | 57.8 / 467.2 pJ | see below |
+| Energy of an idle cycle, bank / block | reported | 57.8 / 467.2 pJ | 23.9 / 195.6 pJ (a bank's floor: 21.95 pJ of added power and macro leakage) |
 | Static drop of the top, VSS / VDD | <= 1.35% | 1.40% / 1.29% | 0.65% / 0.60%, of which about 0.08% from the stand-in macros' Liberty power |
 | Static drop of a bank | reported | 0.76% | 0.36% (about 0.05% from the stand-in) |
 | Hold cells at the top: scan link, port and other, total | <= 105, 1,626, 1,731 | 277, 1,681, 1,958 | 96, 1,193, 1,289 |
@@ -58,7 +60,7 @@ the macros' typical-only view (slack, power, energy, IR) is an estimate.
 | `clk` insertion at the port registers at SS, bank / top | reported | 216.3 / 453.6 ps | 235.9 / 440.0 ps |
 
 Power by group and kind, the idle window, the known-risk and gate-enable
-paths and the array clock insertion before and after are in runs 31 to 33.
+paths and the array clock insertion before and after are in runs 31 to 34.
 In a bank's 27.05 mW, 21.18 mW is the 3.53 mW that sign-off adds to each
 macro and 3.39 mW the macros' Liberty power, which now follows their reads
 and writes; registers draw 1.08 mW (3.0: 2.36) and the clock network 1.16
@@ -66,15 +68,17 @@ mW (1.43).
 
 ## What is closed and what is open
 
-Closed in 3.1, in the layouts of run 33: sign-off passes every check of both
-levels; the own checks pass (flat timing at SS and FF, the scan shift
-through all 46 chains, no unknown control output or clock-gate enable after
-reset, the array clock pins each through a gate of its own, and the targets
-check); the locked testbench passes at `+period_ns=1.000` on the RTL and
-both routed netlists with 2.0 operations and 1.0 wake a cycle at latency 9;
-each level's netlist is equivalent to its RTL; the protocol models pass; the
-mutants of every new gate enable are caught, and the array lockstep passes
-five seeds of 200,000 cycles.
+Closed in 3.1 (commit 005262b, run 34): a clean checkout's `make signoff`
+gives SIGNOFF PASS with `--release` and the lock compared on `svc_bank` (30
+passed) and `svc_top` (31 passed), and CI passes (10 steps, 8 minutes); the
+own checks pass (flat timing at SS and FF, the scan shift through all 46
+chains, no unknown control output or clock-gate enable after reset, the
+array clock pins each through a gate of its own, and the targets check); the
+locked testbench passes at `+period_ns=1.000` on the RTL and both routed
+netlists with 2.0 operations and 1.0 wake a cycle at latency 9; each level's
+netlist is equivalent to its RTL; the protocol models pass; the mutants of
+every new gate enable are caught, and the array lockstep passes five seeds
+of 200,000 cycles.
 
 Open, on the pending list (`tb/pending`):
 
@@ -88,30 +92,34 @@ Open, on the pending list (`tb/pending`):
   (`check-mutants-settings-seen`, `check-mutants-ring-capture`).
 
 Known weaknesses: the top's hold slack at FF is +2.6 ps (wake credit input),
-thinner than 3.0's +11.8 ps; the macro figures rest on the stand-in view;
-the idle energy comes from a 358-cycle window of the locked bench's ring
-run, since the bench has no idle run; DRC runs on sign-off's drawn sample of
-windows.
+thinner than 3.0's +11.8 ps, and its cause was not traced; the macro figures
+rest on the stand-in view; the idle energy comes from a 358-cycle window of
+the locked bench's ring run, since the bench has no idle run; DRC runs on
+sign-off's drawn sample of windows.
 
 ## Releases
 
 Each release is named by its commit. The release datasheet,
 `doc/releases.rst`, gives the targets and results of each release, the
 paths that it changed, its release run and its open points, except those
-of release 3.0 above.
+of release 3.1 above.
 
 | Release | Commit | `clk` | Release run |
 |---|---|---|---|
+| 3.1, gated array clocks, valid enables, hold cells at the top traced to their causes | 005262b | 1 GHz | run 34 |
 | 3.0, both levels laid out again from sources that hold the 2.1 hash | 9506b5a | 1 GHz | run 30 |
 | 2.1, address bits 27 to 25 in the bank field, as an ECO on the routed 2.0 levels | 116b3a0 | 850 MHz | run 27 |
 | 2.0, both levels laid out again from sources that hold ACQUIRE | 1659689 | 850 MHz | run 24 |
 | 1.1, ACQUIRE as an ECO | e50f9ae | 850 MHz | runs 17 and 18 |
 | 1.0 | 7dce733 | 850 MHz | run 15 |
 
-Release 3.0 is rebuilt and signed off by `make signoff` in a clean checkout
-of commit 9506b5a with the locked files beside it. It builds 3.0 alone.
-Every bench run of 3.0, on RTL and on netlists, passes `+period_ns=1.000` to
-the locked testbench, whose own default is 1.176 ns.
+Releases 3.1 and 3.0 are each rebuilt and signed off by `make signoff` in a
+clean checkout of their commit (005262b, 9506b5a) with the locked files
+beside it, since both were signed off against the same lock. Each builds its
+own release alone. Every bench run of 3.x, on RTL and on netlists, passes
+`+period_ns=1.000` to the locked testbench, whose own default is 1.176 ns.
+The layouts repeat exactly: the release run of 3.1 gave DEFs of both levels
+byte-identical to those of the working build they were recorded from.
 
 Releases 2.1 and 2.0 are rebuilt from their commits in a clone with no
 locked files beside it, since the lock that sign-off compares now holds the
