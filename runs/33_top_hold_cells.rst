@@ -119,7 +119,10 @@ levels off in order:
     SIGNOFF FAIL svc_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, record
 
 Setup at SS is +49.0 ps, hold at FF +2.6 ps (the wake credit input), the
-static drop 0.65% on VSS and 0.60% on VDD. Flat timing with the eight banks:
+static drop 0.65% on VSS and 0.60% on VDD. By the same trace as for 3.0,
+385 of the final top's 1,289 hold cells stand before the request-word
+registers (3.0: 501), which the locked minimum input delay of 0 calls for,
+and 1 on a scan link launched by a wake port register (3.0: 187). Flat timing with the eight banks:
 setup +44.9 ps at SS, hold +40.8 ps at SS and +6.5 ps at FF.
 
 Repeatability
