@@ -1,7 +1,7 @@
 # ============================================================================
 # svc_macro_derate.tcl : corner derates of the array macros
 # ============================================================================
-# The array macro has a typical view only. Its corner factors come from the
+# The array macros have typical views only. Its corner factors come from the
 # kit's flip-flops (macro_corners.tcl), and each session takes those of its
 # corner: sign-off names it, and so do the views and the flat timing.
 source [file join [file dirname [info script]] macro_corners.tcl]
@@ -32,7 +32,7 @@ if {$macro_corner eq "layout"} {
     error "svc_macro_derate: no macro factors for corner $macro_corner"
 }
 
-set macro_cells [get_lib_cells */fakeregfile_128x64]
+set macro_cells [get_lib_cells */fakeregfile_*]
 
 # clock-to-output, slow side
 set_timing_derate -late  $macro_late  -cell_delay $macro_cells

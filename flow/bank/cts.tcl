@@ -46,8 +46,8 @@ foreach inst [$block getInsts] {
         $gate_clock disconnect
     }
 }
-if {[dict size $macro_gates] != 12} {
-    error "cts: [dict size $macro_gates] array clock gates, 12 expected"
+if {[dict size $macro_gates] != $macro_clock_gates} {
+    error "cts: [dict size $macro_gates] array clock gates, $macro_clock_gates expected"
 }
 
 # ----------------------------------------------------------------------------

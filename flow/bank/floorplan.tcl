@@ -62,14 +62,16 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# The two depth halves of a column slice share their write data, so macros
-# whose first write-data pin sits on one net form a pair. The first of a pair
-# is mirrored so that both pin edges face the channel between them.
+# The depth slices of a column share their write data, so macros whose first
+# write-data pin sits on one net form a column. A column's slices are taken in
+# name order, which is their row order, and paired in turns. The first of a
+# pair is mirrored so that both pin edges face the channel between them.
 proc compare_names {a b} {
     string compare [$a getName] [$b getName]
 }
 
 set columns {}
+set macros  {}
 foreach inst [lsort -command compare_names [$block getInsts]] {
     if {[[$inst getMaster] getName] ne $macro_master} {
         continue
@@ -77,17 +79,23 @@ foreach inst [lsort -command compare_names [$block getInsts]] {
     set net [[$inst findITerm {wdata_in[0]}] getNet]
     set key [expr {$net eq "NULL" ? [$inst getName] : [$net getName]}]
     dict lappend columns $key $inst
+    lappend macros $inst
 }
-set pairs [dict values $columns]
-if {[llength $pairs] != 3 || [llength [lsort -unique [lmap pair $pairs {llength $pair}]]] != 1} {
-    error "floorplan: expected three pairs of $macro_master, found [lmap pair $pairs {llength $pair}]"
+set pairs {}
+foreach column [dict values $columns] {
+    for {set index 0} {$index < [llength $column]} {incr index 2} {
+        lappend pairs [lrange $column $index [expr {$index + 1}]]
+    }
+}
+if {[llength $pairs] != $macro_pairs || [lsort -unique [lmap pair $pairs {llength $pair}]] ne "2"} {
+    error "floorplan: expected $macro_pairs pairs of $macro_master, found [lmap pair $pairs {llength $pair}]"
 }
 
 # Pairs stand back to back from the west to the east edge of the core, and
-# the three channels share the width that the macros leave.
+# the channels share the width that the macros leave.
 set macro_master_db [[ord::get_db] findMaster $macro_master]
 set macro_width     [expr {[$macro_master_db getWidth] / double($dbu)}]
-set channel [expr {($core_width - 6 * $macro_width - 2 * $macro_back_gap) / 3.0}]
+set channel [expr {($core_width - [llength $macros] * $macro_width - ($macro_pairs - 1) * $macro_back_gap) / double($macro_pairs)}]
 set x [expr {$core_margin}]
 set y [expr {$core_margin}]
 foreach pair $pairs {

@@ -33,6 +33,27 @@ set m6_spacing 0.096
 set m6_pitch   4.32
 set m6_offset  1.0
 
+# Where the pair channels hold only a few sites, as many M5 straps as fit
+# the pairs' period at about the usual pitch stand one pair in each channel's
+# middle, so that every short row in a channel reaches both rails.
+if {$m5_in_channels} {
+    set edges {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $macro_master} {
+            lappend edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+        }
+    }
+    set edges [lsort -integer -index 0 $edges]
+    set period [expr {[lindex $edges 2 0] - [lindex $edges 0 0]}]
+    set center [expr {([lindex $edges 0 1] + [lindex $edges 1 0]) / 2.0}]
+    set straps [expr {max(1, round($period / ($m5_pitch * $dbu)))}]
+    set m5_pitch  [expr {round(double($period) / $straps) / double($dbu)}]
+    set core_x    [[$block getCoreArea] xMin]
+    set pair_half [expr {$m5_width + $m5_spacing / 2.0}]
+    set m5_offset [expr {fmod(($center - $core_x) / $dbu - $pair_half, $m5_pitch)}]
+    puts [format "pdn: M5 straps at %.3f um pitch, offset %.3f um, one pair in each channel" $m5_pitch $m5_offset]
+}
+
 # The top's M7 straps over each bank: a VDD and a VSS strap every m7_pitch,
 # VDD at m7_offset from the bank's west edge and VSS half a pitch east of it.
 set m7_width   0.544

@@ -21,10 +21,14 @@ set height_step          0.54
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# Three facing pairs stand on the south edge, one 64-bit column slice each.
+# Three facing pairs stand on the south edge, one 64-bit column slice each,
+# and each macro clock pin has a gate of its own.
 set macro_master         fakeregfile_128x64
+set macro_pairs          3
+set macro_clock_gates    12
 set macro_halo           1.0
 set macro_back_gap       0.0
+set m5_in_channels       0
 
 # ----------------------------------------------------------------------------
 # Rows, taps and pins
