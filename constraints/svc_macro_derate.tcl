@@ -1,7 +1,7 @@
 # ============================================================================
 # svc_macro_derate.tcl : corner derates of the array macros
 # ============================================================================
-# The array macros have typical views only. Its corner factors come from the
+# The array macros have typical views only. Their corner factors come from the
 # kit's flip-flops (macro_corners.tcl), and each session takes those of its
 # corner: sign-off names it, and so do the views and the flat timing.
 source [file join [file dirname [info script]] macro_corners.tcl]
