@@ -46,7 +46,13 @@ set spare_area   [expr {$spare_groups * [spare_group_area]}]
 # The width is rounded up to whole sites and the height to the nearest row,
 # so that the core stays within half a row of the area asked for.
 set core_area   [expr {($logic_area * $growth + $spare_area + $macro_area) / $utilization}]
-set core_width  [expr {ceil(sqrt($core_area * $aspect) / $width_step) * $width_step}]
+# A design whose macro tier fixes the width gives it as bank_width, and the
+# height then follows from the area.
+if {[info exists bank_width]} {
+    set core_width [expr {round(($bank_width - 2 * $core_margin) / $width_step) * $width_step}]
+} else {
+    set core_width [expr {ceil(sqrt($core_area * $aspect) / $width_step) * $width_step}]
+}
 set core_height [expr {round($core_area / $core_width / $height_step) * $height_step}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
