@@ -8,7 +8,25 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-BUILD ?= build
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+# Release 3.1 builds by default. VARIANT names a derivative, whose make file
+# in designs/ sets its array, settings, configurations and build folder.
+VARIANT ?=
+ifneq ($(strip $(VARIANT)),)
+include designs/$(VARIANT).mk
+endif
+
+BUILD          ?= build
+ARRAY_MACRO    ?= fakeregfile_128x64
+ARRAY_MACROS   ?= 6
+ARRAY_RTL      ?= rtl/bank/svc_array.sv
+ARRAY_LOCKSTEP ?= tests/cases/array_lockstep.f
+BANK_SETTINGS  ?= flow/bank/settings.tcl
+TOP_SETTINGS   ?= flow/top/settings.tcl
+BANK_CONFIG    ?= signoff/svc_bank.toml
+TOP_CONFIG     ?= signoff/svc_top.toml
 
 .DEFAULT_GOAL := help
 
@@ -33,7 +51,7 @@ kit_libs      = $(foreach vt,$(VT_TAGS), \
                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
-MACRO_LIB    := $(LIB_DIR)/fakeregfile_128x64.lib
+MACRO_LIB    := $(LIB_DIR)/$(ARRAY_MACRO).lib
 LIBS_SS      := $(call kit_libs,SS) $(MACRO_LIB)
 LIBS_FF      := $(call kit_libs,FF) $(MACRO_LIB)
 LIBS_TT      := $(call kit_libs,TT) $(MACRO_LIB)
@@ -41,7 +59,7 @@ LIBS_TT      := $(call kit_libs,TT) $(MACRO_LIB)
 TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
                 $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
-MACRO_LEFS   := $(LEF_DIR)/fakeregfile_128x64.lef
+MACRO_LEFS   := $(LEF_DIR)/$(ARRAY_MACRO).lef
 
 # Registers, latches and clock gates stay out of SLVT: they would leak on
 # every register, and their delays are not where the paths need time.
@@ -103,12 +121,11 @@ FORCE:
 BANK         := svc_bank
 BANK_DIR     ?= $(BUILD)/svc_bank
 BANK_RTL     ?= rtl/common/svc_pkg.sv $(filter-out rtl/common/svc_pkg.sv,$(wildcard rtl/common/*.sv)) \
-                $(wildcard rtl/bank/*.sv)
+                $(patsubst rtl/bank/svc_array.sv,$(ARRAY_RTL),$(wildcard rtl/bank/*.sv))
 BANK_SDC_FUNC  := constraints/svc_bank_func.sdc
 BANK_SDC_SHIFT := constraints/svc_bank_shift.sdc
 BANK_SDC_ALL   := constraints/svc_bank.sdc $(BANK_SDC_FUNC) $(BANK_SDC_SHIFT) \
                   constraints/svc_macro_derate.tcl $(MACRO_CORNERS)
-BANK_SETTINGS  := flow/bank/settings.tcl
 
 bank_env = BANK_DIR=$(BANK_DIR) DESIGN=$(BANK) SETTINGS=$(BANK_SETTINGS) \
            SDC_FILE=$(BANK_SDC_FUNC) LIBS="$(LIBS_SS)" \
@@ -285,7 +302,7 @@ gds-bank: $(BANK_FINAL)/$(BANK).gds
 # ----------------------------------------------------------------------------
 # The crossings of the top's M7 straps with the bank's M6 straps feed the grid
 # at sign-off. The grid stage finds them, and this file is generated from it.
-BANK_POWER := signoff/$(BANK).power.toml
+BANK_POWER := $(BANK_CONFIG:.toml=.power.toml)
 
 $(BANK_POWER): $(BANK_DIR)/3_pdn.odb flow/bank/power_sources.sh
 	flow/bank/power_sources.sh $(BANK_DIR)/power_sources.toml $@ \

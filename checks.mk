@@ -48,7 +48,7 @@ MACRO_CLOCKS_DB ?= $(BANK_TARGET_DB)
 
 check-macro-clocks:
 	@mkdir -p $(CHECKS_DIR)
-	@INPUT_DB=$(MACRO_CLOCKS_DB) MACRO=fakeregfile_128x64 $(PNR_RUN) -log $(CHECKS_DIR)/macro_clocks.log \
+	@INPUT_DB=$(MACRO_CLOCKS_DB) MACRO=$(ARRAY_MACRO) $(PNR_RUN) -log $(CHECKS_DIR)/macro_clocks.log \
 	  scripts/macro_clocks.tcl < /dev/null > /dev/null; status=$$?; \
 	grep -h -E '^(PASS|FAIL)' $(CHECKS_DIR)/macro_clocks.log || echo "FAIL  check-macro-clocks  no verdict in $(CHECKS_DIR)/macro_clocks.log"; \
 	test $$status -eq 0 && grep -q '^PASS  check-macro-clocks' $(CHECKS_DIR)/macro_clocks.log
@@ -60,7 +60,7 @@ check-macro-clocks:
 # cell models are written as for the scan check.
 XPROP_DIR     := $(CHECKS_DIR)/xprop
 XPROP_RTL     ?= $(TOP_RTL) $(filter rtl/bank/%,$(BANK_RTL))
-XPROP_MODELS  := model/fakeregfile_128x64.sv model/cells/ICGx1_ASAP7_75t_R.v
+XPROP_MODELS  := model/$(ARRAY_MACRO).sv model/cells/ICGx1_ASAP7_75t_R.v
 XPROP_BENCH   := tb/xprop/svc_xprop_tb.sv
 XPROP_SEEDS   ?= 1 2 3
 XPROP_BANK_NETLIST ?= $(BANK_NETLIST)
@@ -91,11 +91,11 @@ check-xprop:
 	  run=$$?; $(call xprop_judge,RTL,$(XPROP_DIR)/rtl_seed$$seed.log,$$run); \
 	done; \
 	if python3 scripts/sim_cells.py --kit $(KIT_VERILOG) --model model/cells/ICGx1_ASAP7_75t_R.v \
-	     --macro fakeregfile_128x64 --macro $(BANK) --out $(XPROP_DIR)/cells.v $(XPROP_NETLISTS) \
+	     --macro $(ARRAY_MACRO) --macro $(BANK) --out $(XPROP_DIR)/cells.v $(XPROP_NETLISTS) \
 	     > $(XPROP_DIR)/cells.log 2>&1; then \
 	  sed -n 's/^ *module \(ICG[A-Za-z0-9_]*\).*/bind \1 svc_xprop_gate_probe u_xprop_probe (.clk(CLK), .enable(ENA), .gated_clk(GCLK));/p' \
 	    $(XPROP_DIR)/cells.v > $(XPROP_DIR)/gate_binds.sv; \
-	  printf '%s\n' $(XPROP_DIR)/cells.v model/fakeregfile_128x64.sv $(XPROP_NETLISTS) $(XPROP_BENCH) \
+	  printf '%s\n' $(XPROP_DIR)/cells.v model/$(ARRAY_MACRO).sv $(XPROP_NETLISTS) $(XPROP_BENCH) \
 	    $(XPROP_DIR)/gate_binds.sv > $(XPROP_DIR)/netlist.f; \
 	  gates="+bank_gates=$(call xprop_icg_count,$(XPROP_BANK_NETLIST)) +top_gates=$(call xprop_icg_count,$(XPROP_TOP_NETLIST))"; \
 	  if [ -s $(XPROP_DIR)/gate_binds.sv ]; then \
@@ -117,7 +117,7 @@ check-xprop:
 # Each level's stitched netlist: the routed one once it exists, else one
 # written from the placed database.
 SCAN_DIR      := $(CHECKS_DIR)/scan
-SCAN_MODELS   := model/fakeregfile_128x64.sv
+SCAN_MODELS   := model/$(ARRAY_MACRO).sv
 SCAN_BENCH    := tb/scan/svc_scan_tb.sv
 SCAN_SEED     ?= 1
 BANK_CHAINS_LOG ?= $(BANK_DIR)/4_global.log
@@ -140,7 +140,7 @@ endef
 # scan_run: level, netlists, chain report arguments, simulator arguments
 define scan_run
 python3 scripts/sim_cells.py --kit $(KIT_VERILOG) --model model/cells/ICGx1_ASAP7_75t_R.v \
-  --macro fakeregfile_128x64 --out $(SCAN_DIR)/$(1)_cells.v $(2) > $(SCAN_DIR)/$(1)_cells.log 2>&1 \
+  --macro $(ARRAY_MACRO) --out $(SCAN_DIR)/$(1)_cells.v $(2) > $(SCAN_DIR)/$(1)_cells.log 2>&1 \
   || { cat $(SCAN_DIR)/$(1)_cells.log; echo "FAIL  check-scan  $(1): cell models"; exit 1; }; \
 lengths=$$(python3 scripts/scan_lengths.py $(3)) || { echo "FAIL  check-scan  $(1): no chain report"; exit 1; }; \
 printf '%s\n' $(SCAN_DIR)/$(1)_cells.v $(SCAN_MODELS) $(2) $(SCAN_BENCH) > $(SCAN_DIR)/$(1).f; \
@@ -257,7 +257,7 @@ check-floorplan-targets:
 flat_env = PNR_RUN="$(PNR_RUN)" TOP=$(TOP) BANK=$(BANK) CHECKS_DIR=$(CHECKS_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
            VIEWS_DIR=$(HANDOFF_DIR) BANK_DB=$(call latest_db,$(BANK_DIR)) TOP_DB=$(call latest_db,$(TOP_DIR)) \
            LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_ESTIMATE="$(LIBS_SS) $(TOP_BANK_LIB)" \
-           SDC=$(TOP_SDC_FUNC) MACRO=fakeregfile_128x64 PLATFORM_DIR=$(PLATFORM_DIR)
+           SDC=$(TOP_SDC_FUNC) MACRO=$(ARRAY_MACRO) PLATFORM_DIR=$(PLATFORM_DIR)
 
 check-flat-timing:
 	@$(flat_env) scripts/flat_timing.sh

@@ -28,13 +28,13 @@ ci:
 # Function: lock, design, bench, coverage and mutants of the top's bench
 # ----------------------------------------------------------------------------
 ci-function:
-	$(SIGNOFF) run signoff/svc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/ci_function
 
 # The same on the bank's configuration, with the bank's mutants drawn from its
 # own RTL.
 ci-function-bank:
-	$(SIGNOFF) run signoff/svc_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run $(BANK_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/ci_function_bank
 
 # ----------------------------------------------------------------------------
@@ -49,7 +49,7 @@ ARRAY_EXTRA := rtl/common/svc_clock_gate.sv model/cells/ICGx1_ASAP7_75t_R.v
 
 ci-array:
 	@mkdir -p $(CI_DIR)
-	@{ grep -v '^//' tests/cases/array_lockstep.f; printf '%s\n' $(ARRAY_EXTRA); } > $(CI_DIR)/array_lockstep.f
+	@{ grep -v '^//' $(ARRAY_LOCKSTEP); printf '%s\n' $(ARRAY_EXTRA); } > $(CI_DIR)/array_lockstep.f
 	@$(call sim_run,$(CI_DIR)/array_lockstep.f,svc_array_lockstep_tb,$(ARRAY_SEED),+seed=$(ARRAY_SEED)) \
 	  > $(CI_DIR)/array_lockstep.log 2>&1; status=$$?; \
 	if grep -q "^array lockstep summary" $(CI_DIR)/array_lockstep.log; then \
@@ -67,12 +67,12 @@ ci-array:
 # netlist, which needs the bank's views, so the bank is taken through routing
 # first; that takes under a minute.
 ci-early-bank: $(BANK_DIR)/5_place.odb
-	$(SIGNOFF) run signoff/svc_bank.toml --early $(BANK_DIR)/5_place.def -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run $(BANK_CONFIG) --early $(BANK_DIR)/5_place.def -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/ci_early_bank
 
 ci-early-top: views-bank
 	$(MAKE) --no-print-directory synth-top
-	$(SIGNOFF) run signoff/svc_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF) run $(TOP_CONFIG) --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/ci_early_top
 
 # ============================================================================
@@ -108,10 +108,10 @@ signoff-build:
 SIGNOFF_RELEASE ?= --release
 
 signoff-bank:
-	$(SIGNOFF) run signoff/svc_bank.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/svc_bank
+	$(SIGNOFF) run $(BANK_CONFIG) $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/svc_bank
 
 signoff-top:
-	$(SIGNOFF) run signoff/svc_top.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/svc_top
+	$(SIGNOFF) run $(TOP_CONFIG) $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/svc_top
 
 # ============================================================================
 # Pictures for the documents

@@ -11,12 +11,12 @@ IR_STAGE        ?= placed
 IR_BANK_DB      ?= $(BANK_DIR)/5_place.odb
 IR_TOP_DB       ?= $(TOP_DIR)/4_place.odb
 IR_BANK_LIB     ?= $(BANK_VIEWS)/$(BANK)_tt.lib
-IR_BANK_SOURCES ?= signoff/$(BANK).power.toml
-IR_TOP_SOURCES  ?= signoff/$(TOP).power.toml
+IR_BANK_SOURCES ?= $(BANK_POWER)
+IR_TOP_SOURCES  ?= $(TOP_POWER)
 
 # The specification's 3 mW at 850 MHz, scaled to 1 GHz. The macro Liberty's
 # internal energy is left out on purpose.
-IR_MACRO_MW     ?= fakeregfile_128x64 3.53
+IR_MACRO_MW     ?= $(ARRAY_MACRO) 3.53
 
 # Above this drop at placement, the top's grid is strengthened before routing.
 # Note that the router's solver spreads a bank's current over the whole of its

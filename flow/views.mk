@@ -161,7 +161,7 @@ endef
 $(READBACK_DIR)/$(BANK)/gds.pass: $(addprefix $(HANDOFF_BANK)/$(BANK),.gds .lef) scripts/read_gds.py
 	@mkdir -p $(@D)
 	@rm -f $@
-	@$(call readback_gds,$(BANK),fakeregfile_128x64:6)
+	@$(call readback_gds,$(BANK),$(ARRAY_MACRO):$(ARRAY_MACROS))
 
 $(READBACK_DIR)/$(TOP)/gds.pass: $(addprefix $(HANDOFF_TOP)/$(TOP),.gds .lef) $(HANDOFF_BANK)/$(BANK).lef \
                                  scripts/read_gds.py

@@ -20,7 +20,7 @@ TOP_BANK_LIB  ?= $(BUILD)/svc_bank/views/svc_bank_ss.lib
 top_libs       = $(call kit_libs,SS) $(TOP_BANK_LIB)
 top_env        = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TECH_LEF=$(TECH_LEF) \
                  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS=$(TOP_BANK_LEF) LIBS="$(top_libs)" \
-                 DONT_USE="$(PNR_DONT_USE)" SETTINGS=flow/top/settings.tcl \
+                 DONT_USE="$(PNR_DONT_USE)" SETTINGS=$(TOP_SETTINGS) \
                  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC_FUNC) PNR_HOOK=$(PNR_HOOK) \
                  TOP_RESULTS=$(TOP_DIR) TOP_REPORTS=$(TOP_REPORTS)
 
@@ -77,7 +77,7 @@ $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/2_floorplan.odb flow/common/scan_swap.tcl
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_scan.odb flow/top/pdn.tcl
 	$(call top_stage,flow/top/pdn.tcl,,3_pdn)
 
-$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb flow/top/place.tcl flow/top/groups.tcl flow/top/settings.tcl \
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb flow/top/place.tcl flow/top/groups.tcl $(TOP_SETTINGS) \
                          flow/common/scan_stitch.tcl flow/common/spares.tcl
 	$(call top_stage,flow/top/place.tcl,,4_place)
 
@@ -102,10 +102,10 @@ TOP_FINAL      = $(TOP_DIR)/final
 top_late_env   = TOP_SDC=$(TOP_SDC_FLOW) LIBS_FAST="$(call kit_libs,FF) $(TOP_BANK_FF)"
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_SDC_FLOW) $(TOP_SDC_FUNC) $(TOP_BANK_FF) flow/top/cts.tcl \
-                       flow/common/scan_stitch.tcl flow/top/settings.tcl
+                       flow/common/scan_stitch.tcl $(TOP_SETTINGS)
 	$(call top_stage,flow/top/cts.tcl,$(top_late_env),5_cts)
 
-$(TOP_DIR)/6_global_route.odb: $(TOP_DIR)/5_cts.odb flow/top/global_route.tcl flow/top/settings.tcl
+$(TOP_DIR)/6_global_route.odb: $(TOP_DIR)/5_cts.odb flow/top/global_route.tcl $(TOP_SETTINGS)
 	$(call top_stage,flow/top/global_route.tcl,$(top_late_env),6_global_route)
 
 $(TOP_FINAL)/$(TOP).def: $(TOP_DIR)/6_global_route.odb flow/top/route.tcl
@@ -132,7 +132,7 @@ $(TOP_DIR)/klayout.lyt: $(TOP_DIR)/lyt.stamp
 
 $(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).def $(TOP_DIR)/klayout.lyt $(TOP_BANK_GDS)
 	@echo "top: gds"
-	@GDS_ALLOW_EMPTY='fakeregfile_.*' $(STREAM_RUN) -rd design_name=$(TOP) -rd in_def=$< \
+	@GDS_ALLOW_EMPTY='$(GDS_EMPTY)' $(STREAM_RUN) -rd design_name=$(TOP) -rd in_def=$< \
 	  -rd in_files="$(TOP_CELL_GDS) $(TOP_BANK_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
 	  -rd tech_file=$(TOP_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(TOP_LOGS)/8_gds.log 2>&1 || { tail -20 $(TOP_LOGS)/8_gds.log; rm -f $@; exit 1; }
@@ -175,7 +175,7 @@ top:           report-top picture-top gds-top
 # Sign-off power sources
 # ============================================================================
 # The bump array's points under each pad, written by the grid stage.
-TOP_POWER := signoff/$(TOP).power.toml
+TOP_POWER := $(TOP_CONFIG:.toml=.power.toml)
 
 $(TOP_POWER): $(TOP_DIR)/3_pdn.odb flow/bank/power_sources.sh
 	flow/bank/power_sources.sh $(TOP_REPORTS)/bump_sources.toml $@ "supply sources at the top's M9 bumps" power-top

@@ -1,0 +1,26 @@
+# ============================================================================
+# 64x64.mk : derivative on the 64x64 register file
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Array
+# ----------------------------------------------------------------------------
+# Twelve macros a bank, four deep by three wide
+ARRAY_MACRO         := fakeregfile_64x64
+ARRAY_MACROS        := 12
+ARRAY_RTL           := rtl/bank_64x64/svc_array.sv
+ARRAY_LOCKSTEP      := tests/cases/array_lockstep_64x64.f
+ARRAY_FAULT_PATCH   := tests/faults/array_64x64_no_forward.patch
+
+# ----------------------------------------------------------------------------
+# Layout and sign-off
+# ----------------------------------------------------------------------------
+BANK_SETTINGS       := flow/bank/settings_64x64.tcl
+TOP_SETTINGS        := flow/top/settings_64x64.tcl
+BANK_CONFIG         := signoff/svc_bank_64x64.toml
+TOP_CONFIG          := signoff/svc_top_64x64.toml
+
+# ----------------------------------------------------------------------------
+# Build folder
+# ----------------------------------------------------------------------------
+BUILD               ?= build/64x64

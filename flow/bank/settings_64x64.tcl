@@ -1,0 +1,23 @@
+# ============================================================================
+# settings_64x64.tcl : bank layout settings of the 64x64 derivative
+# ============================================================================
+
+source flow/bank/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Six pairs of 8.36 um macros leave (W - 2.16 - 100.32) / 6 um for each pair
+# channel. At 127 um a channel is 4.1 um and holds about 2 um of rows beside
+# the halos; the top steps banks by 10 um strap pitches, so from about 128 um
+# the die's aspect passes 2.8.
+set bank_width           127.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Six facing pairs, two quarters of one column each, and 24 clock gates
+set macro_master         fakeregfile_64x64
+set macro_pairs          6
+set macro_clock_gates    24
+set m5_in_channels       1
