@@ -44,7 +44,7 @@ set macros [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} continue
     set inst
 }]
-judge macro_count [expr {[llength $macros] == 6}] "[llength $macros] of $macro_master"
+judge macro_count [expr {[llength $macros] == 2 * $macro_pairs}] "[llength $macros] of $macro_master, [expr {2 * $macro_pairs}] expected"
 
 # No cell may stand in the halo around a macro.
 set halo [expr {round($macro_halo * $dbu)}]
@@ -69,17 +69,41 @@ judge keep_out [expr {![llength $intruders]}] \
     "[llength $intruders] cells within $macro_halo um of a macro [lrange $intruders 0 4]"
 
 # Each macro stands on the south edge of the core (within a row, as placement
-# puts its pins on track), and its pin edge faces the pin edge of the other
-# half of its column slice across a channel.
+# puts its pins on track). The macros of a column stand side by side, and
+# from the west each two of them face pin edge to pin edge across a channel.
+# A column is the set of macros whose first write-data pin has one source
+# behind the buffers that placement adds.
 proc pin_side {macro} {
     set box [$macro getBBox]
     set pin [[$macro findITerm {raddr_in[0]}] getBBox]
     expr {abs([$pin xMin] - [$box xMin]) < abs([$pin xMax] - [$box xMax]) ? "west" : "east"}
 }
 
+proc source_net {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [$net getName]
+}
+
+set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
 set columns {}
+set order   {}
 foreach macro $macros {
-    dict lappend columns [[[$macro findITerm {wdata_in[0]}] getNet] getName] $macro
+    set column [source_net [[$macro findITerm {wdata_in[0]}] getNet]]
+    dict lappend columns $column $macro
+    if {[lindex $order end] ne $column} {
+        lappend order $column
+    }
 }
 set facing 0
 set faults {}
@@ -90,20 +114,25 @@ foreach macro $macros {
         lappend faults "[$macro getName] is not on the south edge"
     }
 }
-dict for {net pair} $columns {
-    if {[llength $pair] != 2} {
-        lappend faults "column of $net holds [llength $pair] macros"
+if {[llength $order] != [dict size $columns]} {
+    lappend faults "the macros of a column do not stand side by side (west to east: $order)"
+}
+dict for {net column} $columns {
+    if {[llength $column] % 2} {
+        lappend faults "column of $net holds [llength $column] macros"
         continue
     }
-    lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $pair] west east
-    if {[pin_side $west] eq "east" && [pin_side $east] eq "west" &&
-        [[$west getBBox] xMax] < [[$east getBBox] xMin]} {
-        incr facing
-    } else {
-        lappend faults "[$west getName] ([$west getOrient]) and [$east getName] ([$east getOrient]) do not face"
+    foreach {west east} $column {
+        if {[pin_side $west] eq "east" && [pin_side $east] eq "west" &&
+            [[$west getBBox] xMax] < [[$east getBBox] xMin]} {
+            incr facing
+        } else {
+            lappend faults "[$west getName] ([$west getOrient]) and [$east getName] ([$east getOrient]) do not face"
+        }
     }
 }
-judge orientation [expr {$facing == 3 && ![llength $faults]}] "$facing facing pairs [join $faults {; }]"
+judge orientation [expr {$facing == $macro_pairs && ![llength $faults]}] \
+    "$facing facing pairs in [dict size $columns] columns, $macro_pairs expected [join $faults {; }]"
 
 # ----------------------------------------------------------------------------
 # Pins
