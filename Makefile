@@ -23,6 +23,7 @@ ARRAY_MACRO    ?= fakeregfile_128x64
 ARRAY_MACROS   ?= 6
 ARRAY_RTL      ?= rtl/bank/svc_array.sv
 ARRAY_LOCKSTEP ?= tests/cases/array_lockstep.f
+BANK_KEEP      ?=
 BANK_SETTINGS  ?= flow/bank/settings.tcl
 TOP_SETTINGS   ?= flow/top/settings.tcl
 BANK_CONFIG    ?= signoff/svc_bank.toml
@@ -138,11 +139,12 @@ BANK_NETLIST := $(BANK_DIR)/synth/$(BANK).v
 
 $(BANK_DIR)/synth.stamp: FORCE
 	$(call content_stamp,$(BANK_RTL) $(BANK_SDC_ALL) $(SYNTH_SCRIPT) tools/tools.mk,\
-	  $(BANK_RTL) $(LIBS_SS) $(DONT_USE) $(SYNTH_EFFORT))
+	  $(BANK_RTL) $(LIBS_SS) $(DONT_USE) $(SYNTH_EFFORT)$(if $(BANK_KEEP), $(BANK_KEEP)))
 
 $(BANK_NETLIST): $(BANK_DIR)/synth.stamp
 	@mkdir -p $(@D)
 	SYNTH_TOP=$(BANK) SYNTH_RESETS="rst ring_rst" SYNTH_OUT_DIR=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_KEEP="$(BANK_KEEP)" \
 	SYNTH_LIBS="$(LIBS_SS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_TECH_LEF=$(TECH_LEF) \
 	SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" SYNTH_RTL="$(BANK_RTL)" \
 	SYNTH_SDC=$(BANK_SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff \
@@ -306,7 +308,7 @@ BANK_POWER := $(BANK_CONFIG:.toml=.power.toml)
 
 $(BANK_POWER): $(BANK_DIR)/3_pdn.odb flow/bank/power_sources.sh
 	flow/bank/power_sources.sh $(BANK_DIR)/power_sources.toml $@ \
-	  "bank supply sources at the top's M7 crossings" power-bank
+	  "bank supply sources at the top's M7 crossings" "$(if $(VARIANT),VARIANT=$(VARIANT) )power-bank"
 
 .PHONY: power-bank
 power-bank: $(BANK_POWER)

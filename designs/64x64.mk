@@ -12,6 +12,10 @@ ARRAY_RTL           := rtl/bank_64x64/svc_array.sv
 ARRAY_LOCKSTEP      := tests/cases/array_lockstep_64x64.f
 ARRAY_FAULT_PATCH   := tests/faults/array_64x64_no_forward.patch
 
+# The first stage of the depth mux stays whole, one AND-OR cell a bit on the
+# two macros of a pair.
+BANK_KEEP           := svc_pair_mux
+
 # ----------------------------------------------------------------------------
 # Layout and sign-off
 # ----------------------------------------------------------------------------

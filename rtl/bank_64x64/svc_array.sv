@@ -403,9 +403,72 @@ module svc_array (
   logic [191:0] data_pair_low;
   logic [191:0] data_pair_high;
 
-  assign data_pair_low  = ({192{select_quarter_q[0]}} & data_q0) | ({192{select_quarter_q[1]}} & data_q1);
-  assign data_pair_high = ({192{select_quarter_q[2]}} & data_q2) | ({192{select_quarter_q[3]}} & data_q3);
+  svc_pair_mux u_pair_mux_q01_c0 (
+    .select_a (select_quarter_q[0]),
+    .data_a   (data_q0[63:0]),
+    .select_b (select_quarter_q[1]),
+    .data_b   (data_q1[63:0]),
+    .data     (data_pair_low[63:0])
+  );
+
+  svc_pair_mux u_pair_mux_q23_c0 (
+    .select_a (select_quarter_q[2]),
+    .data_a   (data_q2[63:0]),
+    .select_b (select_quarter_q[3]),
+    .data_b   (data_q3[63:0]),
+    .data     (data_pair_high[63:0])
+  );
+
+  svc_pair_mux u_pair_mux_q01_c1 (
+    .select_a (select_quarter_q[0]),
+    .data_a   (data_q0[127:64]),
+    .select_b (select_quarter_q[1]),
+    .data_b   (data_q1[127:64]),
+    .data     (data_pair_low[127:64])
+  );
+
+  svc_pair_mux u_pair_mux_q23_c1 (
+    .select_a (select_quarter_q[2]),
+    .data_a   (data_q2[127:64]),
+    .select_b (select_quarter_q[3]),
+    .data_b   (data_q3[127:64]),
+    .data     (data_pair_high[127:64])
+  );
+
+  svc_pair_mux u_pair_mux_q01_c2 (
+    .select_a (select_quarter_q[0]),
+    .data_a   (data_q0[191:128]),
+    .select_b (select_quarter_q[1]),
+    .data_b   (data_q1[191:128]),
+    .data     (data_pair_low[191:128])
+  );
+
+  svc_pair_mux u_pair_mux_q23_c2 (
+    .select_a (select_quarter_q[2]),
+    .data_a   (data_q2[191:128]),
+    .select_b (select_quarter_q[3]),
+    .data_b   (data_q3[191:128]),
+    .data     (data_pair_high[191:128])
+  );
 
   assign rd_data = ({192{select_forward_q}} & forward_data_q) | data_pair_low | data_pair_high;
+
+endmodule
+
+// ============================================================================
+// First stage of the depth mux
+// ============================================================================
+
+// Kept whole by synthesis, so that each bit is one AND-OR cell on the two
+// macros of a pair and can stand in the pair's channel.
+module svc_pair_mux (
+  input  logic        select_a,
+  input  logic [63:0] data_a,
+  input  logic        select_b,
+  input  logic [63:0] data_b,
+  output logic [63:0] data
+);
+
+  assign data = ({64{select_a}} & data_a) | ({64{select_b}} & data_b);
 
 endmodule
