@@ -185,7 +185,7 @@ define targets_db
 if [ -z "$(2)" ] || [ ! -s "$(2)" ]; then \
   echo "FAIL  check-targets  $(1): no database '$(2)'"; exit 1; \
 fi; \
-LEVEL=$(1) STAGE=$(3) INPUT_DB=$(2) SPARES_USED=$(5) $(PNR_RUN) -log $(CHECKS_DIR)/targets/$(1)_$(3).log \
+LEVEL=$(1) STAGE=$(3) INPUT_DB=$(2) SPARES_USED=$(5) HOLD_LIMITS="$(HOLD_LIMITS_$(1))" PENDING_VARIANT=$(VARIANT) $(PNR_RUN) -log $(CHECKS_DIR)/targets/$(1)_$(3).log \
   $(or $(4),scripts/check_targets.tcl) < /dev/null > /dev/null; status=$$?; \
 grep -h 'check-targets' $(CHECKS_DIR)/targets/$(1)_$(3).log; \
 if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECKS_DIR)/targets/$(1)_$(3).log; then \
@@ -216,7 +216,7 @@ check-targets:
 	@status=0; \
 	$(checks_make) check-targets-layout || status=1; \
 	$(checks_make) check-targets-hold check-targets-clock || status=1; \
-	python3 scripts/targets_signoff.py --signoff $(SIGNOFF_DIR) --route-log $(TOP_LOGS)/6_global_route.log \
+	PENDING_VARIANT=$(VARIANT) python3 scripts/targets_signoff.py --signoff $(SIGNOFF_DIR) --route-log $(TOP_LOGS)/6_global_route.log \
 	  $(BANK) $(TOP) || status=1; \
 	exit $$status
 

@@ -28,3 +28,10 @@ TOP_CONFIG          := signoff/svc_top_64x64.toml
 # Build folder
 # ----------------------------------------------------------------------------
 BUILD               ?= build/64x64
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+# Hold cells may not exceed release 3.1's final layouts (run 34).
+HOLD_LIMITS_bank    := 435
+HOLD_LIMITS_top     := scan_link 96 port_and_other 1193 total 1289

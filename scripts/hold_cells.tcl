@@ -19,7 +19,11 @@ foreach row [split [read $channel] "\n"] {
 }
 close $channel
 
+# A derivative's targets have pending rows of their own, keyed with its name.
 proc judge {ok item text {key ""}} {
+    if {$key ne "" && [info exists ::env(PENDING_VARIANT)] && $::env(PENDING_VARIANT) ne ""} {
+        append key -$::env(PENDING_VARIANT)
+    }
     if {!$ok && $key ne "" && [dict exists $::pending $key]} {
         puts [format "OPEN  check-targets  %-12s %s; pending as %s" $item $text $key]
         return
@@ -162,7 +166,7 @@ if {$total == 0} {
     judge 0 hold_cells "$level: no hold cells named hold* in $::env(INPUT_DB)"
 } elseif {$level eq "top"} {
     set limits {scan_link 105 port_and_other 1626 total 1731}
-    if {[info exists ::env(HOLD_LIMITS)]} {
+    if {[info exists ::env(HOLD_LIMITS)] && $::env(HOLD_LIMITS) ne ""} {
         set limits $::env(HOLD_LIMITS)
     }
     set counts [dict create scan_link [dict get $classes scan_link] \
@@ -178,7 +182,7 @@ if {$total == 0} {
         target-top-hold-cells
 } else {
     set limit 289
-    if {[info exists ::env(HOLD_LIMITS)]} {
+    if {[info exists ::env(HOLD_LIMITS)] && $::env(HOLD_LIMITS) ne ""} {
         set limit $::env(HOLD_LIMITS)
     }
     judge [expr {$total <= $limit}] hold_cells "$text; limit $limit in all" target-bank-hold-cells

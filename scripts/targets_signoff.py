@@ -17,6 +17,7 @@ A level without a whole sign-off run fails as not run."""
 import argparse
 import csv
 import json
+import os
 import pathlib
 import re
 import sys
@@ -149,8 +150,14 @@ def pending_rows(path="tb/pending"):
 PENDING = pending_rows()
 
 
+# A derivative's targets have pending rows of their own, keyed with its name.
+VARIANT = os.environ.get("PENDING_VARIANT", "")
+
+
 def line(ok, item, text, pending=None):
     """A miss whose target stands on the pending list is printed OPEN and does not fail."""
+    if pending and VARIANT:
+        pending = f"{pending}-{VARIANT}"
     if not ok and pending in PENDING:
         print(f"OPEN  check-targets  {item:12} {text}; pending as {pending}")
         return True
