@@ -9,7 +9,12 @@ SIGNOFF_JOBS ?= 8
 CI_DIR       := $(BUILD)/ci
 CI_STEPS     := check-macro-corners check-cases ci-function ci-function-bank ci-array ci-flow-bank check-bank ci-checks ci-early-bank ci-early-top
 
-.PHONY: ci $(CI_STEPS)
+# The derivative on the 64x64 register file: its bench, lockstep, bank flow
+# with equivalence and early sign-off, without mutants.
+CI_VARIANTS      := 64x64
+CI_VARIANT_STEPS := ci-bench ci-array ci-flow-bank check-bank ci-checks ci-early-bank ci-early-top
+
+.PHONY: ci ci-bench $(CI_STEPS)
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -20,6 +25,15 @@ ci:
 	  else \
 	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
 	  fi; \
+	done; \
+	for variant in $(CI_VARIANTS); do \
+	  for step in $(CI_VARIANT_STEPS); do \
+	    if $(MAKE) --no-print-directory VARIANT=$$variant $$step; then \
+	      passed=$$((passed + 1)); echo "ci: $$variant $$step passed"; \
+	    else \
+	      failed=$$((failed + 1)); echo "ci: $$variant $$step FAILED"; \
+	    fi; \
+	  done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -36,6 +50,10 @@ ci-function:
 ci-function-bank:
 	$(SIGNOFF) run $(BANK_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/ci_function_bank
+
+# The bench alone, on the top's configuration.
+ci-bench:
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_bench
 
 # ----------------------------------------------------------------------------
 # Array wrapper against the withdrawn array

@@ -72,7 +72,7 @@ judge keep_out [expr {![llength $intruders]}] \
 # puts its pins on track). The macros of a column stand side by side, and
 # from the west each two of them face pin edge to pin edge across a channel.
 # A column is the set of macros whose first write-data pin has one source
-# behind the buffers that placement adds.
+# behind the buffers and inverters that placement adds.
 proc pin_side {macro} {
     set box [$macro getBBox]
     set pin [[$macro findITerm {raddr_in[0]}] getBBox]
@@ -87,7 +87,7 @@ proc source_net {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
             break
         }
         set net [[$driver findITerm A] getNet]
