@@ -13,6 +13,10 @@ source flow/bank/settings.tcl
 # the die's aspect passes 2.8.
 set bank_width           127.0
 
+# Repair, the clock tree's 24 gates and buffers and the hold cells take 15%
+# of the cells: at release 3.1's 11% the routed bank stood at 54.3%.
+set growth               1.15
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

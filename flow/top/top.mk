@@ -178,7 +178,7 @@ top:           report-top picture-top gds-top
 TOP_POWER := $(TOP_CONFIG:.toml=.power.toml)
 
 $(TOP_POWER): $(TOP_DIR)/3_pdn.odb flow/bank/power_sources.sh
-	flow/bank/power_sources.sh $(TOP_REPORTS)/bump_sources.toml $@ "supply sources at the top's M9 bumps" power-top
+	flow/bank/power_sources.sh $(TOP_REPORTS)/bump_sources.toml $@ "supply sources at the top's M9 bumps" "$(if $(VARIANT),VARIANT=$(VARIANT) )power-top"
 
 .PHONY: power-top
 power-top: $(TOP_POWER)
