@@ -150,10 +150,11 @@ proc inputs {args} {
     return $found
 }
 
+# The array macros, whatever their arrangement
 set macros {}
-foreach column {0 1 2} {
-    foreach half {h0 h1} {
-        lappend macros u_array.u_mem_${half}_c$column
+foreach cell [get_cells *] {
+    if {[string match fakeregfile_* [get_property [get_lib_cells -of_objects $cell] name]]} {
+        lappend macros [get_full_name $cell]
     }
 }
 set west {g_bank[0].u_bank g_bank[1].u_bank g_bank[4].u_bank g_bank[5].u_bank}

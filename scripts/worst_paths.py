@@ -43,7 +43,7 @@ SKIPPED = [
 AND_OR = re.compile(r"^(AO|OA|AOI|OAI)\d+x")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
-MACROS = ("fakeregfile_128x64", "svc_bank")
+MACROS = ("fakeregfile_128x64", "fakeregfile_64x64", "svc_bank")
 
 
 def numbers(text):
