@@ -32,6 +32,15 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # ============================================================================
 global_route -congestion_report_file $reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The port budgets count from a reference register that the SDC picks by its
+# clock arrival. Read before any wires, that pick can lie up to 5 ps later than
+# sign-off's, and a port's hold repair stops short by as much. A design that
+# sets sdc_on_wires reads its SDC again on the global routes.
+if {[info exists sdc_on_wires] && $sdc_on_wires} {
+    read_sdc $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+}
 report_stage $reports/6_global_route_before.rpt
 
 # ============================================================================
