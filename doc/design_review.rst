@@ -654,3 +654,76 @@ and its cover; runs 31 to 34 record the covers' results.
        judged against the standard cells' 4.3 pJ.
      - The bank's standard cells' energy goal, the locked testbench,
        mutants on the new enables, and equivalence.
+
+8. Findings on the release 4.0 plan
+===================================
+
+The plan for release 4.0 (a derivative of 3.1 whose banks hold twelve
+``fakeregfile_64x64`` macros, four deep by three wide, with the function,
+ports and limits of 3.1) was reviewed against the requirements before any
+work began. Its area, channel, routing, power and IR figures were computed
+again from the 3.1 records, the bank's floorplan and clock-tree scripts and
+the kit's macro views, and the wrapper's cases were worked through the new
+depth. The following were found sound: the macro views (8.36 x 28.0 um, 208
+signal pins on M4 along one edge, the 128x64's delay, clock energy and
+leakage), a bank of about 127 x 79 um at 53%, a die of about 570 x 218 um
+with an aspect of 2.6, about 150 nets leaving a pair against about 300 free
+M5 tracks over its macros, 49 to 50 mW a bank and about 400 mW for the
+block, static drops of about 0.65% in a bank and 1.2% at the top, and the
+read cycle's extra 2:1 against +365.9 and +380.6 ps at SS. The review did not
+check the gate-enable and hold figures of the 24 macro clock gates, the reach
+of the spare groups into the channels, or flat timing across the wider die.
+The following table gives each finding, its severity, the fix and its cover;
+runs 35 to 40 record the covers' results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - Q1
+     - medium
+     - The plan gave each pair channel (W - 102.5) / 6 um and left out the
+       two 1.0 um macro halos and the top's 10 um bank step. Below a width
+       of 121.6 um no cell fits between end caps in a channel, and from
+       about 128 um the top's channels jump to 10 to 12 um and the die's
+       aspect passes 2.8. A 2.1 um row span is shorter than the 2.88 um M5
+       strap pitch, so a channel row could miss a rail.
+     - The bank's width is fixed at 127 um by a setting of the derivative,
+       and its M5 straps take the pairs' period over seven pitches (2.973 um)
+       with one pair in the middle of each channel. The first stage of the
+       depth mux is kept whole by synthesis so that it stands in the channel.
+     - Run 38 (floorplan, congestion map and channel contents), sign-off's
+       placement and grid checks on the derivative's bank, and the floorplan
+       check's utilization and orientation items.
+   * - Q2
+     - medium
+     - The bank's floorplan paired macros by the net on ``wdata_in[0]``,
+       which joins four macros in the derivative, and would have placed six
+       of twelve; the clock-tree script expected 12 gates.
+     - A column is the macros on one write-data net, its macros are paired
+       in row order, and the pair and gate counts come from each design's
+       settings. Release 3.1 is rebuilt from the head and compared.
+     - Run 35 (byte-identical 3.1 rebuilds), run 40 (the release rebuild),
+       and sign-off's macro and placement checks on the derivative's bank.
+   * - Q3
+     - low
+     - The locked array lockstep list names the 3.1 wrapper and its macro
+       model, so it cannot test the derivative's wrapper.
+     - The derivative has a list of its own with its wrapper, its 64x64
+       model, the locked array model and its bench, and CI runs it beside
+       the locked one.
+     - Run 37 and the derivative's CI lockstep step.
+   * - Q4
+     - high
+     - The locked bench preloads ``u_array.u_mem_h0_c0`` to ``u_mem_h1_c2``
+       for rows 0 to 127, names that the derivative does not have.
+     - The derivative's bench is a copy of the locked bench in which only
+       the start-state fill changes; its record gives the diff, and a
+       wrapper without same-row forwarding fails it.
+     - Run 37 (5 x 200,000 cycles and the planted fault) and the
+       derivative's array fault in its bank configuration.
