@@ -7,6 +7,7 @@ set reports $::env(TOP_REPORTS)
 
 source flow/common/kit.tcl
 source flow/common/report.tcl
+source flow/top/design_setting.tcl
 read_db $results/4_place.odb
 set_thread_count $::env(THREADS)
 set_dont_use $::env(DONT_USE)
@@ -101,7 +102,8 @@ set east_end  [trunk_buffer clock_repeat_east $trunk_master [expr {($east_x + $m
 # the others. Their inputs have a minimum delay of 0 from the mean arrival, so a register clocked with
 # the rest needs about two hold cells a bit, while their setup from the port keeps over 300 ps. Sign-off
 # holds every port register within 50 ps of the mean arrival: a lead of 40 ps here came out as 53 ps.
-set port_words_lead 15.0
+set port_words_lead [design_setting port_words_lead 15.0]
+set port_words_corner [design_setting port_words_corner slow]
 set port_words_x 0.0
 set port_words_y 0.0
 set port_words_count 0
@@ -467,8 +469,37 @@ while {1} {
 }
 set target [tcl::mathfunc::max {*}[dict values $arrival]]
 foreach {name parent place} $taps {
+    if {$name eq "port_words" && $port_words_corner eq "fast"} continue
     set aim [expr {$name eq "port_words" ? $target - $port_words_lead : $target}]
     dict set arrival $name [pad_pin $name clock_tap_$name/A $tap_place($name) [list tap_arrival $name] $aim]
+}
+
+# A design may lead the request words at the fast corner, where their hold is judged. Their tap's
+# padding drives long wires, whose delay shrinks less than the cells' from the slow corner to the
+# fast one, so a lead set at the slow corner can be gone at the fast one. The tap is then padded
+# last, against the top's own registers at the fast corner.
+proc fast_tap_arrival {name} {
+    set others {}
+    foreach tap [array names ::tap_registers] {
+        if {$tap ne $name && ![string match bank_* $tap]} {
+            lappend others {*}$::tap_registers($tap)
+        }
+    }
+    expr {$::target + [sampled_arrival $::tap_registers($name) fast] - [sampled_arrival $others fast]}
+}
+
+proc sampled_arrival {pins scene} {
+    set step [expr {max(1, [llength $pins] / 256)}]
+    set arrivals {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        lappend arrivals [late_arrival [lindex $pins $index] $scene]
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+if {$port_words_corner eq "fast"} {
+    dict set arrival port_words [pad_pin port_words clock_tap_port_words/A $tap_place(port_words) \
+        [list fast_tap_arrival port_words] [expr {$target - $port_words_lead}]]
 }
 dict for {name time} $arrival {
     puts [format "cts: arrival %-11s %6.1f ps" $name $time]

@@ -10,6 +10,7 @@ set reports      $::env(TOP_REPORTS)
 # Design
 # ============================================================================
 source flow/common/kit.tcl
+source flow/top/design_setting.tcl
 set_thread_count $::env(THREADS)
 set_dont_use $::env(DONT_USE)
 
@@ -47,7 +48,7 @@ set channel        [expr {$bank_step - $bank_width}]
 # 20 edges of both strips over capacity after the global route's repair. The spine stays within the
 # 12 um channel limit.
 set core_margin    1.08
-set strip_height   22.68
+set strip_height   [design_setting strip_height 22.68]
 set spine_height   11.88
 set core_height    [expr {2 * $strip_height + 2 * $bank_height + $spine_height}]
 

@@ -68,7 +68,8 @@ $(TOP_NETLIST): $(TOP_DIR)/synth.stamp
 # Layout
 # ============================================================================
 $(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC_FUNC) $(TOP_BANK_LEF) flow/top/floorplan.tcl \
-                            flow/top/groups.tcl flow/top/liberty.tcl flow/common/kit.tcl
+                            flow/top/groups.tcl flow/top/liberty.tcl flow/common/kit.tcl \
+                            flow/top/design_setting.tcl $(TOP_SETTINGS)
 	$(call top_stage,flow/top/floorplan.tcl,,2_floorplan)
 
 $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/2_floorplan.odb flow/common/scan_swap.tcl
@@ -102,6 +103,7 @@ TOP_FINAL      = $(TOP_DIR)/final
 top_late_env   = TOP_SDC=$(TOP_SDC_FLOW) LIBS_FAST="$(call kit_libs,FF) $(TOP_BANK_FF)"
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_SDC_FLOW) $(TOP_SDC_FUNC) $(TOP_BANK_FF) flow/top/cts.tcl \
+                       flow/top/design_setting.tcl \
                        flow/common/scan_stitch.tcl $(TOP_SETTINGS)
 	$(call top_stage,flow/top/cts.tcl,$(top_late_env),5_cts)
 
