@@ -373,6 +373,16 @@ $(BANK_DIR)/$(BANK)_routed.png: $(BANK_FINAL)/$(BANK).def flow/common/picture.tc
 	  $(VIEWER_RUN) flow/common/picture.tcl < /dev/null > $(BANK_DIR)/picture_routed.log 2>&1 \
 	  || { tail -20 $(BANK_DIR)/picture_routed.log; exit 1; }
 
+# The router's congestion before its repair, each square of four routing
+# cells with an edge over capacity hatched.
+$(BANK_DIR)/7_global_route.def: $(BANK_DIR)/7_global_route.odb flow/common/def.tcl
+	INPUT_DB=$< OUTPUT_DEF=$@ $(PNR_RUN) -log $(BANK_DIR)/def.log flow/common/def.tcl < /dev/null > /dev/null
+
+$(BANK_DIR)/$(BANK)_congestion.png: $(BANK_DIR)/7_global_route.def flow/top/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1000 PICTURE_CONGESTION=$(BANK_DIR)/7_congestion.rpt LIBS= $(bank_env) \
+	  $(VIEWER_RUN) flow/top/picture.tcl < /dev/null > $(BANK_DIR)/picture_congestion.log 2>&1 \
+	  || { tail -20 $(BANK_DIR)/picture_congestion.log; exit 1; }
+
 .PHONY: views-bank
 views-bank: $(BANK_VIEWS)/$(BANK)_ss.lib $(BANK_VIEWS)/$(BANK)_tt.lib $(BANK_VIEWS)/$(BANK)_ff.lib \
             $(BANK_VIEWS)/$(BANK).lef $(BANK_DIR)/$(BANK)_placed.png $(BANK_DIR)/$(BANK)_routed.png

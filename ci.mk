@@ -149,3 +149,14 @@ doc/img/svc_bank.png: $(BANK_DIR)/$(BANK)_routed.png
 # The placed bank, with its spare groups marked.
 doc/img/svc_bank_placed.png: $(BANK_DIR)/$(BANK)_placed.png
 	$(IMAGE_CONVERT) $< -resize 480x -colors 64 $@
+
+# The derivative's bank at its global route, with the congestion hatched.
+.PHONY: pictures-64x64
+pictures-64x64:
+	$(MAKE) --no-print-directory VARIANT=64x64 doc/img/svc_bank_64x64_congestion.png doc/img/svc_top_64x64.png
+
+doc/img/svc_bank_64x64_congestion.png: $(BANK_DIR)/$(BANK)_congestion.png
+	$(IMAGE_CONVERT) $< -resize 640x -colors 64 $@
+
+doc/img/svc_top_64x64.png: $(TOP_DIR)/$(TOP)_routed.png
+	$(IMAGE_CONVERT) $< -resize 640x -colors 64 $@

@@ -5,6 +5,24 @@
 source flow/top/settings.tcl
 
 # ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The lanes run about 17% longer than in release 3.1, with more repeaters, and
+# at 3.1's 22.68 um the upper strip ended its global route 11 edges over
+# capacity over banks 6 and 7. Four rows more (1.08 um) give it 5% more tracks.
+set strip_height         23.76
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The request words' port registers lead the top's other registers by 15 ps
+# at the fast corner. Balanced at the slow corner, as in release 3.1, their
+# lead of 14 ps there came out 1.4 ps late at the fast corner, and they took
+# 700 hold cells (3.1: 385, also 0.7 ps late at the fast corner).
+set port_words_lead      15.0
+set port_words_corner    fast
+
+# ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
 # The port budgets are read again on the global routes, so that the wake
