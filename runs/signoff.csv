@@ -19,6 +19,25 @@ svc_bank,setup_slack_ns,0.091159
 svc_bank,synth_cells,9448
 svc_bank,timed_endpoints,17058
 svc_bank,wire_length_um,92597.9
+svc_bank_64x64,bench_cycles,3759
+svc_bank_64x64,bench_latency_max_cycles,9
+svc_bank_64x64,bench_latency_min_cycles,9
+svc_bank_64x64,bench_ops_per_cycle,2
+svc_bank_64x64,bench_wakes_per_cycle,1
+svc_bank_64x64,cell_area_um2,2324.14
+svc_bank_64x64,cell_energy_per_cycle_pj,2.46795
+svc_bank_64x64,core_area_um2,9708.18
+svc_bank_64x64,die_area_um2,10150.5
+svc_bank_64x64,excepted_endpoints,280
+svc_bank_64x64,exceptions,8
+svc_bank_64x64,hold_slack_ns,0.007649
+svc_bank_64x64,max_delays_ns,1
+svc_bank_64x64,period_ns,1
+svc_bank_64x64,power_mw,48.9874
+svc_bank_64x64,setup_slack_ns,0.07436
+svc_bank_64x64,synth_cells,9687
+svc_bank_64x64,timed_endpoints,18002
+svc_bank_64x64,wire_length_um,109870
 svc_bank_eco,bench_cycles,3759
 svc_bank_eco,bench_latency_max_cycles,9
 svc_bank_eco,bench_latency_min_cycles,9
