@@ -153,7 +153,7 @@ proc inputs {args} {
 # The array macros, whatever their arrangement
 set macros {}
 foreach cell [get_cells *] {
-    if {[string match fakeregfile_* [get_property [get_lib_cells -of_objects $cell] name]]} {
+    if {[string match fakeregfile_* [get_property $cell ref_name]]} {
         lappend macros [get_full_name $cell]
     }
 }
@@ -176,7 +176,7 @@ if {$level eq "svc_bank"} {
         [registers u_pipe.row_*] {} $result
 
     # read cycle: address fanout into both halves, then the depth mux
-    lappend risks read_address "bank input register to the address of all six macros" \
+    lappend risks read_address "bank input register to the address of every array macro" \
         [registers u_input.in_*] {} [pins $macros raddr_in* ren_in]
     lappend risks read_data "macro read, depth mux, forwarding mux, row register" \
         {} [pins $macros rdata_out*] [data_pins [registers u_pipe.row_data*]]
