@@ -59,7 +59,7 @@ check-macro-clocks:
 # The RTL from three seeds, then the synthesized netlists from one, whose
 # cell models are written as for the scan check.
 XPROP_DIR     := $(CHECKS_DIR)/xprop
-XPROP_RTL     ?= $(TOP_RTL) $(filter rtl/bank/%,$(BANK_RTL))
+XPROP_RTL     ?= $(TOP_RTL) $(filter-out rtl/common/%,$(BANK_RTL))
 XPROP_MODELS  := model/$(ARRAY_MACRO).sv model/cells/ICGx1_ASAP7_75t_R.v
 XPROP_BENCH   := tb/xprop/svc_xprop_tb.sv
 XPROP_SEEDS   ?= 1 2 3
