@@ -11,7 +11,8 @@ built in the ASAP7 kit as one top level, ``svc_top``, which holds eight copies
 of one hardened bank partition, ``svc_bank``. Release 3.0 runs the core clock
 at 1 GHz (section 17), and releases 1.0 to 2.1 ran it at 850 MHz. Release
 3.1 keeps that clock and gates the array macros' clocks and the bank's data
-registers (section 18).
+registers (section 18). Release 4.0 adds a derivative whose banks build the
+array from twelve 64 x 64 register files (section 19).
 
 The top accepts two request ports and hashes every address to one of the eight
 banks. A bank looks up a direct-mapped array of 256 rows, each holding a tag, a
@@ -369,6 +370,10 @@ tenth of the cycles. The project writes its own simulation model of the macro
 from the kit's LEF and Liberty, because the kit's model does not match the
 macro's ports. That model corrupts the read data of a same-row cycle, so that
 the wrapper cannot rely on it.
+
+The derivative of release 4.0 builds the same array from twelve
+``fakeregfile_64x64`` macros, four deep, with a two-stage depth mux and a
+clock gate on each of its 24 macro clock pins (section 19.2).
 
 7. Register ring
 ================
@@ -1978,3 +1983,184 @@ sign-off has the figure and in the targets check where it has not.
    * - Known-risk paths, gate-enable paths, macro clock insertion
      - 3.0's
      - reported before and after
+
+19. Release 4.0: the derivative on the 64x64 register file
+==========================================================
+
+Release 4.0 adds a derivative of release 3.1 for a memory list whose
+two-port arrays stop at 64 rows. Each bank's 256 x 192 array is built from
+twelve ``fakeregfile_64x64`` macros (1R1W, 64 rows of 64 bits, 8.36 x 28.0
+um), four deep by three wide, with both ports on ``clk``. Function, ports,
+pin sides, the 9-cycle latency, modes, scan shift, the ring, ``clk`` at
+1.000 ns, the port delays and every limit but the macro's name and the die
+goals are those of 3.1, and the locked testbench and reference model apply
+unchanged. Release 3.1 (commit 005262b) stays the product of record; its
+sources and configurations are unchanged, and it is rebuilt from the head
+with layouts byte-identical to its release run.
+
+19.1 Levels and sources
+-----------------------
+
+The derivative is signed off as ``svc_bank_64x64`` and ``svc_top_64x64``,
+each including its own locked limits. The modules keep their names
+(``svc_top``, ``svc_bank``, ``svc_array``), since the locked benches
+instantiate them by name and a hardened block stays in the top's design
+without a parameter override. The derivative's ``svc_array`` is a file of its
+own, which its design files list in place of the 3.1 wrapper, and the
+project writes its own model of ``fakeregfile_64x64`` because the kit's model
+lacks the LEF's pins. ``make VARIANT=64x64`` builds the derivative in a build
+folder of its own with the settings of its make file. Layout scripts are
+shared and find macros, pairs and gates by query, with the counts and every
+value that differs (bank width, pair count, gate count, grid, strip height,
+port-register lead) in the derivative's settings files.
+
+19.2 Array wrapper
+------------------
+
+Row bits 7 and 6 select one of four quarters of 64 rows, and bits 5 to 0
+address the macro. Each quarter is a row of three macros, one per 64-bit
+column, and the four macros of a column share the column's write data. The
+macros and gates are given in the following table, where *Q* is the quarter
+(0 to 3) and *C* the column (0 to 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Instance
+     - Function
+     - Enable
+   * - ``u_mem_qQ_cC``
+     - rows 64 *Q* to 64 *Q* + 63, bits 64 *C* to 64 *C* + 63
+     - ``ren_in`` = ``read_quarter[Q]``, ``wen_in`` = ``write_quarter[Q]``
+   * - ``u_rclk_gate_qQ_cC``
+     - clock gate of ``rclk`` of ``u_mem_qQ_cC``
+     - ``read_quarter[Q]``, test enable ``scan_en``
+   * - ``u_wclk_gate_qQ_cC``
+     - clock gate of ``wclk`` of ``u_mem_qQ_cC``
+     - ``write_quarter[Q]``, test enable ``scan_en``
+   * - ``u_pair_mux_q01_cC``, ``u_pair_mux_q23_cC``
+     - first stage of the depth mux, one AND-OR cell a bit on the two
+       macros of a pair
+     - ``select_quarter_q``, registered with a read
+
+``read_quarter[Q]`` is ``rd_en`` with ``rd_addr[7:6]`` equal to *Q*, and
+``write_quarter[Q]`` the same for the write. The quarter select is decoded
+one-hot ahead of its four flip-flops, which load only with a read, and is
+zero on a same-row read, when the forwarded write data is returned as in
+section 6. The second stage ORs the two pairs of a column with the forwarded
+data. Synthesis keeps ``svc_pair_mux`` whole, so that its cells read exactly
+the two macros of a pair and can stand in the pair's channel. A read and a
+write of one row in one cycle, back-to-back updates to one row, the reset
+sweep and scan shift behave as in 3.1.
+
+The locked array lockstep bench preloads the 3.1 macros by name and its
+locked source list names the 3.1 wrapper, so the derivative has a lockstep
+bench of its own, a copy of the locked bench in which only the start-state
+fill changes, with its own source list. It must pass five seeds of 200,000
+cycles and fail on a wrapper without same-row forwarding.
+
+19.3 Floorplan
+--------------
+
+The twelve macros stand in one tier along the bank's south edge as six
+facing pairs, each pair two quarters of one column pin edge to pin edge
+across a channel, the columns in bit order from west to east and the
+quarters of a column side by side. Logic, ports and registers keep their 3.1
+places between the tier and the spine edge, and every port stays registered
+next to its pin. The bank's sizes are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Size
+     - 3.1
+     - Derivative
+   * - Bank outline
+     - 105.84 x 72.90 um
+     - 127.01 x 79.92 um
+   * - Pair channel between macro edges
+     - 17.9 um
+     - 4.088 um
+   * - Rows in a channel between the 1.0 um halos
+     - 15.9 um
+     - 2.1 um
+   * - M5 strap pitch and offset
+     - 2.88 um, 0.6 um
+     - 2.973 um, 1.329 um (one pair in each channel)
+   * - Growth allowed for repair, clock tree and hold cells
+     - 11%
+     - 15%
+   * - Die of the top
+     - 488.84 x 205.20 um
+     - 569.03 x 221.40 um
+   * - Result strips
+     - 22.68 um
+     - 23.76 um
+
+A bank W um wide gives channels of (W - 2.16 - 100.32) / 6 um. The top steps
+banks by whole 10 um strap pitches, so from W of about 128 um its channels
+jump to 10 to 12 um and the die's aspect passes 2.8, and below about 121.6
+um no cell fits between end caps in a channel. The width of 127 um holds the
+channels at 4.088 um, where the first mux stage (64 cells a pair) and the
+macros' tie cells stand in the channel rows, and every row reaches both rails
+through the strap pair in the channel's middle. The top keeps its 3.1
+structure, derived from the derivative bank by the same scripts; its channels
+are 3.0 um and its spine 11.88 um.
+
+19.4 Power and static drop
+--------------------------
+
+Sign-off adds 3.53 mW to each of twelve macros, so a bank draws 42.36 mW of
+added power besides the macros' 4.16 mW of Liberty power (1.55 mW of it
+leakage) and 2.47 mW of standard cells, 48.99 mW in the workload against
+3.1's 27.05 mW. The static drop of a bank is 0.67% against its limit of
+1.5%. These figures rest on the macros' typical-only view and are estimates.
+The top's figures are given with the release (README and *SVC Integration
+Notes*).
+
+19.5 Targets of 4.0
+-------------------
+
+Beside the locked limits, the derivative is held to the goals in the
+following table, in its configurations where sign-off has the figure and in
+the targets check where it does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Figure
+     - 3.1 (run 34)
+     - Derivative
+   * - Setup at SS in both modes, each level and flat
+     - +91.2, +49.0, +44.9 ps
+     - at least 0 at 1.000 ns
+   * - Hold at FF in both modes, each level and flat
+     - +15.1, +2.6, +6.5 ps
+     - at least 0, and the wake credit input's cause fixed
+   * - Standard cells' energy per cycle at TT, bank and top's own
+     - 2.48, 7.74 pJ
+     - at most 2.85, 8.90 pJ
+   * - Static drop of each level on each rail
+     - 0.36%; 0.65%, 0.60%
+     - within the limits; top at most 1.35%
+   * - Bank utilization; spine and channels; die aspect
+     - 53.7%; 11.88 and 3.7 um; 2.38
+     - 53% within one point; at most 12 um; 2.2 to 2.8
+   * - Hold cells: bank; top by class (scan link, port and other, total)
+     - 435; 96, 1,193, 1,289
+     - not above 3.1's
+   * - Edges over capacity at the end of the top's global route
+     - 1
+     - 0
+   * - SLVT share of each bank, of the top's own cells and of the block
+     - 0.47%, 11.02%, 2.48%
+     - at most 28%
+   * - Skew among the top's own ``clk`` registers at SS
+     - 46.0 ps
+     - at most 60 ps
+   * - Latency and throughput in the workload
+     - 9 cycles; 2.0 operations and 1.0 wake a cycle
+     - the same, on RTL and both routed netlists
