@@ -99,18 +99,22 @@ ci-early-top: views-bank
 # Every level from its sources to GDS, then the sign-off command on the bank
 # and on the top, one at a time, then the project's own checks. Each step runs
 # whatever the others give, and the target fails if one did.
-SIGNOFF_STEPS := signoff-build signoff-bank signoff-top checks
+# Release 3.1 first, then each derivative in its own build folder.
+SIGNOFF_STEPS    := signoff-build signoff-bank signoff-top checks
+SIGNOFF_VARIANTS := 64x64
 
 .PHONY: signoff signoff-build signoff-bank signoff-top
 
 signoff:
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \
-	  fi; \
+	for variant in 3.1 $(SIGNOFF_VARIANTS); do \
+	  for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory VARIANT=$${variant#3.1} $$step; then \
+	      passed=$$((passed + 1)); echo "signoff: $$variant $$step passed"; \
+	    else \
+	      failed=$$((failed + 1)); echo "signoff: $$variant $$step FAILED"; \
+	    fi; \
+	  done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

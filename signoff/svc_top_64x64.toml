@@ -75,7 +75,7 @@ name = "svc_bank"
 lef  = "build/64x64/svc_bank/views/svc_bank.lef"
 gds  = "build/64x64/svc_bank/final/svc_bank.gds"
 lib  = { slow = "build/64x64/svc_bank/views/svc_bank_ss.lib", typical = "build/64x64/svc_bank/views/svc_bank_tt.lib", fast = "build/64x64/svc_bank/views/svc_bank_ff.lib" }
-report = "build/64x64/signoff/svc_bank"
+report = "build/64x64/signoff/svc_bank/report.json"
 
 [[macro]]
 name  = "fakeregfile_64x64"
