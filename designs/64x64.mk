@@ -35,3 +35,19 @@ BUILD               ?= build/64x64
 # Hold cells may not exceed release 3.1's final layouts (run 34).
 HOLD_LIMITS_bank    := 435
 HOLD_LIMITS_top     := scan_link 96 port_and_other 1193 total 1289
+
+# ----------------------------------------------------------------------------
+# Gate-enable mutants
+# ----------------------------------------------------------------------------
+# The pipeline's gate mutants apply unchanged, the array's are the
+# derivative's own. A bank carries 29 probes: four pipeline gates, 24 macro
+# gates and the forward gate.
+GATE_DESIGN         := designs/svc_top_64x64.json
+GATE_MUTANTS        := word_gate_open read_gate_open read_gate_late_valid row_gate_early_valid \
+                       result_gate_shut array_64x64_read_gate_open array_64x64_write_gate_open \
+                       array_64x64_write_gate_shut array_64x64_gates_swapped \
+                       array_64x64_read_gate_wrong_quarter array_64x64_select_every_cycle \
+                       array_64x64_pair_selects_swapped array_64x64_forward_gate_shut
+GATE_ARRAY_BINDS    := tests/mutants/svc_gate_activity_64x64.sv
+GATE_PROBES         := 232
+GATE_HOLD_CHECK     := tests/mutants/svc_array_hold.sv

@@ -68,7 +68,7 @@ check-mutant-ring-capture-shows: $(MUTANTS_DIR)/ring_capture_set/rtl.done
 	@$(call mutant_check,$@,ring_capture_set,svc_ring_path,$(MUTANT_RING_RTL),$(MUTANT_RING_HARNESS),RATIO=8 CORE_RESETS=1,8,different)
 
 # ----------------------------------------------------------------------------
-# Clock gate enables of release 3.1
+# Clock gate enables
 # ----------------------------------------------------------------------------
 # Each mutant moves one gate enable: held high, held low, taken from the wrong
 # stage's valid, or swapped between the read and write gates of one macro.
@@ -79,13 +79,43 @@ check-mutant-ring-capture-shows: $(MUTANTS_DIR)/ring_capture_set/rtl.done
 # lockstep that ends without its verdict fails the check.
 # A gate held high loads only data that no reader takes, so the bench cannot
 # see it and only the probe, which counts an edge without its stage's valid,
-# catches it.
-GATE_MUTANTS := word_gate_open read_gate_open read_gate_late_valid row_gate_early_valid result_gate_shut \
+# catches it. A derivative's make file sets its design file, mutants, array
+# binds, probe count and any hold check of the lockstep.
+GATE_DESIGN  ?= design.json
+GATE_MUTANTS ?= word_gate_open read_gate_open read_gate_late_valid row_gate_early_valid result_gate_shut \
                 array_write_gate_open array_read_gate_shut array_gates_swapped forward_gate_shut
 GATE_DIR     := $(MUTANTS_DIR)/gates
-GATE_MODELS  := model/fakeregfile_128x64.sv model/cells/ICGx1_ASAP7_75t_R.v
+GATE_MODELS  := model/$(ARRAY_MACRO).sv model/cells/ICGx1_ASAP7_75t_R.v
 GATE_PROBE   := $(MUTANT_SRC)/svc_gate_activity.sv
-GATE_PROBES  := 136
+GATE_PROBES  ?= 136
+
+# Array binds of another wrapper replace those of the probe file, which name
+# the 3.1 wrapper's clocks.
+GATE_ARRAY_BINDS ?=
+ifneq ($(strip $(GATE_ARRAY_BINDS)),)
+GATE_PROBE   := $(GATE_DIR)/svc_gate_activity_bank.sv $(GATE_ARRAY_BINDS)
+endif
+
+$(GATE_DIR)/svc_gate_activity_bank.sv: $(MUTANT_SRC)/svc_gate_activity.sv
+	@mkdir -p $(@D)
+	@sed '/^bind svc_array /,/);$$/d' $< > $@
+
+# A hold check joins the lockstep where set. Read data that change in a cycle
+# without a read fail the lockstep, and a run without its one report is not
+# judged.
+GATE_HOLD_CHECK ?=
+
+# gate_hold_verdict: name
+define gate_hold_verdict
+changes=$$(awk '/^array hold: .* cycles /{n += $$NF} END {print n + 0}' $(GATE_DIR)/$(1)/array.log); \
+idle=$$(awk '/^array hold: .* cycles /{n += $$(NF-2)} END {print n + 0}' $(GATE_DIR)/$(1)/array.log); \
+if [ $$(grep -c '^array hold: .* cycles ' $(GATE_DIR)/$(1)/array.log) -ne 1 ]; then \
+  lockstep="$$lockstep, hold check without report"; broken=$$((broken + 1)); \
+elif [ $$changes -gt 0 ]; then \
+  [ "$$lockstep" = pass ] && lockstep=fail; \
+  lockstep="$$lockstep, read data changed in $$changes of $$idle cycles without a read"; \
+fi
+endef
 
 # gate_mutant_run: name, folder that holds its rtl/
 define gate_mutant_run
@@ -104,22 +134,22 @@ while read -r args; do \
 done < $(GATE_DIR)/runs.txt; \
 lockstep="not run"; \
 case $(1) in original|array_*|forward_*) \
-  { grep -v '^//' tests/cases/array_lockstep.f | sed "s|^rtl/|$(2)/rtl/|"; printf '%s\n' $(ARRAY_EXTRA); } \
+  { grep -v '^//' $(ARRAY_LOCKSTEP) | sed "s|^rtl/|$(2)/rtl/|"; printf '%s\n' $(strip $(ARRAY_EXTRA) $(GATE_HOLD_CHECK)); } \
     > $(GATE_DIR)/$(1)/array.f; \
   $(call sim_run,$(GATE_DIR)/$(1)/array.f,svc_array_lockstep_tb,1,+seed=1) > $(GATE_DIR)/$(1)/array.log 2>&1; \
   if grep -q '^ARRAY LOCKSTEP PASS' $(GATE_DIR)/$(1)/array.log; then lockstep=pass; \
   elif grep -q '^ARRAY LOCKSTEP FAIL: read data differs' $(GATE_DIR)/$(1)/array.log; then \
     lockstep="fail, $$(grep -m1 '^  mismatches' $(GATE_DIR)/$(1)/array.log | awk '{print $$2}') mismatches"; \
-  else lockstep="without verdict"; broken=$$((broken + 1)); fi ;; \
+  else lockstep="without verdict"; broken=$$((broken + 1)); fi$(if $(GATE_HOLD_CHECK),; $(call gate_hold_verdict,$(1))) ;; \
 esac; \
 summary="bench $$failed of $$runs runs failed, $$broken without verdict, $$unprobed short of probes, probe $$extra extra and $$missing missing edges, lockstep $$lockstep"
 endef
 
-check-mutant-gates: $(GATE_MUTANTS:%=$(MUTANTS_DIR)/%/rtl.done)
+check-mutant-gates: $(GATE_MUTANTS:%=$(MUTANTS_DIR)/%/rtl.done) $(GATE_PROBE)
 	@mkdir -p $(GATE_DIR)
-	@python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(design["files"] + design["bench"]["files"]))' \
+	@python3 -c 'import json; design = json.load(open("$(GATE_DESIGN)")); print("\n".join(design["files"] + design["bench"]["files"]))' \
 	  > $(GATE_DIR)/design.f
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	@python3 -c 'import json; print("\n".join(json.load(open("$(GATE_DESIGN)"))["bench"]["plusargs"]))' \
 	  > $(GATE_DIR)/runs.txt
 	@status=0; \
 	$(call gate_mutant_run,original,.); \
