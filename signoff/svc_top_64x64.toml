@@ -178,7 +178,7 @@ needs   = ["build/64x64/svc_bank/synth/svc_bank.v", "build/64x64/svc_top/synth/s
 # levels' sign-off reports, has its planted fault in the own checks.
 [[fault]]
 name    = "targets_loose_outline"
-patch   = "tests/faults/bank_loose_outline.patch"
+patch   = "tests/faults/bank_64x64_loose_outline.patch"
 build   = "make VARIANT=64x64 route-bank"
 command = "make VARIANT=64x64 check-targets-layout"
 says    = "FAIL  check-targets  utilization"
