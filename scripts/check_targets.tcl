@@ -148,6 +148,13 @@ if {$::env(LEVEL) eq "top"} {
         judge [expr {$widest <= $channel_limit && ![llength $faults]}] channels \
             [format "top: widest channel %.3f um, %s, limit %.0f um %s" $widest $widest_at $channel_limit [join $faults "; "]]
     }
+
+    # The die stays about 2.5 times as wide as tall.
+    set die [$block getDieArea]
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    judge [expr {$aspect >= 2.2 && $aspect <= 2.8}] aspect \
+        [format "top: die %.3f x %.3f um, aspect %.2f, allowed 2.2 to 2.8" \
+             [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $aspect]
 }
 
 # ----------------------------------------------------------------------------
