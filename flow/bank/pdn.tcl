@@ -56,9 +56,10 @@ if {$m5_in_channels} {
 
 # The top's M7 straps over each bank: a VDD and a VSS strap every m7_pitch,
 # VDD at m7_offset from the bank's west edge and VSS half a pitch east of it.
+# A design's settings may move them with m7_vdd_offset.
 set m7_width   0.544
 set m7_pitch   10.0
-set m7_offset  2.5
+set m7_offset  [expr {[info exists m7_vdd_offset] ? $m7_vdd_offset : 2.5}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

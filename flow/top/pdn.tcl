@@ -6,6 +6,7 @@ set results $::env(TOP_RESULTS)
 set reports $::env(TOP_REPORTS)
 
 set_thread_count $::env(THREADS)
+source flow/top/design_setting.tcl
 read_db $results/2_scan.odb
 
 set block [ord::get_db_block]
@@ -27,7 +28,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # are the bank's own supply points. The banks step by about whole pitches, but stand on the M5 track
 # grid, up to 0.048 um off the step, so the straps over each bank are drawn from its own edge.
 set strap_pitch 10.0
-set bank_vdd_x  2.5
+set bank_vdd_x  [design_setting bank_vdd_x 2.5]
 
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set bank_x {}

@@ -75,7 +75,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC_FUNC) $(TOP_BANK_LEF) flow/
 $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/2_floorplan.odb flow/common/scan_swap.tcl
 	$(call top_stage,flow/common/scan_swap.tcl,INPUT_DB=$< OUTPUT_DB=$@,2_scan)
 
-$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_scan.odb flow/top/pdn.tcl
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_scan.odb flow/top/pdn.tcl flow/top/design_setting.tcl $(TOP_SETTINGS)
 	$(call top_stage,flow/top/pdn.tcl,,3_pdn)
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb flow/top/place.tcl flow/top/groups.tcl $(TOP_SETTINGS) \
