@@ -25,3 +25,13 @@ set macro_master         fakeregfile_64x64
 set macro_pairs          6
 set macro_clock_gates    24
 set m5_in_channels       1
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Sign-off feeds the bank at the top on an M6 strap at the bank's middle
+# (63.5 um, 3.5 um into a 10 um strap pitch), and 1.0 um of M6 from there to
+# the nearest VDD crossing at 2.5 um took the top's VDD drop to 1.36%. With
+# the top's VDD straps at 3.95 um the nearest VDD crossing and the second
+# pair's VSS crossing (3.1 um) stand 0.45 and 0.40 um from the middle.
+set m7_vdd_offset        3.95

@@ -9,8 +9,10 @@ source flow/top/settings.tcl
 # ----------------------------------------------------------------------------
 # The lanes run about 17% longer than in release 3.1, with more repeaters, and
 # at 3.1's 22.68 um the upper strip ended its global route 11 edges over
-# capacity over banks 6 and 7. Four rows more (1.08 um) give it 5% more tracks.
-set strip_height         23.76
+# capacity over banks 6 and 7. At 23.76 um the strips ended with 4 edges; with
+# the VDD straps moved (below) the lower strip's east end took 15 more, and
+# at 24.30 um (six rows more than 3.1) the top ends with 6.
+set strip_height         24.30
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -28,3 +30,10 @@ set port_words_corner    fast
 # The port budgets are read again on the global routes, so that the wake
 # credit input is repaired against sign-off's reference register.
 set sdc_on_wires         1
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# VDD straps over each bank at the offset that the bank's settings give its
+# supply points (m7_vdd_offset): see flow/bank/settings_64x64.tcl.
+set bank_vdd_x           3.95
