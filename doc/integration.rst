@@ -1230,7 +1230,7 @@ and within 30 um at the top (12.6 um and 27.1 um as built). At the top, spare
 flip-flops stand only in the west and east regions and in the strips, near
 register leaves. Spares take 36.5 um2 in a bank and 92.6 um2 at the top. They
 count in the bank's utilization and not in the cell counts of the *SVC
-Releases*, section 4.1.
+Releases*, section 5.1.
 
 Each spare's name is ``spare_<group>_<kind>_<index>``, its tie cell's
 ``spare_<group>_tie`` and the tie net ``spare_<group>_low``. The following

@@ -8,7 +8,8 @@
 The synchronization-variable cache is built on ASAP7 as eight hardened bank
 partitions (``svc_bank``) under one top (``svc_top``). Releases 1.0 to 2.1
 run the core clock ``clk`` at 850 MHz (1.176 ns), and releases 3.0 and 3.1
-run it at 1 GHz (1.000 ns). Release 3.1's targets and results are in the
+run it at 1 GHz (1.000 ns). Release 4.0 adds a derivative of 3.1 whose banks
+hold twelve 64x64 register files; its targets and results are in the
 README. Each release is named by its commit and recorded in the run
 record of its release run, and the README gives how each is rebuilt from its
 commit today. The releases are listed in the following table.
@@ -62,10 +63,106 @@ The array macros have typical-only views, derated to each corner by factors
 from the kit's flip-flops (*SVC Specification*, section 8), so every slack,
 power, energy and IR figure is an estimate.
 
-2. Release 3.0 at 1 GHz
-=======================
+2. Release 3.1: gated array clocks at 1 GHz
+===========================================
 
 2.1 Targets and results
+-----------------------
+
+Release 3.1 lays out both levels again from sources at 1 GHz, with the
+function, ports, pin sides, latency, modes, clock, port delays and locked
+limits of 3.0. Each of a bank's twelve array macro clock pins has its own
+clock gate, the bank's input, read, row and result registers and the
+forwarded write data load only with a valid operation, and so do the top's
+eastbound request words in the spine (*SVC Specification*, section 18;
+runs 31 to 33). The following table gives the targets of 3.1 against the
+figures of 3.0. The 3.1 figures come from run 34, the release run of commit
+005262b; the idle figures come from the window runs on the same layouts.
+Every figure that rests on the macros' typical-only view (slack, power,
+energy, IR) is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Goal
+     - 3.0 (runs 30, 31)
+     - 3.1 (run 34)
+   * - Setup at SS, bank, top, flat
+     - at least 0 at 1.000 ns
+     - +78.4, +24.4, +21.5 ps
+     - +91.2, +49.0, +44.9 ps
+   * - Hold at FF, bank, top, flat
+     - at least 0
+     - +15.5, +11.8, +13.7 ps
+     - +15.1, +2.6, +6.5 ps
+   * - Standard cells' energy a cycle at TT, bank and top's own
+     - bank at most 3.41 pJ, top at most 8.26 pJ
+     - 4.26, 8.26 pJ
+     - 2.48, 7.74 pJ
+   * - Macros' Liberty energy a cycle, a bank
+     - reported
+     - 33.07 pJ
+     - 3.39 pJ
+   * - Total energy a cycle in the workload, bank and top
+     - reported
+     - 58.5, 476.3 pJ
+     - 27.1, 224.1 pJ
+   * - Energy of an idle cycle, bank and block
+     - reported
+     - 57.8, 467.2 pJ
+     - 23.9, 195.6 pJ
+   * - Static drop of the top, VSS and VDD
+     - at most 1.35%
+     - 1.40%, 1.29%
+     - 0.65%, 0.60%
+   * - Static drop of a bank
+     - reported
+     - 0.76%
+     - 0.36%
+   * - Hold cells at the top: scan link, port and other, total
+     - at most 105, 1,626, 1,731
+     - 277, 1,681, 1,958
+     - 96, 1,193, 1,289
+   * - Hold cells in a bank
+     - at most 289
+     - 289
+     - 435, pending
+   * - Die area of the top; bank utilization
+     - at most 100,321 um\ :sup:`2`; 53% within one point
+     - 100,321 um\ :sup:`2`; 53.5%
+     - 100,310 um\ :sup:`2`; 53.7%
+   * - Edges over capacity at the end of the top's global route
+     - 0
+     - 3
+     - 1, pending
+   * - SLVT share: bank, top's own cells, block
+     - at most 28%
+     - 0.17%, 12.09%, 2.53%
+     - 0.47%, 11.02%, 2.48%
+   * - Skew among the top's own ``clk`` registers at SS
+     - at most 60 ps
+     - 33.1 ps
+     - 46.0 ps
+   * - ``clk`` insertion at the port registers at SS, bank and top
+     - reported
+     - 216.3, 453.6 ps
+     - 235.9, 440.0 ps
+
+2.2 Open points
+---------------
+
+A bank holds 435 hold cells against 3.0's 289 (run 32), the top's global
+route ends one edge over capacity (run 33), and two of the four mutant
+proofs of ``make check-mutants`` stay undecided. The top's hold at FF of
++2.6 ps on the wake credit input was traced in run 36 to a port reference
+chosen before any wires; release 3.1 is not changed for it.
+
+3. Release 3.0 at 1 GHz
+=======================
+
+3.1 Targets and results
 -----------------------
 
 Release 3.0 lays out ``svc_bank`` and ``svc_top`` again from sources for
@@ -192,7 +289,7 @@ bank's 58.5 pJ comes from that view (*SVC Specification*, section 17.6).
 
    ``svc_bank`` at 1 GHz after routing
 
-2.2 Changes from 2.1
+3.2 Changes from 2.1
 --------------------
 
 The speed grade changed the following:
@@ -225,7 +322,7 @@ The speed grade changed the following:
 
    ``svc_bank`` placed (release 3.0), with its spare groups marked in orange
 
-2.3 Known-risk paths
+3.3 Known-risk paths
 --------------------
 
 The known-risk paths at SS are given in the following table, before (2.0
@@ -279,7 +376,7 @@ The 2.0 figures come from the 2.0 layouts rebuilt from commit 1659689 and
 timed again with the path scripts of the 3.0 head. Hold at FF for every path,
 and the full tables, are in the run record.
 
-2.4 Release run
+3.4 Release run
 ---------------
 
 A clean checkout of commit 9506b5a, with the locked files beside it, built
@@ -301,7 +398,7 @@ commit. The run ended as follows::
 
 What release 3.0 closes and leaves open is given in the README.
 
-2.5 Open points
+3.5 Open points
 ---------------
 
 Release 3.0 (run 30): both levels are laid out from sources to GDS and
@@ -358,10 +455,10 @@ The following were open or known weak at release 3.0:
   cycle comes from that view (specification, section 17.6).
 - DRC ran on the sign-off command's drawn sample of windows.
 
-3. Release 2.1: wider bank hash
+4. Release 2.1: wider bank hash
 ===============================
 
-3.1 Targets and results
+4.1 Targets and results
 -----------------------
 
 Release 2.1 folds address bits 27 to 25 into the bank field (*SVC
@@ -376,7 +473,7 @@ spare gates, but its request hash, made from spares, missed flat timing by
 and no other cell moves. The following table gives 2.1's figures from the
 sign-off of ``svc_bank_eco`` and ``svc_top_eco`` and the project's own
 checks on the ECO layouts (run 27). Every other figure is that of 2.0
-(section 4.1).
+(section 5.1).
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +528,7 @@ checks on the ECO layouts (run 27). Every other figure is that of 2.0
      - 96.7% / 100%
      - 96.7% / 100%
 
-3.2 Paths that the change touches
+4.2 Paths that the change touches
 ---------------------------------
 
 The paths that the change touches are given in the following table.
@@ -475,7 +572,7 @@ which times every path through each used spare and new cell (run 27).
    ``svc_top`` after the 2.1 ECO: new request-hash cells framed in green at
    the west edge, used spares in red, unused spares in blue
 
-3.3 Release run
+4.3 Release run
 ---------------
 
 A clean checkout of commit 116b3a0, with the locked files of that time
@@ -506,7 +603,7 @@ banks are read back. Release 2.1 adds no pending row. Its power stands under
 2.0's rows, since it keeps 2.0's base layers and clock networks (bank
 49.77 mW, top 405.04 mW).
 
-3.4 Open points
+4.4 Open points
 ---------------
 
 The open points and weaknesses of release 2.1 are the following:
@@ -526,10 +623,10 @@ The open points and weaknesses of release 2.1 are the following:
 - The random and workload runs now use addresses with a[27:25] spread, so
   their stimulus differs from 2.0's. They keep 2.0's figures.
 
-4. Release 2.0
+5. Release 2.0
 ==============
 
-4.1 Targets and results
+5.1 Targets and results
 -----------------------
 
 Release 2.0 lays out both levels again from sources that hold the ACQUIRE
@@ -655,7 +752,7 @@ estimate of 166,000, with every function in place, and the *SVC
 Specification*, section 2, gives the reasons. No logic was added to reach a
 size.
 
-4.2 Goals of 2.0
+5.2 Goals of 2.0
 ----------------
 
 The targets of release 2.0 come on top of the specification's limits. They
@@ -731,7 +828,7 @@ shows them.
      - bank +16.6 / +16.2 ps, top +14.9 / +15.9 ps
      - 24
 
-4.3 Release run
+5.3 Release run
 ---------------
 
 A clean checkout of commit 1659689, with the locked files of that time beside
@@ -758,7 +855,7 @@ Three goals of 2.0 are not met and stand on the project's pending list
 (``tb/pending``) with their figures and causes. The targets check prints them
 as OPEN, and sign-off passes, since they are not its checks.
 
-4.4 Open points
+5.4 Open points
 ---------------
 
 The open points and known weaknesses of release 2.0 are the following:
@@ -814,7 +911,7 @@ The open points and known weaknesses of release 2.0 are the following:
   and are estimates. DRC ran on the sign-off command's drawn sample of
   windows.
 
-5. Releases 1.1 and 1.0
+6. Releases 1.1 and 1.0
 =======================
 
 Release 1.0 is commit 7dce733. A clean checkout of it, built with
@@ -837,7 +934,7 @@ configurations passed again (run 18). Sign-off gave the following::
     SIGNOFF PASS svc_bank_eco: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS svc_top_eco: 32 passed; not applicable: antenna, rebuilt
 
-The figures of both releases stand beside 2.0's in section 4.1. Both were
+The figures of both releases stand beside 2.0's in section 5.1. Both were
 rebuilt from their commits for release 2.0, without a lock beside them, and
 their layouts compared with the released ones (run 24). Their setup and hold
 slack, timed again by sign-off's slack check alone, equal the released

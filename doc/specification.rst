@@ -1601,7 +1601,7 @@ no figure.
      - reported before and after
 
 The figures that release 3.0 reaches against these goals are given with the
-release, in its run record and the *SVC Releases*, section 2.
+release, in its run record and the *SVC Releases*, section 3.
 
 18. Release 3.1: gated array clocks and hold-cell recovery
 ==========================================================
