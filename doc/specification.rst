@@ -2115,8 +2115,11 @@ are 3.0 um and its spine 11.88 um.
 Sign-off adds 3.53 mW to each of twelve macros, so a bank draws 42.36 mW of
 added power besides the macros' 4.16 mW of Liberty power (1.55 mW of it
 leakage) and 2.47 mW of standard cells, 48.99 mW in the workload against
-3.1's 27.05 mW. The static drop of a bank is 0.67% against its limit of
-1.5%. These figures rest on the macros' typical-only view and are estimates.
+3.1's 27.05 mW. The static drop of a bank is 0.55% against its limit of
+1.5%. The top's VDD straps over each bank stand 3.95 um into each 10 um
+pitch (3.1: 2.5 um), with the bank's supply points, so that both supply nets
+cross the bank's M6 straps within 0.45 um of its middle, where sign-off
+feeds it. These figures rest on the macros' typical-only view and are estimates.
 The top's figures are given with the release (README and *SVC Integration
 Notes*).
 

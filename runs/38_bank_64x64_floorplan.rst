@@ -93,7 +93,7 @@ Standard cells' energy a cycle      2.48 pJ        2.47 pJ (goal 2.85)
 Total power in the workload         27.05 mW       48.99 mW
 Macros' Liberty power               3.39 mW        4.16 mW
 Added macro power (3.53 mW each)    21.18 mW       42.36 mW
-Static drop                         0.36%          0.67% (limit 1.5%)
+Static drop                         0.36%          0.67%, 0.55% in run 39
 Die area                            7,716 um2      10,150 um2 (goal 10,500)
 Utilization                         53.65%         53.48%
 Hold cells                          435            362

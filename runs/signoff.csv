@@ -77,6 +77,26 @@ svc_top,setup_slack_ns,0.048953
 svc_top,synth_cells,11939
 svc_top,timed_endpoints,23236
 svc_top,wire_length_um,976830
+svc_top_64x64,bench_cycles,3759
+svc_top_64x64,bench_latency_max_cycles,9
+svc_top_64x64,bench_latency_min_cycles,9
+svc_top_64x64,bench_ops_per_cycle,2
+svc_top_64x64,bench_wakes_per_cycle,1
+svc_top_64x64,cell_area_um2,3640.93
+svc_top_64x64,cell_energy_per_cycle_pj,7.95172
+svc_top_64x64,core_area_um2,124874
+svc_top_64x64,die_area_um2,126583
+svc_top_64x64,excepted_endpoints,440
+svc_top_64x64,exceptions,16
+svc_top_64x64,hold_slack_ns,0.009212
+svc_top_64x64,latency_spread_cycles,0
+svc_top_64x64,max_delays_ns,1
+svc_top_64x64,period_ns,1
+svc_top_64x64,power_mw,399.851
+svc_top_64x64,setup_slack_ns,0.05535
+svc_top_64x64,synth_cells,11943
+svc_top_64x64,timed_endpoints,23238
+svc_top_64x64,wire_length_um,1.08647e+06
 svc_top_eco,bench_cycles,3759
 svc_top_eco,bench_latency_max_cycles,9
 svc_top_eco,bench_latency_min_cycles,9
