@@ -44,6 +44,10 @@ release 3.0, with the run of each measured figure.
    * - Power at TT, sustained workload
      - 476.3 mW at 1 GHz (run 30, estimate, section 9.4)
 
+Release 4.0 adds a derivative whose banks build the array from twelve 64x64
+register files. Its die, pins and power are given in section 14; everything
+else here holds for it unchanged.
+
 2. Resets
 =========
 
@@ -1414,3 +1418,122 @@ The following points bound what the figures above can be taken for.
 - The top's static drop of 1.40% on VSS at 1 GHz is above the 1.35% at which
   its grid was to be strengthened, and release 3.0 leaves the grid as it is
   (section 9.3).
+
+14. The 64x64 derivative
+========================
+
+Release 4.0 adds a derivative whose banks hold twelve ``fakeregfile_64x64``
+macros (*SVC Specification*, section 19). Its ports, protocols, resets,
+clocks, modes, scan, ring and port budgets are those of release 3.1, and so
+is every rule of the sections above. Its die, pins and power differ, as this
+section gives. The figures come from the derivative's sign-off and own checks
+on the layouts of runs 38 and 39; those that touch the macros are estimates.
+
+14.1 Die and pins
+-----------------
+
+The die is 568.964 x 222.480 um (126,583 um\ :sup:`2`), against 488.839 x
+205.200 um in 3.1. The banks step by 130 um with 2.99 um channels, the spine
+is 11.88 um and the result strips 24.30 um. Every pin keeps its edge, layer,
+order and pitch from section 7.1. The west and east pins lie 8.64 um higher
+than in 3.1, the east pins touch x = 568.964 um, and ``clk`` stays on the
+south edge at x = 269.724 um. The spine's centre line lies at about
+y = 111.13 um. The pin groups are given in the following table, by the
+y of their pin centres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 22 22
+
+   * - Edge
+     - Pins
+     - y, 3.1 (um)
+     - y, derivative (um)
+   * - west
+     - ``scan_in[45:0]``
+     - 67.596 to 76.236
+     - 76.236 to 84.876
+   * -
+     - ``req1_data[127:0]``
+     - 76.812 to 101.196
+     - 85.452 to 109.836
+   * -
+     - ``req0_data[0:127]``
+     - 103.788 to 128.172
+     - 112.428 to 136.812
+   * - east
+     - ``scan_out[45:0]``
+     - 35.916 to 48.876
+     - 44.556 to 57.516
+   * -
+     - ``wt_data[79:0]``
+     - 49.740 to 72.492
+     - 58.380 to 81.132
+   * -
+     - ``rsp1_data[63:0]``
+     - 73.356 to 91.500
+     - 81.996 to 100.140
+   * -
+     - ``rsp0_data[0:63]``
+     - 91.788 to 109.932
+     - 100.428 to 118.572
+   * -
+     - ``wake_data[0:199]``, then ``wake_valid``, ``wake_credit``,
+       ``ring_tdo``
+     - 110.796 to 168.972
+     - 119.436 to 177.612
+   * - south
+     - ``clk``, x = 229.164 um (3.1) and 269.724 um (derivative)
+     - 0
+     - 0
+
+The bump array of section 9.2 keeps its 24 um pitch from the die's south-west
+corner over the larger die.
+
+14.2 Power and static drop
+--------------------------
+
+Sign-off adds 3.53 mW to each of the twelve macros of a bank. The power at
+TT in the workload is given in the following table, in mW at 1 GHz, which
+are also pJ a cycle, beside 3.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - 3.1
+     - Derivative
+   * - A bank in the workload
+     - 27.05
+     - 48.99
+   * - of which added macro power (3.53 mW a macro)
+     - 21.18
+     - 42.36
+   * - of which the macros' Liberty power
+     - 3.39
+     - 4.16
+   * - of which standard cells
+     - 2.48
+     - 2.47
+   * - The top's own cells in the workload
+     - 7.74
+     - 7.95
+   * - The block in the workload (top and eight banks)
+     - 224.14
+     - 399.85
+   * - An idle bank
+     - 23.88
+     - 45.80
+   * - The top's own cells idle
+     - 4.63
+     - 4.65
+   * - The block idle (top's own cells and eight idle banks)
+     - 195.6
+     - 371.1
+
+An idle bank of the derivative cannot draw less than its macros' added power
+and leakage, 43.91 mW. Its static drop at sign-off is 0.55% in a bank
+(3.1: 0.36%) and 1.06% on VSS and 1.07% on VDD at the top (3.1: VSS 0.65%, VDD 0.60%). The top's
+VDD straps over each bank stand 3.95 um into each 10 um pitch, with the
+bank's own supply points, where 3.1's stand at 2.5 um.

@@ -89,4 +89,58 @@ Wake credit input
 Release 3.1 signed off with +2.6 ps of hold at FF on the wake credit input
 (run 36). In D, the global-route stage reads the constraints on wires and its
 repair puts two delay cells (``HB2xp67``, ``HB1xp67``) after the port, and
-sign-off gave +7.7 ps on that path.
+sign-off gave +7.7 ps on that path. In the released layout I it is +9.2 ps,
+still the top's worst hold path: the reference is now chosen as sign-off
+chooses it, and what is left is the repair's 12 ps margin less the 3 to 4 ps
+between the router's extraction and sign-off's.
+
+Clock skew
+==========
+
+The targets check measures layout I's own ``clk`` registers flat at SS at a
+span of 67.8 ps against the goal of 60 ps (3.1: 46.0 ps). All registers but
+the 256 request words span 38.4 ps (451.6 to 490.0 ps); the request words,
+led 15 ps at the fast corner, stand at 422.2 ps at SS. Three layouts were made
+from I's settings after I had been signed off, each routed, with the flat
+skew check and the hold-cell count. The following table gives them; none was
+signed off.
+
+===== ======================================== ======== ========== =========
+Try   Request-word tap                         Skew     Hold cells Edges
+===== ======================================== ======== ========== =========
+I     led 15 ps at FF (released)               67.8 ps  1,617      6
+J     balanced at SS, led 15 ps, as in 3.1     50.4 ps  1,521      22
+K     led 5 ps at FF                           54.9 ps  1,376      26
+L     led 10 ps at FF                          54.9 ps  1,376      26
+===== ======================================== ======== ========== =========
+
+K and L came out alike, since the tap's padding moves in whole buffers. Each
+routes without a violation. The skew goal is met by J to L and missed by the
+released layout, whose overflow is the lowest; the next layout of the top
+takes K's setting and must bring its strips' overflow back down.
+
+Sign-off
+========
+
+``signoff run signoff/svc_top_64x64.toml --record`` on layout I (commit
+a659312) gave ``SIGNOFF PASS svc_top_64x64: 30 passed``. Its first sign-off,
+on layout D, had failed only on the static-drop goal (1.36% on VDD) and on
+two faults of its own configuration that were then fixed: the bank's run
+named as a folder where a report file was needed, and the loose-outline
+fault patching the shared settings, which the derivative overrides. The
+following table gives layout I's figures beside release 3.1's (run 34);
+slack, power and drop rest on the macros' typical-only view and are
+estimates.
+
+=================================== ============== ==============
+Figure                              3.1 (run 34)   Derivative
+=================================== ============== ==============
+Setup at SS, both modes             +49.0 ps       +55.4 ps
+Hold at FF, both modes              +2.6 ps        +9.2 ps
+Flat setup at SS, hold at FF        +44.9, +6.5 ps +49.0, +11.4 ps
+Power in the workload               224.14 mW      399.85 mW
+Top's own cells' energy a cycle     7.74 pJ        7.95 pJ (goal 8.90)
+Static drop, VSS and VDD            0.65%, 0.60%   1.06%, 1.07%
+Die area                            100,310 um2    126,583 um2
+SLVT share, own cells and block     11.02%, 2.48%  12.49%, 2.63%
+=================================== ============== ==============
