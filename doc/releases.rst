@@ -23,6 +23,12 @@ commit today. The releases are listed in the following table.
      - ``clk``
      - Change
      - Release run
+   * - 4.0
+     - 752a978
+     - 1.000 ns
+     - a derivative whose banks hold twelve 64x64 register files, beside
+       release 3.1, which is rebuilt unchanged
+     - run 40
    * - 3.1
      - 005262b
      - 1.000 ns

@@ -50,9 +50,10 @@ I     H with strips of 24.30 um                            1,617      6
 
 The static drop was estimated at placement first (``make VARIANT=64x64
 ir-estimate``): 0.39% and 0.57% in a bank (VDD, VSS) and, on layout I, 0.29%
-and 0.47% at the top, against 1.35%. The estimate feeds each bank at its own
-supply points and so does not see the M6 run from the bank's middle, where
-sign-off feeds it, to the nearest crossing, which sign-off found on layout D.
+and 0.47% at the top, against 1.35%. The estimate is a relative figure, 2.3 to 3.6
+times below sign-off's here, and it did not show the drop on the M6 run from
+each bank's middle, where sign-off feeds the bank, to the nearest VDD
+crossing, which sign-off found on layout D.
 
 Layout D ended nearest the goal of 0 edges, and its hold cells stayed
 within 20% of the fewest, so it was signed off first. Its sign-off passed

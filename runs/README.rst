@@ -332,6 +332,40 @@ estimates. Each run has a record of its own under its number.
      - 0 / 7 edges
      - 0
      - 2,188 / 3,422; 2,188 / 3,423
+   * - 35
+     - 8da6cf7
+     - svc_bank, svc_top
+     - release 3.1 rebuilt after the shared scripts changed, final DEFs
+       compared byte for byte
+     - as run 34
+     - as run 34
+     - as run 34
+     - as run 34
+     - as run 34
+     - as run 34
+   * - 38
+     - 4f291c5
+     - svc_bank_64x64
+     - the derivative's bank, routed and signed off
+     - +74.4
+     - 0
+     - +7.6
+     - 1 edge
+     - 0
+     - 2,324
+   * - 39
+     - a659312
+     - svc_top_64x64
+     - the derivative's top, routed and signed off
+     - +55.4 (flat +49.0)
+     - 0
+     - +9.2 (flat +11.4)
+     - 6 edges
+     - 0
+     - 3,641
+
+Runs 28 to 34 are recorded in their records and in ``signoff.csv``; run 36
+traces a path on run 34's layout, and run 37 is a simulation.
 
 The records are *Run 01: first synthesis and wake depth*, *Run 02: first top
 placements*, *Run 03: routed bank and its first sign-off*, *Run 04: routed top
@@ -358,4 +392,8 @@ checkout*, *Run 28: the top's request acceptance at 1 GHz, timed first*,
 release 3.0 from a clean checkout*, *Run 31: the power of release 3.0
 by group, idle*, *Run 32: the bank laid out with gated array clocks and
 valid enables*, *Run 33: the top's hold cells traced, and its global
-route* and *Run 34: release 3.1 from a clean checkout*.
+route*, *Run 34: release 3.1 from a clean checkout*, *Run 35: release 3.1
+rebuilt after the shared scripts changed*, *Run 36: the wake credit hold of
+the 3.1 top traced*, *Run 37: the derivative's array wrapper in lockstep*,
+*Run 38: the derivative's bank floorplan*, *Run 39: the derivative's top laid
+out* and *Run 40: release 4.0 from a clean checkout*.
