@@ -62,7 +62,7 @@ and the integration notes.
 
 ## What is closed and what is open
 
-Closed in release 4.0 (run 40): a clean checkout's
+Closed in release 4.0 (commit 752a978, run 40): a clean checkout's
 `make signoff` rebuilds release 3.1 with layouts byte-identical to run 34's
 and gives SIGNOFF PASS with `--release` and the lock compared on `svc_bank`
 and `svc_top`, and on the derivative's `svc_bank_64x64` and `svc_top_64x64`;
