@@ -415,6 +415,9 @@ help:
 # The project's own checks beside sign-off.
 -include checks.mk
 
+# Directed test of write-through merges
+-include tb/merge/merge.mk
+
 # Bench tests and proofs aimed at the mutants that the bench leaves alive.
 -include tests/mutants/mutants.mk
 

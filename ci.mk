@@ -7,12 +7,12 @@
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_DIR       := $(BUILD)/ci
-CI_STEPS     := check-macro-corners check-cases ci-function ci-function-bank ci-array ci-flow-bank check-bank ci-checks ci-early-bank ci-early-top
+CI_STEPS     := check-macro-corners check-cases ci-function ci-function-bank check-merge ci-array ci-flow-bank check-bank ci-checks ci-early-bank ci-early-top
 
 # The derivative on the 64x64 register file: its bench, lockstep, bank flow
 # with equivalence and early sign-off, without mutants.
 CI_VARIANTS      := 64x64
-CI_VARIANT_STEPS := ci-bench ci-array ci-flow-bank check-bank ci-checks ci-early-bank ci-early-top
+CI_VARIANT_STEPS := ci-bench check-merge ci-array ci-flow-bank check-bank ci-checks ci-early-bank ci-early-top
 
 .PHONY: ci ci-bench $(CI_STEPS)
 

@@ -190,13 +190,30 @@ module svc_wt_queue
   // pending entry, and neither the head popped this cycle nor an index whose
   // departure is acknowledged this cycle.
   logic [DEPTH-1:0] live_match;
+  logic [DEPTH-1:0] younger_match;
+  logic [DEPTH-1:0] tail_passed [DEPTH];
   logic             follows_new;
   logic [DEPTH-1:0] target;
   logic [DEPTH-1:0] target_q;
 
   assign live_match  = queued_match & ~pop_mask;
   assign follows_new = probe_follows & enq_new;
-  assign target      = live_match | (tail & {DEPTH{follows_new}});
+
+  // Younger entries lie between an entry and the tail.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      tail_passed[i]   = '0;
+      younger_match[i] = 1'b0;
+      for (int d = 1; d < DEPTH; d++) begin
+        tail_passed[i][d] = tail_passed[i][d-1] | tail[(i + d) % DEPTH];
+        younger_match[i]  = younger_match[i] | (live_match[(i + d) % DEPTH] & ~tail_passed[i][d]);
+      end
+    end
+  end
+
+  // Only the youngest entry of the index takes a merge: the one that the op
+  // ahead is allocating, else the youngest queued one.
+  assign target = follows_new ? tail : (live_match & ~younger_match);
   assign coalesce_ok = coalesce_enable & ((|live_match) | follows_new);
 
   assign index_held = (|queued_match)
@@ -218,9 +235,8 @@ module svc_wt_queue
   // Entries
   // ==========================================================================
 
-  // A coalescing op writes every queued entry of its index. Several exist
-  // only after coalescing was switched off for a while, and each then leaves
-  // with the newest value.
+  // A coalescing op writes its one target entry. Older entries of the index,
+  // queued while coalescing was off, keep their values and their order.
   logic [DEPTH-1:0] write_mask;
 
   assign write_mask = alloc_mask | (target_q & {DEPTH{enq_coalesce}});
