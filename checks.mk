@@ -231,6 +231,13 @@ check-targets-layout:
 	$(call slvt_block,$(CHECKS_DIR)/targets/bank_final.log,$(CHECKS_DIR)/targets/top_final.log) || status=1; \
 	exit $$status
 
+# Edges over capacity at the end of the top's global route, alone, for a
+# planted fault.
+.PHONY: check-targets-overflow
+check-targets-overflow:
+	@PENDING_VARIANT=$(VARIANT) python3 scripts/targets_signoff.py --signoff $(SIGNOFF_DIR) \
+	  --route-log $(TOP_LOGS)/6_global_route.log
+
 # Hold repair cells of each level by class.
 .PHONY: check-targets-hold check-targets-clock
 check-targets-hold:

@@ -8,25 +8,50 @@ set block    [ord::get_db_block]
 set level    $::env(LEVEL)
 set failures 0
 
-# The project's own rows of the pending list, by key. A miss whose target
-# stands there is printed OPEN and does not fail.
+# The project's own rows of the pending list, by key. A target's row opens
+# with its recorded figure as a bound, [bound N] or by class
+# [bound CLASS N ...]. A miss within it is printed OPEN and does not fail.
 set pending {}
 set channel [open tb/pending]
 foreach row [split [read $channel] "\n"] {
     if {[regexp {^(\S+)\s+(.*)$} $row -> key reason]} {
-        dict set pending $key $reason
+        set bound {}
+        regexp {^\[bound ([^]]*)\]} $reason -> bound
+        dict set pending $key $bound
     }
 }
 close $channel
 
 # A derivative's targets have pending rows of their own, keyed with its name.
-proc judge {ok item text {key ""}} {
+# counts: the figures of the miss, a number or CLASS COUNT pairs with a total.
+proc judge {ok item text {key ""} {counts ""}} {
     if {$key ne "" && [info exists ::env(PENDING_VARIANT)] && $::env(PENDING_VARIANT) ne ""} {
         append key -$::env(PENDING_VARIANT)
     }
     if {!$ok && $key ne "" && [dict exists $::pending $key]} {
-        puts [format "OPEN  check-targets  %-12s %s; pending as %s" $item $text $key]
-        return
+        set bound [dict get $::pending $key]
+        set beyond {}
+        if {$bound eq ""} {
+            lappend beyond "pending row $key has no \[bound N\]"
+        } elseif {[llength $bound] == 1} {
+            set count [expr {[llength $counts] == 1 ? $counts : [dict get $counts total]}]
+            if {$count > $bound} {
+                lappend beyond "$count is beyond the bound $bound of pending row $key"
+            }
+        } else {
+            dict for {class limit} $bound {
+                if {![dict exists $counts $class]} {
+                    lappend beyond "no $class count for the bound of pending row $key"
+                } elseif {[dict get $counts $class] > $limit} {
+                    lappend beyond "$class [dict get $counts $class] is beyond the bound $limit of pending row $key"
+                }
+            }
+        }
+        if {![llength $beyond]} {
+            puts [format "OPEN  check-targets  %-12s %s; pending as %s, bound %s" $item $text $key $bound]
+            return
+        }
+        append text "; [join $beyond {, }]"
     }
     puts [format "%-5s check-targets  %-12s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $text]
     if {!$ok} {
@@ -179,13 +204,13 @@ if {$total == 0} {
     }
     judge [expr {![llength $misses]}] hold_cells \
         "$text; limits [join [lmap {class limit} $limits { format "%s %d" $class $limit }] {, }][expr {[llength $misses] ? "; [join $misses {, }]" : ""}]" \
-        target-top-hold-cells
+        target-top-hold-cells $counts
 } else {
     set limit 289
     if {[info exists ::env(HOLD_LIMITS)] && $::env(HOLD_LIMITS) ne ""} {
         set limit $::env(HOLD_LIMITS)
     }
-    judge [expr {$total <= $limit}] hold_cells "$text; limit $limit in all" target-bank-hold-cells
+    judge [expr {$total <= $limit}] hold_cells "$text; limit $limit in all" target-bank-hold-cells $total
 }
 set block_pin [expr {$level eq "top" ? "bank pin" : "array pin"}]
 puts [format "      check-targets  %-12s %s: by pin fed, SI %d, register data %d, output port %d, %s %d, logic %d%s" \

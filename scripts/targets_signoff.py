@@ -138,12 +138,17 @@ def power_figures(data, folder, name, bank):
 
 
 def pending_rows(path="tb/pending"):
-    """The project's own rows of the pending list: key and reason."""
+    """The project's own rows of the pending list: key, reason and bound.
+
+    A target's row opens with its recorded figure as a bound, [bound N], and
+    a miss beyond it fails."""
     rows = {}
     for text in pathlib.Path(path).read_text().splitlines():
         if text.strip() and not text.startswith("#"):
             key, _, reason = text.strip().partition(" ")
-            rows[key] = reason.strip()
+            reason = reason.strip()
+            found = re.match(r"\[bound ([0-9.]+)\]", reason)
+            rows[key] = (reason, float(found.group(1)) if found else None)
     return rows
 
 
@@ -154,13 +159,22 @@ PENDING = pending_rows()
 VARIANT = os.environ.get("PENDING_VARIANT", "")
 
 
-def line(ok, item, text, pending=None):
-    """A miss whose target stands on the pending list is printed OPEN and does not fail."""
+def line(ok, item, text, pending=None, figure=None):
+    """A miss whose target stands on the pending list is printed OPEN and does
+    not fail, as long as its figure stays within the row's bound."""
     if pending and VARIANT:
         pending = f"{pending}-{VARIANT}"
     if not ok and pending in PENDING:
-        print(f"OPEN  check-targets  {item:12} {text}; pending as {pending}")
-        return True
+        _, bound = PENDING[pending]
+        if bound is None:
+            text += f"; pending row {pending} has no [bound N]"
+        elif figure is None:
+            text += f"; no figure to hold to the bound of pending row {pending}"
+        elif figure > bound:
+            text += f"; {figure:g} is beyond the bound {bound:g} of pending row {pending}"
+        else:
+            print(f"OPEN  check-targets  {item:12} {text}; pending as {pending}, bound {bound:g}")
+            return True
     print(f"{'PASS' if ok else 'FAIL':5} check-targets  {item:12} {text}")
     return ok
 
@@ -168,14 +182,14 @@ def line(ok, item, text, pending=None):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", required=True, help="sign-off output folder")
-    parser.add_argument("levels", nargs="+", help="configuration names, partition first")
+    parser.add_argument("levels", nargs="*", help="configuration names, partition first; none for the route log alone")
     parser.add_argument("--energy-limit", nargs=2, action="append", default=[], metavar=("LEVEL", "PJ"),
                         help="a level's energy limit per cycle in place of the specification's")
     parser.add_argument("--hold-limit", type=float, default=0.0, help="least hold slack at FF, ps")
     parser.add_argument("--route-log", help="the top's global-route log, for the edges over capacity")
     args = parser.parse_args()
     energy_limits = dict(ENERGY_LIMIT_PJ, **{name: float(value) for name, value in args.energy_limit})
-    bank = args.levels[0]
+    bank = args.levels[0] if args.levels else None
 
     passed = True
     drops = []
@@ -235,9 +249,11 @@ def main():
                            f"{name}: {energy:.1f} pJ per cycle, {total:.3f} mW at TT in the workload"
                            f" x {period:.3f} ns, clock network {clock:.3f} mW{text}; limit {limit:.1f} pJ"
                            + (f" (2.1 {reference:.1f} pJ)" if reference is not None else ""),
-                           pending=f"target-energy-{level}")
+                           pending=f"target-energy-{level}", figure=round(energy, 1))
 
     # Edges over the adjusted capacity at the end of the top's global route
+    if not args.levels and not args.route_log:
+        passed &= line(False, "overflow", "no levels and no global-route log given")
     if args.route_log:
         path = pathlib.Path(args.route_log)
         # The last count stands: an iteration's overflow line, or the summary
@@ -253,12 +269,12 @@ def main():
             tracks, edges = (int(last[0]), int(last[1])) if last[0] else (int(last[3]), int(last[2]))
             passed &= line(edges == 0, "overflow",
                            f"top: {edges} gcell edges over the adjusted capacity by {tracks} tracks at the end"
-                           " of global route, goal 0 (1.x 23)", pending="target-top-overflow")
+                           " of global route, goal 0 (1.x 23)", pending="target-top-overflow", figure=edges)
 
-    if missing:
+    if args.levels and missing:
         passed &= line(False, "ir_split", "; ".join(missing) + "; "
                        + ", ".join(f"{name} {drop:.2f}%" for name, drop in drops))
-    else:
+    elif args.levels:
         total = sum(drop for _, drop in drops)
         passed &= line(total <= IR_LIMIT_PCT, "ir_split",
                        " + ".join(f"{name} {drop:.2f}%" for name, drop in drops)

@@ -184,6 +184,22 @@ needs   = ["build/svc_bank/synth/svc_bank.v", "build/svc_top/synth/svc_top.v"]
 # sign-off folder before its faults are planted. The outline fault reroutes the
 # bank in the copy, which takes under a minute. The IR split, which reads both
 # levels' sign-off reports, has its planted fault in the own checks.
+# A pending target fails once its figure passes the row's bound: the top's
+# global route ending 500 edges over, and every hold-cell row's bound set to 0.
+[[fault]]
+name    = "targets_overflow_beyond_bound"
+build   = "sh -c 'echo \"[WARNING GRT-9010] 500 gcell edges exceed the adjusted capacity by 500 tracks.\" >> build/svc_top/logs/6_global_route.log'"
+command = "make check-targets-overflow"
+says    = "FAIL  check-targets  overflow"
+needs   = ["build/svc_top/logs/6_global_route.log"]
+
+[[fault]]
+name    = "targets_hold_cells_beyond_bound"
+build   = "sed -i -E 's/^(target-[a-z0-9-]*hold-cells[a-z0-9-]*  )\\[bound [^]]*\\]/\\1[bound 0]/' tb/pending"
+command = "make check-targets-hold"
+says    = "is beyond the bound 0 of pending row"
+needs   = ["build/svc_bank/8_route.odb", "build/svc_top/7_route.odb"]
+
 [[fault]]
 name    = "targets_loose_outline"
 patch   = "tests/faults/bank_loose_outline.patch"
