@@ -25,3 +25,17 @@ set_input_delay  {*}$ring_clock -min    0 [get_ports {scan_in[4]}]
 set_output_delay {*}$ring_clock -max 4000 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring_clock -min    0 [get_ports {scan_out[4]}]
 
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# Neither mode times the enable, so the layout times it here, as the top's
+# does: its budget of 4 ns in the 10 ns shift period, over ten core periods.
+# Setup is checked over those periods and hold at the launching edge.
+set_input_delay {*}$core_clock -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_clock -min    0 [get_ports scan_en]
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold   9 -from [get_ports scan_en]
+
+# The enable also reaches the ring_clk registers, where the crossing bound of
+# one core period would stand in for the shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]

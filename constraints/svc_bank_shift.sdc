@@ -5,6 +5,10 @@
 set clk_period 10000
 
 # Scan enable is high in shift mode, so every flip-flop loads its scan input.
+# Held here and low in the functional mode, the enable is timed in no mode.
+# Against clk at its 4 ns budget it would reach the ring_clk registers as a
+# crossing, whose bound of one core period cannot hold that budget, so only
+# the layout constraints time it.
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] svc_bank.sdc]

@@ -12,17 +12,17 @@ source [file join [file dirname [info script]] svc_top_func.sdc]
 # ============================================================================
 unset_case_analysis [get_ports scan_en]
 
-set_input_delay {*}$core_edge -max 530 [get_ports scan_en]
-set_input_delay {*}$core_edge -min 0   [get_ports scan_en]
+set_input_delay {*}$core_edge -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0    [get_ports scan_en]
 
-# The enable switches at the shift rate, 10 ns, which is about eight core periods, so its setup is
-# checked over eight periods and its hold at the launching edge. The links between registers of a
-# chain keep their single-cycle checks, as the functional mode times every scan input: over eight
-# periods the repair left a link across the die at 1.56 ns (u_reset.east_rst to u_reset.spine_rst),
-# which the functional mode then missed by 160 ps.
-set_multicycle_path -setup 8 -from [get_ports scan_en]
-set_multicycle_path -hold  7 -from [get_ports scan_en]
+# Neither mode times the enable, so the layout times it here, as the banks' does: its budget of 4 ns
+# in the 10 ns shift period, over ten core periods. Setup is checked over those periods and hold at the
+# launching edge. The links between registers of a chain keep their single-cycle checks, as the
+# functional mode times every scan input: over eight periods the repair left a link across the die at
+# 1.56 ns (u_reset.east_rst to u_reset.spine_rst), which the functional mode then missed by 160 ps.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold  9  -from [get_ports scan_en]
 
 # The enable also reaches the ring_clk registers, where the crossing bound of one core period would
-# stand in for those eight periods.
-set_max_delay 8000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+# stand in for the shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]

@@ -22,6 +22,10 @@ set_timing_derate -late  1.05 -net_delay
 # tree only, with no array macro on any port path. They take the cells' 5%.
 
 # Every scan flip-flop shifts in this mode.
+# Held here and low in the functional mode, the enable is timed in no mode.
+# Against clk at its 4 ns budget it would reach the ring_clk registers as a
+# crossing, whose bound of one core period cannot hold that budget, so only
+# the layout constraints time it.
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
