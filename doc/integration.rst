@@ -73,9 +73,11 @@ The block has two reset pins and no TAP reset pin. Both pins are
 asynchronous and active low. Each passes a two-stage synchronizer in its own
 clock domain and a registered tree of two levels, so assertion and release
 are both synchronous. Every flip-flop resets synchronously, so ``clk`` must
-run through a core reset and ``ring_clk`` through a ring reset. The resets are
-given in the following table, with the lengths of the *SVC Specification*,
-section 9.
+run through a core reset and ``ring_clk`` through a ring reset. After
+power-up both resets must be applied, each with its clock running. Until the
+first ring reset the settings, and with them merging and counting, are
+undefined. The resets are given in the following table, with the lengths of
+the *SVC Specification*, section 9.
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +121,10 @@ after the end of reset, and the sign-off runs of both levels (runs 06 and 07)
 passed it.
 
 A ring reset returns the TAP to Test-Logic-Reset, the instruction to BYPASS
-and every setting to its default, and the core loads the defaults a few
-``clk`` cycles later. The core's counters keep counting. Both resets may be
+and every setting to its default. The ring then flips the settings toggle
+once, and the core loads the defaults at the third rising edge of ``clk``
+after that ``ring_clk`` edge, or at the fourth when it falls close to a
+``clk`` edge. The core's counters keep counting. Both resets may be
 asserted together in any order, and the settings agree whichever ends first.
 
 2.3 Timing of the reset pins
@@ -376,8 +380,9 @@ table.
 
 The entry to Run-Test/Idle straight from this Update-DR raises no second
 request. Every other entry to Run-Test/Idle raises one. The core applies new
-settings a few ``clk`` cycles after Update-DR, and operations in that window
-see the old or the new value. Counters count only while their bank's
+settings at the third rising edge of ``clk`` after the ``ring_clk`` edge that leaves
+Update-DR, or at the fourth when that edge falls close to a ``clk`` edge, and operations in those cycles see the old or the
+new value. Counters count only while their bank's
 ``count_enable`` is 1, stop at 65,535 and are cleared by a core reset. After a
 ring reset, the counter fields carry meaning only once the host has spent the
 cycles above in Run-Test/Idle.
@@ -763,6 +768,14 @@ banks' chains pass through the die from the west edge's scan inputs to the
 east edge's scan outputs, about 350 ps of wire, so from release 3.0 the
 ``clk`` scan ports take 100 ps outside the block in ``func``. In ``shift``
 every scan port keeps 4 ns.
+
+No signed-off mode times ``scan_en``, which is held low in ``func`` and high
+in ``shift``. Timed against ``clk`` at its budget, it would reach the
+``ring_clk`` scan flip-flops as a crossing, and the bound of one core period
+that each crossing takes cannot hold a 4 ns input delay. The layout
+constraints of both levels time it at its budget within the 10 ns shift
+period, so its trees are built and repaired, but no sign-off figure covers
+them.
 
 7.3 Drivers and loads
 ---------------------

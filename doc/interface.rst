@@ -165,8 +165,8 @@ driven from a register.
      - east
      - scan chain outputs
 
-The parameters of ``svc_top`` are given in the following table. Every
-instance uses these values, and no instance overrides them.
+The parameters of ``svc_top`` and of ``svc_bank`` are given in the following
+table. Every instance uses these values, and no instance overrides them.
 
 .. list-table::
    :header-rows: 1
@@ -180,10 +180,10 @@ instance uses these values, and no instance overrides them.
      - wake credits after reset, equal to the wake consumer's buffer depth
    * - ``WAKE_DEPTH``
      - 2 to 8
-     - wake queue entries per bank, 8 in this design
+     - wake queue entries, a parameter of ``svc_bank``, 8 in this design
    * - ``WT_DEPTH``
      - 4
-     - write-through queue entries per bank
+     - write-through queue entries, a parameter of ``svc_bank``
 
 3. Transfer rules
 =================
@@ -200,8 +200,9 @@ same cycle. While valid is low the word carries no meaning.
 ``req0_ready`` and ``req1_ready`` are low in the following cycles:
 
 - the cycle after both ports transferred requests to one bank (both ports)
-- every cycle in which the port's response queue could not absorb every
-  request already in flight
+- cycle *t* + 1 when the requests that the port accepted up to cycle *t*,
+  less the responses that it transferred up to cycle *t* - 1, reach 13, its
+  12 queue entries and the output register
 - every cycle of a core reset and of the clearing sweep that follows it
 
 3.2 Wake credits
@@ -585,9 +586,9 @@ taken in the order listed, and the first that applies decides.
 
 A write-through is in transit from the cycle in which it leaves its bank's
 queue until its transfer on the write-through port has been acknowledged back
-to the bank. The acknowledge returns a fixed number of cycles after the
-transfer, so an INSTALL that meets a just-transferred write-through of its
-index can still return BUSY.
+to the bank. When the last write-through of its index is transferred in cycle
+*x*, an INSTALL accepted in cycle *x* - 1 or later, or *x* - 3 or later in a
+bank of columns 2 and 3, no longer finds it in transit.
 
 6.4 Wakes, write-throughs and BUSY
 ----------------------------------
@@ -598,9 +599,9 @@ changes a value has the following effects, all or none of them:
 - When the bitmap is not empty, the bitmap is cleared and a wake carrying the
   address, *new* and the old bitmap is queued.
 - A write-through carrying the address, *new* and the opcode is queued. It is
-  merged instead into a queued write-through of the same index that is not
-  leaving the queue in that cycle, which then carries the new value and
-  opcode.
+  merged instead into the youngest queued write-through of the same index,
+  also one that leaves the queue in that cycle, which then carries the new
+  value and opcode.
 
 If a needed wake entry is not free, or a new write-through entry is needed and
 none is free, the operation is not performed and returns BUSY. A merge needs
@@ -610,11 +611,10 @@ and neither does an ACQUIRE that finds 0.
 These decisions, and the replacement guard of INSTALL, are taken on the queues
 as they stand when the operation enqueues. That view holds every entry added
 or merged by earlier operations, including the one directly ahead, and frees
-the entries popped in the cycle before the enqueue cycle. An entry granted out in
-the enqueue cycle itself is not counted as free, and a write-through whose
-entry of the same index is granted out in that cycle takes a new entry. A
-reference model that predicts BUSY and merging exactly must follow the same
-order, with the grants of the east region as inputs.
+the entries popped in the cycle before the enqueue cycle. An entry granted out
+in the enqueue cycle itself is not counted as free. A reference model that
+predicts BUSY and merging exactly must follow the same order, with the grants
+of the east region as inputs.
 
 Merging is controlled by the ``coalesce_enable`` setting of each bank (section
 10.2). When it is 0, every write-through takes a new entry.
@@ -642,7 +642,8 @@ here would leave the SM asleep with the unit free.
 A request accepted in cycle *a* has its response valid on the response port
 of the same number in cycle *a* + 9, for every operation, outcome and bank.
 A response that finds earlier responses of its port still waiting for ready
-follows them. Responses of one port leave in the order of acceptance.
+follows them, valid in the cycle after the one ahead of it is transferred.
+Responses of one port leave in the order of acceptance.
 
 The throughput of each port is given in the following table.
 
@@ -747,8 +748,7 @@ table says so.
        it.
    * - INSTALL that hits, against a queued write-through of its own address
      - The INSTALL is performed as STORE. Its write-through is merged into the
-       queued one, or queued behind it when merging is off or that entry is
-       leaving the queue.
+       queued one, or queued behind it when merging is off.
    * - a wake against the WAITING response that registered a wait or an
        ACQUIRE
      - The order is free. The wake can overtake the response, for example
@@ -769,6 +769,8 @@ table says so.
      - The order is free.
    * - wakes of one address
      - They leave in the order of the updates that queued them.
+   * - wakes of one bank
+     - They leave in the order in which they were queued.
    * - wakes from different banks
      - The order is free.
    * - a response against the write-through of the same update
@@ -781,8 +783,10 @@ table says so.
      - There is no contention. Every response reaches its port at its fixed
        latency.
    * - a settings update against operations in flight
-     - The new settings take effect in the core a few ``clk`` cycles after
-       Update-DR. Operations in that window see the old or the new value.
+     - The new settings take effect in the core at the third rising edge of
+       ``clk`` after the ``ring_clk`` edge that leaves Update-DR, or at the
+       fourth when that edge falls close to a ``clk`` edge. Operations and
+       counts in those three cycles see the old or the new value.
    * - a ring access against a core reset
      - Settings written before or during the core reset are kept, and the
        core loads them after it. A counter read whose snapshot request falls
@@ -1046,7 +1050,8 @@ Capture-DR the host reads the settings in force, shifts all 672 bits with the
 settings it wants at positions [1:0] of each bank segment, and passes
 Update-DR. Update-DR writes every bank's settings in the ring domain at once
 and flips the settings toggle, and each bank loads the new settings into the
-core a few ``clk`` cycles later. To leave a setting unchanged, the host shifts
+core at the third rising edge of ``clk`` after the ``ring_clk`` edge that leaves
+Update-DR, or at the fourth when that edge falls close to a ``clk`` edge. To leave a setting unchanged, the host shifts
 back the value it captured. After a ring reset the settings are at their
 defaults, and after a core reset the core reloads the settings held by the
 ring.
@@ -1098,7 +1103,7 @@ Run-Test/Idle with RING selected.
      - settings written and a request raised
    * - Run-Test/Idle
      -
-     - a further request raised on entry
+     - no further request
 
 After a ring reset, the counter fields carry meaning only once the host has
 spent those cycles in Run-Test/Idle, because the ring-domain copy holds no

@@ -165,11 +165,11 @@ INSTALL, queues a write-through. An operation that would need a full queue is
 not performed and returns BUSY, so a bank never stalls.
 
 Each bank has a wake queue of ``WAKE_DEPTH`` entries and a write-through queue
-of ``WT_DEPTH`` = 4 entries. The write-through queue merges a new value into a
-queued entry of the same index, so a hot flag takes one entry whatever its
-update rate. INSTALL replaces a free or resident row only while no
-write-through of that index is queued in the bank or in transit to the port,
-so every queued entry of an index belongs to the address resident there. The
+of ``WT_DEPTH`` = 4 entries. The write-through queue merges a new value into
+the youngest queued entry of the same index, so a hot flag takes one entry
+whatever its update rate. INSTALL replaces a free or resident row only while
+no write-through of that index is queued in the bank or in transit, so every
+queued entry of an index belongs to the address resident there. The
 full rules are given in the *SVC Interface Specification*, section 6.
 
 5. Pipeline and latency
@@ -337,12 +337,76 @@ them. The east grants at most one wake and one write-through per cycle in the
 whole slice, round robin over the eight banks, so no bank with an entry waits
 more than one round. A grant is given only to a bank known to hold an entry,
 from a count kept of its push pulses. A wake is granted only when a credit is
-available, and a write-through only when the write-through FIFO of the east
-region has room for every grant still in flight. From the grant register to
-the capture register in the east region a granted entry takes 5 cycles for
-every bank. The east region returns an acknowledge, in the order of departure,
-for every write-through that leaves the port, so that each bank knows which of
-its indices are still in transit.
+available. The east region's write-through FIFO holds 8 entries, and a
+write-through is granted only while the entries in it and the grants still in
+flight number fewer than 8. The port's output register is a ninth place. The
+east region returns an acknowledge, in the order of departure, for every
+write-through that leaves the port, so that each bank knows which of its
+indices are still in transit.
+
+A model that predicts BUSY and merging exactly needs the grant timing, which
+the ports do not show. An entry can be granted from cycle *a* + 8 of the
+operation that queued it, or *a* + 9 for the late request of a pair. A grant
+decided in cycle *g* pops the entry from its bank's queue in *g* + 3 for
+columns 0 and 1 and in *g* + 4 for columns 2 and 3. A granted wake leaves the
+wake port in *g* + 6, and a granted write-through enters the east region's
+FIFO in *g* + 5.
+
+5.6 Bank ports
+--------------
+
+The partition ``svc_bank`` is verified on its own ports, because its
+parameter ``WAKE_DEPTH`` (2 to 8) is set by no instance. Its ports are given
+in the following table, where *c* is a cycle in which a request is selected,
+*g* a cycle in which a grant is high and *k* a cycle in which ``wt_ack`` is
+high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Port
+     - Dir
+     - Behaviour
+   * - ``rst``, ``ring_rst``
+     - in
+     - active high and synchronous, to ``clk`` and ``ring_clk``
+   * - ``req0_sel``, ``req0_late``, ``req0_word``, ``req1_sel``,
+       ``req1_late``, ``req1_word``
+     - in
+     - a request under ``req0_sel`` or ``req1_sel`` in cycle *c*, at most one
+       select a cycle, with its late flag
+   * - ``bank_id``
+     - in
+     - the bank's number, held constant
+   * - ``rsp_valid``, ``rsp_word``, ``rsp_port``, ``rsp_late``
+     - out
+     - the response to the request of cycle *c*, in *c* + 5
+   * - ``wake_push``, ``wt_push``
+     - out
+     - high in *c* + 5 for each entry that the request of cycle *c* queued
+   * - ``wake_grant``, ``wt_grant``
+     - in
+     - a grant in *g* pops one entry in *g* + 1
+   * - ``wake_valid``, ``wake_word``, ``wt_valid``, ``wt_word``
+     - out
+     - the entry granted in *g*, driven in *g* + 2
+   * - ``wt_ack``
+     - in
+     - one acknowledge for each departed write-through, in the order of
+       departure; an acknowledge in *k* ends that transit for operations
+       that enqueue from *k* + 2
+   * - ``ready_sweep``
+     - out
+     - high once the sweep after a core reset has finished
+   * - ``ring_capture``, ``ring_shift``, ``ring_update``
+     - in
+     - high in each ``ring_clk`` cycle that the TAP spends in Capture-DR,
+       Shift-DR and Update-DR with RING selected, the segment acting on the
+       edge that ends it
+   * - ``ring_request``
+     - in
+     - toggles once for each snapshot request
 
 6. Array wrapper
 ================
@@ -585,7 +649,8 @@ leaves room for a third tree level should placement need one.
 A ring reset alone returns the TAP controller to Test-Logic-Reset, the
 instruction register to BYPASS and every setting to its default. The ring
 flips the settings toggle once after its reset, so the core loads the
-defaults a few ``clk`` cycles later. Core traffic continues throughout, and
+defaults at the third rising edge of ``clk`` after the toggle, or at the
+fourth when it falls close to a ``clk`` edge. Core traffic continues throughout, and
 the core's counters keep counting.
 
 The ring port has no ready signal, so the host holds ``ring_tms`` high through
