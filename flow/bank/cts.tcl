@@ -178,7 +178,10 @@ dict for {gate target} $macro_gates {
 # registers nearer the mean arrival of the ungated registers at the slow
 # corner. An array gate
 # aims clock_macro_lead ahead of that mean, as its macros need 50 ps of input
-# hold.
+# hold. A gate that one level would take too far ahead, while it stays more
+# than clock_gate_late behind, goes up that level all the same and is padded
+# back to the mean with buffers, as an array gate is: the wide entry registers
+# behind such gates, clocked 15 to 19 ps late, took about 100 hold cells.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -276,7 +279,7 @@ foreach inst [$block getInsts] {
         set below [lift_pin $clock]
         if {$below eq ""} break
         set lifted [mean_of $sinks]
-        if {!$macro && abs($lifted - $aim) >= abs($arrival - $aim)} {
+        if {!$macro && abs($lifted - $aim) >= abs($arrival - $aim) && $arrival - $aim <= $clock_gate_late} {
             $clock disconnect
             $clock connect $below
             estimate_parasitics -placement
@@ -286,7 +289,7 @@ foreach inst [$block getInsts] {
         incr levels
     }
     set pads 0
-    while {$macro && $aim - $arrival > 3.0 && $pads < 6} {
+    while {($macro || $levels) && $aim - $arrival > 3.0 && $pads < 6} {
         set name clock_pad_[incr pad_count]
         set name [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R \
             -load_pins [list [sta::find_pin [$inst getName]/CLK]] -buffer_name $name -net_name ${name}_net]]

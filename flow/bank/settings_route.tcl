@@ -11,7 +11,8 @@
 # macros' clock gates hang on the register tree two levels above its leaves
 # and then move up until the macros are clocked clock_macro_lead (slow corner)
 # ahead of the ungated registers: so they need fewer hold buffers on their
-# 50 ps input hold, and their read data comes earlier.
+# 50 ps input hold, and their read data comes earlier. Other gates more than
+# clock_gate_late behind those registers are lifted and padded back to them.
 set clock_layer          M5
 set clock_routing_layers M4-M6
 set clock_buffers        {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
@@ -19,6 +20,7 @@ set clock_root_buffer    BUFx12f_ASAP7_75t_R
 set clock_macro_buffer   BUFx12f_ASAP7_75t_R
 set clock_macro_lift     2
 set clock_macro_lead     30
+set clock_gate_late      8
 set clock_root_fix       BUFx4_ASAP7_75t_R
 set clock_max_skew       30
 set clock_max_slew       45
