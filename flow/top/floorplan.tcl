@@ -45,10 +45,11 @@ set channel        [expr {$bank_step - $bank_width}]
 
 # The strips stand higher than the 18 um first planned: at 18 um the lower strip overflowed where its
 # lanes turn into the east region, and at 1 GHz, with more repeaters on the lanes, 21.06 um left 15 to
-# 20 edges of both strips over capacity after the global route's repair. The spine stays within the
-# 12 um channel limit.
+# 20 edges of both strips over capacity after the global route's repair. On the banks of the merge
+# mend, 22.68 um left 15 edges of the lower strip's east half over capacity; 23.22, 23.76, 24.30 and
+# 24.84 um left 6, 3, 9 and 24. The spine stays within the 12 um channel limit.
 set core_margin    1.08
-set strip_height   [design_setting strip_height 22.68]
+set strip_height   [design_setting strip_height 23.76]
 set spine_height   11.88
 set core_height    [expr {2 * $strip_height + 2 * $bank_height + $spine_height}]
 

@@ -11,8 +11,11 @@ source flow/top/settings.tcl
 # at 3.1's 22.68 um the upper strip ended its global route 11 edges over
 # capacity over banks 6 and 7. At 23.76 um the strips ended with 4 edges; with
 # the VDD straps moved (below) the lower strip's east end took 15 more, and
-# at 24.30 um (six rows more than 3.1) the top ends with 6.
-set strip_height         24.30
+# at 24.30 um (six rows more than 3.1's 22.68) the top ended with 6. On the
+# banks of the merge mend 24.30 um left 13 edges over the lower strip's east
+# half, and 24.84, 25.38 and 25.92 um left 10, 1 and 1, the last with the
+# better setup slack at the global route.
+set strip_height         25.92
 
 # ----------------------------------------------------------------------------
 # Clock tree
