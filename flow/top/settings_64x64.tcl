@@ -13,18 +13,21 @@ source flow/top/settings.tcl
 # the VDD straps moved (below) the lower strip's east end took 15 more, and
 # at 24.30 um (six rows more than 3.1's 22.68) the top ended with 6. On the
 # banks of the merge mend 24.30 um left 13 edges over the lower strip's east
-# half, and 24.84, 25.38 and 25.92 um left 10, 1 and 1, the last with the
-# better setup slack at the global route.
-set strip_height         25.92
+# half, and 24.84, 25.38 and 25.92 um left 10, 1 and 1.
+set strip_height         25.38
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The request words' port registers lead the top's other registers by 15 ps
+# The request words' port registers lead the top's other registers by 5 ps
 # at the fast corner. Balanced at the slow corner, as in release 3.1, their
 # lead of 14 ps there came out 1.4 ps late at the fast corner, and they took
-# 700 hold cells (3.1: 385, also 0.7 ps late at the fast corner).
-set port_words_lead      15.0
+# 700 hold cells (3.1: 385, also 0.7 ps late at the fast corner). A lead of
+# 15 ps at the fast corner became 29 ps at the slow one, beyond the 60 ps
+# span of the top's registers. On the banks of the merge mend, with 25.38 um
+# strips, the 5 ps lead left 1,639 hold cells at the global route, and with
+# 25.92 um strips 2,201 (2,042 with the 15 ps lead).
+set port_words_lead      5.0
 set port_words_corner    fast
 
 # ----------------------------------------------------------------------------
