@@ -264,7 +264,7 @@ check-floorplan-targets:
 flat_env = PNR_RUN="$(PNR_RUN)" TOP=$(TOP) BANK=$(BANK) CHECKS_DIR=$(CHECKS_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
            VIEWS_DIR=$(HANDOFF_DIR) BANK_DB=$(call latest_db,$(BANK_DIR)) TOP_DB=$(call latest_db,$(TOP_DIR)) \
            LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" LIBS_ESTIMATE="$(LIBS_SS) $(TOP_BANK_LIB)" \
-           SDC=$(TOP_SDC_FUNC) MACRO=$(ARRAY_MACRO) PLATFORM_DIR=$(PLATFORM_DIR)
+           SDC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT) MACRO=$(ARRAY_MACRO) PLATFORM_DIR=$(PLATFORM_DIR)
 
 check-flat-timing:
 	@$(flat_env) scripts/flat_timing.sh

@@ -75,13 +75,15 @@ notes+=("netlists and parasitics from: $BANK $bank_kind, $TOP $top_kind")
 # ----------------------------------------------------------------------------
 # Sessions
 # ----------------------------------------------------------------------------
-# One corner a session: setup and hold at the slow corner, hold at the fast.
+# One mode and corner a session: setup and hold at the slow corner, hold at
+# the fast.
+declare -A sdc=([func]=$SDC [shift]=$SDC_SHIFT)
 session() {
-    local corner=$1 checks=$2 libs=$3 bank_spef=$4 top_spef=$5
-    CORNER=$corner CHECKS="$checks" LIBS="$libs" TOP=$TOP BANK=$BANK BANK_COUNT=8 MACRO=$MACRO \
+    local mode=$1 corner=$2 checks=$3 libs=$4 bank_spef=$5 top_spef=$6
+    MODE=$mode CORNER=$corner CHECKS="$checks" LIBS="$libs" TOP=$TOP BANK=$BANK BANK_COUNT=8 MACRO=$MACRO \
     BANK_NETLIST=$bank_netlist BANK_SPEF=$bank_spef TOP_NETLIST=$top_netlist TOP_SPEF=$top_spef \
-    SDC=$SDC PROPAGATED=$propagated REPORT_DIR=$dir \
-        $PNR_RUN -log "$dir/flat_$corner.log" scripts/flat_timing.tcl < /dev/null > /dev/null
+    SDC=${sdc[$mode]} PROPAGATED=$propagated REPORT_DIR=$dir \
+        $PNR_RUN -log "$dir/flat_${mode}_$corner.log" scripts/flat_timing.tcl < /dev/null > /dev/null
 }
 
 # ----------------------------------------------------------------------------
@@ -92,20 +94,20 @@ session() {
 if [ "$mode" = clock ]; then
     own_limit=${SKEW_OWN_LIMIT:-60}
     tree_limit=${SKEW_TREE_LIMIT:-139.3}
-    session SS "clock" "$LIBS_SS" "$bank_ss" "$top_ss"
+    session func SS "clock" "$LIBS_SS" "$bank_ss" "$top_ss"
     session_status=$?
     declare -A span count mean
     for group in own bank tree spare lockup; do
-        line=$(grep -h "^flat: SS clock $group " "$dir/flat_SS.log")
+        line=$(grep -h "^flat: SS clock $group " "$dir/flat_func_SS.log")
         read -r _ _ _ _ _ count[$group] _ _ _ _ _ span[$group] _ mean[$group] _ <<< "$line"
         [ -n "${count[$group]}" ] || count[$group]=none
     done
     if [ $session_status -ne 0 ] || [ "${count[own]}" = none ] || [ "${count[tree]:-0}" = 0 ] \
        || [ -z "${span[own]}" ] || [ -z "${span[tree]}" ]; then
-        grep -h -m3 -E '^Error|\[ERROR' "$dir/flat_SS.log"
-        fail "clock_skew: no clock arrivals (see $dir/flat_SS.log)"
+        grep -h -m3 -E '^Error|\[ERROR' "$dir/flat_func_SS.log"
+        fail "clock_skew: no clock arrivals (see $dir/flat_func_SS.log)"
     fi
-    grep -h "^flat: SS clock \(own\|tree\|bank\) " "$dir/flat_SS.log" | sed 's/^flat: /      check-targets  clock_skew   /'
+    grep -h "^flat: SS clock \(own\|tree\|bank\) " "$dir/flat_func_SS.log" | sed 's/^flat: /      check-targets  clock_skew   /'
     status=0
     judge_span() {
         local item=$1 span=$2 limit=$3 text=$4
@@ -127,54 +129,57 @@ if [ "$mode" = clock ]; then
             echo "      check-targets  clock_skew   clk at SS: ${count[$group]} $group cells span ${span[$group]} ps, mean ${mean[$group]} ps, not counted"
         fi
     done
-    echo "      check-targets  clock_skew   netlists and parasitics from: $BANK $bank_kind, $TOP $top_kind; arrivals in $dir/clock_SS.txt"
+    echo "      check-targets  clock_skew   netlists and parasitics from: $BANK $bank_kind, $TOP $top_kind; arrivals in $dir/clock_func_SS.txt"
     exit $status
 fi
 
-session SS "setup hold" "$LIBS_SS" "$bank_ss" "$top_ss" &
-slow=$!
-session FF "hold" "$LIBS_FF" "$bank_ff" "$top_ff" &
-fast=$!
-wait $slow
-slow_status=$?
-wait $fast
-fast_status=$?
+# Both modes, the functional one first, each with its corners side by side.
+status=0
+for mode in func shift; do
+    session $mode SS "setup hold" "$LIBS_SS" "$bank_ss" "$top_ss" &
+    slow=$!
+    session $mode FF "hold" "$LIBS_FF" "$bank_ff" "$top_ff" &
+    fast=$!
+    wait $slow || status=1
+    wait $fast || status=1
+done
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 # More than 1% of the instances driving a loaded net without parasitics means that a
 # file does not belong to its netlist.
-status=0
-for expected in "SS setup" "SS hold" "FF hold"; do
-    line=$(grep -h "^flat: $expected " "$dir"/flat_*.log)
-    if [ -z "$line" ]; then
-        echo "FAIL  check-flat-timing  $expected: no result (see $dir/flat_${expected%% *}.log)"
-        grep -h -m3 -E '^Error|\[ERROR' "$dir/flat_${expected%% *}.log"
-        status=1
-        continue
-    fi
-    read -r _ corner check _ wns _ tns _ unannotated _ partial _ instances _ crossing <<< "$line"
-    verdict=PASS
-    why=""
-    if awk "BEGIN { exit !($wns < 0) }"; then
-        verdict=FAIL
-    fi
-    if [ $((100 * unannotated)) -gt "$instances" ]; then
-        verdict=FAIL
-        why=", parasitics do not match the netlists"
-    fi
-    echo "$verdict  check-flat-timing  $corner $check: WNS $wns ps, TNS $tns ps, $unannotated loaded drivers without parasitics$why; worst bank crossing $crossing"
-    [ $verdict = PASS ] || status=1
+for mode in func shift; do
+    for expected in "SS setup" "SS hold" "FF hold"; do
+        log=$dir/flat_${mode}_${expected%% *}.log
+        line=$(grep -h "^flat: $expected " "$log")
+        if [ -z "$line" ]; then
+            echo "FAIL  check-flat-timing  $mode $expected: no result (see $log)"
+            grep -h -m3 -E '^Error|\[ERROR' "$log"
+            status=1
+            continue
+        fi
+        read -r _ corner check _ wns _ tns _ unannotated _ partial _ instances _ crossing <<< "$line"
+        verdict=PASS
+        why=""
+        if awk "BEGIN { exit !($wns < 0) }"; then
+            verdict=FAIL
+        fi
+        if [ $((100 * unannotated)) -gt "$instances" ]; then
+            verdict=FAIL
+            why=", parasitics do not match the netlists"
+        fi
+        echo "$verdict  check-flat-timing  $mode $corner $check: WNS $wns ps, TNS $tns ps, $unannotated loaded drivers without parasitics$why; worst bank crossing $crossing"
+        [ $verdict = PASS ] || status=1
+    done
 done
-[ $slow_status -eq 0 ] && [ $fast_status -eq 0 ] || status=1
 
 # Port budget references
 while read -r _ corner _ clock _ pin _ arrival _ mean _ count; do
     notes+=("$clock at $corner: port budgets from $pin ($arrival ps), nearest the mean $mean ps of $count registers of $TOP outside the banks")
-done < <(grep -h "^flat: [A-Z]* reference " "$dir/flat_SS.log" "$dir/flat_FF.log")
+done < <(grep -h "^flat: [A-Z]* reference " "$dir/flat_func_SS.log" "$dir/flat_func_FF.log")
 for note in "${notes[@]}"; do
     echo "      check-flat-timing  note: $note"
 done
-echo "      check-flat-timing  paths in $dir/paths_SS.txt and $dir/paths_FF.txt"
+echo "      check-flat-timing  paths in $dir/paths_{func,shift}_{SS,FF}.txt"
 exit $status

@@ -2,6 +2,7 @@
 # flat_timing.tcl : top and banks timed flat at one corner
 # ============================================================================
 
+set mode   $::env(MODE)
 set corner $::env(CORNER)
 set checks $::env(CHECKS)
 
@@ -97,8 +98,8 @@ source constraints/svc_macro_derate.tcl
 # ----------------------------------------------------------------------------
 # Every loaded net must carry parasitics, or the files do not belong to the
 # netlists.
-report_parasitic_annotation -report_unannotated > $::env(REPORT_DIR)/annotation_$corner.txt
-set annotation [read [set channel [open $::env(REPORT_DIR)/annotation_$corner.txt]]]
+report_parasitic_annotation -report_unannotated > $::env(REPORT_DIR)/annotation_${mode}_$corner.txt
+set annotation [read [set channel [open $::env(REPORT_DIR)/annotation_${mode}_$corner.txt]]]
 close $channel
 if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
@@ -122,13 +123,13 @@ puts "flat: $corner $unloaded drivers without loads and without parasitics"
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
-# Function pins of every bank instance; a path through one crosses a bank
-# boundary. Scan paths count in the totals but not as crossings.
+# Pins of every bank instance; a path through one crosses a bank boundary.
+# In the functional mode scan paths count in the totals but not as crossings.
 set boundary [lmap pin [get_pins -of_objects $banks] {
-    if {[string match scan_* [get_property $pin lib_pin_name]]} continue
+    if {$mode eq "func" && [string match scan_* [get_property $pin lib_pin_name]]} continue
     set pin
 }]
-set report $::env(REPORT_DIR)/paths_$corner.txt
+set report $::env(REPORT_DIR)/paths_${mode}_$corner.txt
 file delete $report
 foreach check $checks {
     if {$check eq "clock"} continue
@@ -190,7 +191,7 @@ if {"clock" in $checks} {
     if {[dict exists $arrivals own] && [dict exists $arrivals bank]} {
         dict set arrivals tree [concat [dict get $arrivals own] [dict get $arrivals bank]]
     }
-    set file [open $::env(REPORT_DIR)/clock_$corner.txt w]
+    set file [open $::env(REPORT_DIR)/clock_${mode}_$corner.txt w]
     foreach group {own bank tree spare lockup} {
         if {![dict exists $arrivals $group]} {
             puts "flat: $corner clock $group count 0"
