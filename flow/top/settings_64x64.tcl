@@ -13,8 +13,10 @@ source flow/top/settings.tcl
 # the VDD straps moved (below) the lower strip's east end took 15 more, and
 # at 24.30 um (six rows more than 3.1's 22.68) the top ended with 6. On the
 # banks of the merge mend 24.30 um left 13 edges over the lower strip's east
-# half, and 24.84, 25.38 and 25.92 um left 10, 1 and 1.
-set strip_height         25.38
+# half, and 24.84, 25.38 and 25.92 um left 10, 1 and 1. With the request
+# words' lead below, 25.38 um left the port path from req0_valid 1.7 ps short
+# at SS in flat timing, and 25.92 um routes with 40 ps in hand.
+set strip_height         25.92
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -24,9 +26,9 @@ set strip_height         25.38
 # lead of 14 ps there came out 1.4 ps late at the fast corner, and they took
 # 700 hold cells (3.1: 385, also 0.7 ps late at the fast corner). A lead of
 # 15 ps at the fast corner became 29 ps at the slow one, beyond the 60 ps
-# span of the top's registers. On the banks of the merge mend, with 25.38 um
-# strips, the 5 ps lead left 1,639 hold cells at the global route, and with
-# 25.92 um strips 2,201 (2,042 with the 15 ps lead).
+# span of the top's registers. On the banks of the merge mend the 5 ps lead
+# left 2,201 hold cells with 25.92 um strips (2,042 with the 15 ps lead) and
+# 1,639 with 25.38 um strips, where the span was 44.5 ps.
 set port_words_lead      5.0
 set port_words_corner    fast
 
