@@ -154,10 +154,11 @@ release 3.1; with `VARIANT=64x64` it builds the derivative instead, in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: macro corner factors, generated case lists, bench and mutants of the top's and the bank's configurations, array lockstep, the bank's flow through placement with its checks, equivalence, early sign-off of both levels; then the derivative's bench, lockstep, bank flow with its checks and equivalence, and early sign-off |
+| `make ci` | the test command: macro corner factors, generated case lists, bench and mutants of the top's and the bank's configurations, the directed merge test, array lockstep, the bank's flow through placement with its checks, equivalence, early sign-off of both levels; then the derivative's bench, merge test, lockstep, bank flow with its checks and equivalence, and early sign-off |
 | `make signoff` | release 3.1 and then the derivative: both levels from sources to GDS and hand-off views, each view read back, `signoff run --release` on the bank and then on the top, the own checks |
 | `make model` | the two protocol models (Debian's `rumur`), six runs, outside CI; `make model-mutants` switches off each design rule |
-| `make checks` | flat timing, scan shift, X after reset, the array clock pins behind their gates, and the targets that sign-off does not measure (SLVT share, spares and their clock gates, hold cells by class, clock skew and span, energy per cycle, global-route edges, IR split, die aspect) |
+| `make checks` | flat timing in both modes, scan shift, X after reset, the array clock pins behind their gates, and the targets that sign-off does not measure (SLVT share, spares and their clock gates, hold cells by class, clock skew and span, energy per cycle, global-route edges, IR split, die aspect) |
+| `make check-merge` | the directed test of write-through merges at the top's ports, with merging turned off and on by ring passes (in CI) |
 | `make check-cases` | the generated case lists rebuilt and compared with `tests/cases` byte for byte |
 | `make gds-bank`, `make gds-top` | the layouts in `build/` |
 | `make views` | hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF slow and fast, SDC by mode), each read back once |
