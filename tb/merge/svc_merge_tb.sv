@@ -28,12 +28,14 @@ module svc_merge_tb;
   localparam int  RESPONSE_TIMEOUT  = 40;
   localparam int  DRAIN_QUIET       = 200;
   localparam int  DRAIN_LIMIT       = 2000;
-  localparam real WATCHDOG_NS       = 200000.0;
+  localparam real WATCHDOG_NS       = 400000.0;
 
   // Bank under test, and the bank whose STOREs fill the east region
   localparam int  MERGE_BANK        = 2;
   localparam int  FILL_BANK         = 5;
   localparam int  FILL_ROWS         = 16;
+  localparam int  WT_DEPTH          = 4;
+  localparam int  FILL_ROUNDS       = 2 + 3 * WT_DEPTH;
 
   // ==========================================================================
   // Design under test
@@ -84,7 +86,7 @@ module svc_merge_tb;
   longint cycle;
   int     requests;
   int     writes_checked;
-  int     fill_count [2];
+  int     fill_count [FILL_ROUNDS];
   bit     finished;
 
   always @(posedge clk) begin
@@ -101,12 +103,17 @@ module svc_merge_tb;
 
   // The verdict line is printed ahead of $fatal, whose own message follows.
   task automatic finish_run();
+    string counts;
     if (finished) begin
       return;
     end
     finished = 1'b1;
-    $display("merge summary: %0d requests, %0d write-throughs checked, region full after %0d and %0d STOREs, %0d errors, %0d cycles",
-             requests, writes_checked, fill_count[0], fill_count[1], errors, cycle);
+    counts   = "";
+    foreach (fill_count[round]) begin
+      counts = {counts, (round == 0) ? "" : ", ", $sformatf("%0d", fill_count[round])};
+    end
+    $display("merge summary: %0d requests, %0d write-throughs checked, region full after %s STOREs, %0d errors, %0d cycles",
+             requests, writes_checked, counts, errors, cycle);
     if (errors == 0) begin
       $display("MERGE TEST PASS");
       $finish;
@@ -154,11 +161,15 @@ module svc_merge_tb;
   write_t seen_writes [$];
   write_t expected_writes [$];
   longint last_write_cycle;
+  int     merge_departures;
 
   always @(posedge clk) begin
     if (rst_n === 1'b1 && wt_valid === 1'b1 && wt_ready === 1'b1) begin
       seen_writes.push_back(write_t'{wt_data[WT_ADDR_LSB +: ADDR_W], wt_data[WT_OP_LSB +: 4], wt_data[WT_VALUE_LSB +: VALUE_W]});
       last_write_cycle = cycle;
+      if (addr_bank(wt_data[WT_ADDR_LSB +: ADDR_W]) == BANK_W'(MERGE_BANK)) begin
+        merge_departures++;
+      end
       if (wt_data[79:76] !== 4'b0000) begin
         fail($sformatf("write-through of %h carries reserved bits %b", wt_data[71:32], wt_data[79:76]));
       end
@@ -406,19 +417,48 @@ module svc_merge_tb;
   // ==========================================================================
   logic [39:0] address_a;
   logic [39:0] address_b;
+  logic [39:0] address_c;
+  logic [39:0] address_d;
+  logic [39:0] address_e;
+  logic [31:0] value_c;
+  logic [31:0] value_d;
+  logic [31:0] value_e;
+  logic [31:0] stored;
+  logic [31:0] stored_e;
   logic [1:0]  captured_ir;
 
+  // Once the port is quiet the bank's head entry is the number of its
+  // write-throughs so far, modulo the depth, and ADDs of D set it.
+  task automatic steer_head(int head);
+    int padding;
+    padding = (head - merge_departures % WT_DEPTH + WT_DEPTH) % WT_DEPTH;
+    repeat (padding) begin
+      perform(OP_ADD, address_d, 32'h1, 0, ST_DONE, value_d);
+      value_d++;
+      expect_write(address_d, OP_ADD, value_d);
+    end
+    drain();
+    if (merge_departures % WT_DEPTH != head) begin
+      fail($sformatf("bank %0d sent %0d write-throughs, head entry %0d expected", MERGE_BANK, merge_departures,
+                     head));
+    end
+  endtask
+
   initial begin
-    errors   = 0;
-    cycle    = 0;
-    requests = 0;
-    finished = 1'b0;
+    errors           = 0;
+    cycle            = 0;
+    requests         = 0;
+    merge_departures = 0;
+    finished         = 1'b0;
     for (int bank = 0; bank < BANKS; bank++) begin
       settings[bank] = 2'b11;
     end
 
     address_a = address_of(MERGE_BANK, 8'h31, 29'h01a5);
     address_b = address_of(MERGE_BANK, 8'h52, 29'h02c7);
+    address_c = address_of(MERGE_BANK, 8'h64, 29'h03d9);
+    address_d = address_of(MERGE_BANK, 8'h75, 29'h04eb);
+    address_e = address_of(MERGE_BANK, 8'h86, 29'h05fd);
     for (int row = 0; row < FILL_ROWS; row++) begin
       fill_address[row] = address_of(FILL_BANK, 8'h10 + row, 29'h0300 + row);
       fill_value[row]   = '0;
@@ -493,9 +533,100 @@ module svc_merge_tb;
     drain();
     check_writes("case 2", {address_b});
 
+    // ------------------------------------------------------------------------
+    // Case 3: a full queue merged at its youngest, from every head entry
+    // ------------------------------------------------------------------------
+    // The queue holds C, D, E and C, so the older entry of C lies three places
+    // behind the younger one, across the end of the buffer for heads 1 to 3.
+    perform(OP_INSTALL, address_c, 32'h0, 0, ST_DONE, 32'h0);
+    expect_write(address_c, OP_INSTALL, 32'h0);
+    perform(OP_INSTALL, address_d, 32'h0, 0, ST_DONE, 32'h0);
+    expect_write(address_d, OP_INSTALL, 32'h0);
+    perform(OP_INSTALL, address_e, 32'h0, 0, ST_DONE, 32'h0);
+    expect_write(address_e, OP_INSTALL, 32'h0);
+    drain();
+    check_writes("case 3 installs", {});
+    value_c = '0;
+    value_d = '0;
+    value_e = '0;
+
+    for (int head = 0; head < WT_DEPTH; head++) begin
+      set_coalesce(MERGE_BANK, 1'b0);
+      steer_head(head);
+
+      // Full queue, then the merge. A merge takes no new entry, so the last
+      // ADD returns DONE although the queue is full.
+      wt_ready = 1'b0;
+      fill_region(2 + head);
+
+      stored = 32'h10 * (head + 1);
+      perform(OP_STORE, address_c, stored, 0, ST_DONE, value_c);
+      perform(OP_ADD, address_d, 32'h1, 0, ST_DONE, value_d);
+      perform(OP_ADD, address_e, 32'h1, 0, ST_DONE, value_e);
+      perform(OP_ADD, address_c, 32'h1, 0, ST_DONE, stored);
+      set_coalesce(MERGE_BANK, 1'b1);
+      perform(OP_ADD, address_c, 32'h100, 0, ST_DONE, stored + 32'h1);
+      value_c = stored + 32'h101;
+      value_d++;
+      value_e++;
+      expect_write(address_c, OP_STORE, stored);
+      expect_write(address_d, OP_ADD, value_d);
+      expect_write(address_e, OP_ADD, value_e);
+      expect_write(address_c, OP_ADD, value_c);
+
+      drain();
+      check_writes($sformatf("case 3, head %0d", head), {address_c});
+    end
+
+    // ------------------------------------------------------------------------
+    // Case 4: two merges into a full queue, from every head entry
+    // ------------------------------------------------------------------------
+    // The queue holds C, E, C and E, then C, C, E and E, so the two entries of
+    // each index lie two places apart, then one. C and E each take a merge,
+    // so the older entry of a pair is the first, second or third queued.
+    for (int layout = 0; layout < 2; layout++) begin
+      for (int head = 0; head < WT_DEPTH; head++) begin
+        set_coalesce(MERGE_BANK, 1'b0);
+        steer_head(head);
+
+        // Full queue, then both merges
+        wt_ready = 1'b0;
+        fill_region(2 + WT_DEPTH * (layout + 1) + head);
+
+        stored   = 32'h1000 * (layout + 1) + 32'h10 * (head + 1);
+        stored_e = stored + 32'h8;
+        if (layout == 0) begin
+          perform(OP_STORE, address_c, stored, 0, ST_DONE, value_c);
+          perform(OP_STORE, address_e, stored_e, 0, ST_DONE, value_e);
+          perform(OP_ADD, address_c, 32'h1, 0, ST_DONE, stored);
+          perform(OP_ADD, address_e, 32'h1, 0, ST_DONE, stored_e);
+        end else begin
+          perform(OP_STORE, address_c, stored, 0, ST_DONE, value_c);
+          perform(OP_ADD, address_c, 32'h1, 0, ST_DONE, stored);
+          perform(OP_STORE, address_e, stored_e, 0, ST_DONE, value_e);
+          perform(OP_ADD, address_e, 32'h1, 0, ST_DONE, stored_e);
+        end
+        set_coalesce(MERGE_BANK, 1'b1);
+        perform(OP_ADD, address_c, 32'h100, 0, ST_DONE, stored + 32'h1);
+        perform(OP_ADD, address_e, 32'h100, 0, ST_DONE, stored_e + 32'h1);
+        value_c = stored + 32'h101;
+        value_e = stored_e + 32'h101;
+        expect_write(address_c, OP_STORE, stored);
+        expect_write(address_c, OP_ADD, value_c);
+        expect_write(address_e, OP_STORE, stored_e);
+        expect_write(address_e, OP_ADD, value_e);
+
+        drain();
+        check_writes($sformatf("case 4, %s, head %0d", (layout == 0) ? "two apart" : "one apart", head), {});
+      end
+    end
+
     // Values left in the rows
     perform(OP_LOAD, address_a, 32'h0, 0, ST_DONE, 32'h103);
     perform(OP_LOAD, address_b, 32'h0, 0, ST_DONE, 32'h3);
+    perform(OP_LOAD, address_c, 32'h0, 0, ST_DONE, value_c);
+    perform(OP_LOAD, address_d, 32'h0, 0, ST_DONE, value_d);
+    perform(OP_LOAD, address_e, 32'h0, 0, ST_DONE, value_e);
     repeat (DRAIN_QUIET) @(posedge clk);
     check_writes("loads", {});
 
