@@ -4,21 +4,21 @@ svc_bank,bench_latency_max_cycles,9
 svc_bank,bench_latency_min_cycles,9
 svc_bank,bench_ops_per_cycle,2
 svc_bank,bench_wakes_per_cycle,1
-svc_bank,cell_area_um2,2211.47
-svc_bank,cell_energy_per_cycle_pj,2.48295
+svc_bank,cell_area_um2,2210.3
+svc_bank,cell_energy_per_cycle_pj,2.25541
 svc_bank,core_area_um2,7334.32
 svc_bank,die_area_um2,7715.74
-svc_bank,energy_per_cycle_pj,27.0501
+svc_bank,energy_per_cycle_pj,26.8228
 svc_bank,excepted_endpoints,280
 svc_bank,exceptions,8
-svc_bank,hold_slack_ns,0.01507
+svc_bank,hold_slack_ns,0.016046
 svc_bank,max_delays_ns,1
 svc_bank,period_ns,1
-svc_bank,power_mw,27.0501
-svc_bank,setup_slack_ns,0.091159
-svc_bank,synth_cells,9448
+svc_bank,power_mw,26.8228
+svc_bank,setup_slack_ns,0.069249
+svc_bank,synth_cells,9476
 svc_bank,timed_endpoints,17058
-svc_bank,wire_length_um,92597.9
+svc_bank,wire_length_um,93586.9
 svc_bank_64x64,bench_cycles,3759
 svc_bank_64x64,bench_latency_max_cycles,9
 svc_bank_64x64,bench_latency_min_cycles,9
@@ -61,22 +61,22 @@ svc_top,bench_latency_max_cycles,9
 svc_top,bench_latency_min_cycles,9
 svc_top,bench_ops_per_cycle,2
 svc_top,bench_wakes_per_cycle,1
-svc_top,cell_area_um2,3539.18
-svc_top,cell_energy_per_cycle_pj,7.737
-svc_top,core_area_um2,98809
-svc_top,die_area_um2,100310
-svc_top,energy_per_cycle_pj,224.138
+svc_top,cell_area_um2,3459.69
+svc_top,cell_energy_per_cycle_pj,7.68574
+svc_top,core_area_um2,99826.9
+svc_top,die_area_um2,101337
+svc_top,energy_per_cycle_pj,222.268
 svc_top,excepted_endpoints,440
 svc_top,exceptions,16
-svc_top,hold_slack_ns,0.002552
+svc_top,hold_slack_ns,0.010359
 svc_top,latency_spread_cycles,0
 svc_top,max_delays_ns,1
 svc_top,period_ns,1
-svc_top,power_mw,224.138
-svc_top,setup_slack_ns,0.048953
-svc_top,synth_cells,11939
-svc_top,timed_endpoints,23236
-svc_top,wire_length_um,976830
+svc_top,power_mw,222.268
+svc_top,setup_slack_ns,0.041796
+svc_top,synth_cells,11968
+svc_top,timed_endpoints,23234
+svc_top,wire_length_um,973054
 svc_top_64x64,bench_cycles,3759
 svc_top_64x64,bench_latency_max_cycles,9
 svc_top_64x64,bench_latency_min_cycles,9
