@@ -81,6 +81,11 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched by loc
 # Structure
 # -----------------------------------------------------------------------------
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches on scan links whose capturing flip-flop's clock leaf is later, at the fast corner, than the launching one's by more than the scan input's hold margin; each is transparent while clk is low and clocked from the launching flip-flop's leaf (specification, section 13)"
+
+[[allow]]
 what   = "unread_input"
 names  = ["req0_word[24]", "req0_word[25]", "req0_word[26]", "req1_word[24]", "req1_word[25]", "req1_word[26]"]
 reason = "address bits 2 to 0 of the request word: the bank rebuilds them from its bank number and the tag, since the hash makes them a function of both"
