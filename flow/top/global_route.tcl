@@ -51,6 +51,19 @@ repair_design
 repair_timing -setup -setup_margin 50
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 12 -setup_margin 50
+
+# A design may name data pins whose hold sign-off finds short of the repair's
+# figure (hold_pads), where its reference register at the fast corner differs
+# from the repair's: each gets one delay cell more ahead of it.
+if {[info exists hold_pads]} {
+    set pad 0
+    foreach pin $hold_pads {
+        set name hold_pad_[incr pad]
+        insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list [sta::find_pin $pin]] \
+            -buffer_name $name -net_name ${name}_net
+        puts "hold pad: $name ahead of $pin"
+    }
+}
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt

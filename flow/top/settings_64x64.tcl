@@ -36,8 +36,13 @@ set port_words_corner    fast
 # Hold repair
 # ----------------------------------------------------------------------------
 # The port budgets are read again on the global routes, so that the wake
-# credit input is repaired against sign-off's reference register.
+# credit input is repaired against sign-off's reference register. With the
+# request words' 5 ps lead, sign-off's reference at FF is a request-word
+# register, 5 ps ahead of the repair's, and the wake credit input missed hold
+# by 1.9 ps after the repair's 12 ps margin (setup +62.1 ps at SS): it takes
+# one delay cell more.
 set sdc_on_wires         1
+set hold_pads            {u_east.u_wake_credit.returned_q$_DFF_P_/D}
 
 # ----------------------------------------------------------------------------
 # Power grid
