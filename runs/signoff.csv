@@ -24,20 +24,20 @@ svc_bank_64x64,bench_latency_max_cycles,9
 svc_bank_64x64,bench_latency_min_cycles,9
 svc_bank_64x64,bench_ops_per_cycle,2
 svc_bank_64x64,bench_wakes_per_cycle,1
-svc_bank_64x64,cell_area_um2,2324.14
-svc_bank_64x64,cell_energy_per_cycle_pj,2.46795
+svc_bank_64x64,cell_area_um2,2343.18
+svc_bank_64x64,cell_energy_per_cycle_pj,2.34242
 svc_bank_64x64,core_area_um2,9708.18
 svc_bank_64x64,die_area_um2,10150.5
 svc_bank_64x64,excepted_endpoints,280
 svc_bank_64x64,exceptions,8
-svc_bank_64x64,hold_slack_ns,0.007649
+svc_bank_64x64,hold_slack_ns,0.014823
 svc_bank_64x64,max_delays_ns,1
 svc_bank_64x64,period_ns,1
-svc_bank_64x64,power_mw,48.9874
-svc_bank_64x64,setup_slack_ns,0.07436
-svc_bank_64x64,synth_cells,9687
-svc_bank_64x64,timed_endpoints,18002
-svc_bank_64x64,wire_length_um,109870
+svc_bank_64x64,power_mw,48.862
+svc_bank_64x64,setup_slack_ns,0.041833
+svc_bank_64x64,synth_cells,9711
+svc_bank_64x64,timed_endpoints,18010
+svc_bank_64x64,wire_length_um,110627
 svc_bank_eco,bench_cycles,3759
 svc_bank_eco,bench_latency_max_cycles,9
 svc_bank_eco,bench_latency_min_cycles,9
@@ -82,21 +82,21 @@ svc_top_64x64,bench_latency_max_cycles,9
 svc_top_64x64,bench_latency_min_cycles,9
 svc_top_64x64,bench_ops_per_cycle,2
 svc_top_64x64,bench_wakes_per_cycle,1
-svc_top_64x64,cell_area_um2,3640.93
-svc_top_64x64,cell_energy_per_cycle_pj,7.95172
-svc_top_64x64,core_area_um2,124874
-svc_top_64x64,die_area_um2,126583
+svc_top_64x64,cell_area_um2,3644.39
+svc_top_64x64,cell_energy_per_cycle_pj,7.92126
+svc_top_64x64,core_area_um2,126674
+svc_top_64x64,die_area_um2,128388
 svc_top_64x64,excepted_endpoints,440
 svc_top_64x64,exceptions,16
-svc_top_64x64,hold_slack_ns,0.009212
+svc_top_64x64,hold_slack_ns,0.011778
 svc_top_64x64,latency_spread_cycles,0
 svc_top_64x64,max_delays_ns,1
 svc_top_64x64,period_ns,1
-svc_top_64x64,power_mw,399.851
-svc_top_64x64,setup_slack_ns,0.05535
-svc_top_64x64,synth_cells,11943
-svc_top_64x64,timed_endpoints,23238
-svc_top_64x64,wire_length_um,1.08647e+06
+svc_top_64x64,power_mw,398.817
+svc_top_64x64,setup_slack_ns,0.030085
+svc_top_64x64,synth_cells,11963
+svc_top_64x64,timed_endpoints,23236
+svc_top_64x64,wire_length_um,1.09225e+06
 svc_top_eco,bench_cycles,3759
 svc_top_eco,bench_latency_max_cycles,9
 svc_top_eco,bench_latency_min_cycles,9
