@@ -27,8 +27,8 @@ release 3.0, with the run of each measured figure.
    * - Kit
      - ASAP7, one supply domain (``VDD``, ``VSS``)
    * - Outline
-     - 488.9 x 205.2 um, origin at the south-west corner (489.037 x
-       201.960 um up to release 2.1)
+     - 488.699 x 207.360 um from release 4.1, origin at the south-west
+       corner (488.9 x 205.2 um in 3.x, 489.037 x 201.960 um up to 2.1)
    * - Signal pins
      - 776, on the west, east and south edges (section 7)
    * - Routing layers
@@ -39,10 +39,11 @@ release 3.0, with the run of each measured figure.
      - ``clk`` at 1 GHz (1.000 ns, 850 MHz up to release 2.1) and
        ``ring_clk`` at 100 MHz, asynchronous
    * - Threshold voltages
-     - LVT, RVT and SLVT, with SLVT at 2.53% of the cells (run 30,
-       section 12)
+     - LVT, RVT and SLVT, with SLVT at 2.14% of the cells in release 4.1
+       (run 41; 3.0 in section 12)
    * - Power at TT, sustained workload
-     - 476.3 mW at 1 GHz (run 30, estimate, section 9.4)
+     - 222.3 mW at 1 GHz in release 4.1 (run 41, estimate; 3.0 in
+       section 9.4)
 
 Release 4.0 adds a derivative whose banks build the array from twelve 64x64
 register files. Its die, pins and power are given in section 14; everything
@@ -618,11 +619,13 @@ south to north.
 The positions in the table are those of release 2.x. Release 3.0 raises
 each result strip from 21.06 to 22.68 um (*SVC Specification*, section
 10.4), so the spine's centre line moves to y = 102.60 um and every west and
-east pin lies about 1.6 um higher, while ``clk`` keeps its place. The 3.0
-positions are given with the release's hand-off views.
+east pin lies about 1.6 um higher, while ``clk`` keeps its place. Release
+4.1 raises the strips to 23.76 um, so the spine's centre line lies at
+y = 103.68 um and every west and east pin 1.08 um higher again. Section 14.1
+gives the 4.1 positions by group, and the hand-off views give every pin.
 
 The west pins touch x = 0 and the east pins the east edge (x = 489.037 um in
-2.x, about 488.9 um in 3.0). The two request words are mirrored about the
+2.x, about 488.9 um in 3.0 and 488.699 um in 4.1). The two request words are mirrored about the
 spine with bit 0 nearest it, and the two response words about their common
 boundary with their bits 0 adjacent. The east pins span the height of the
 bank rows, because a pin beside a result strip would have its wire cross the
@@ -1439,20 +1442,22 @@ Release 4.0 adds a derivative whose banks hold twelve ``fakeregfile_64x64``
 macros (*SVC Specification*, section 19). Its ports, protocols, resets,
 clocks, modes, scan, ring and port budgets are those of release 3.1, and so
 is every rule of the sections above. Its die, pins and power differ, as this
-section gives. The figures come from the derivative's sign-off and own checks
-on the layouts of runs 38 and 39; those that touch the macros are estimates.
+section gives. The figures come from the sign-off and own checks of both
+designs on the layouts of release 4.1 (run 41); those that touch the macros
+are estimates.
 
 14.1 Die and pins
 -----------------
 
-The die is 568.964 x 222.480 um (126,583 um\ :sup:`2`), against 488.839 x
-205.200 um in 3.1. The banks step by 130 um with 2.99 um channels, the spine
-is 11.88 um and the result strips 24.30 um. Every pin keeps its edge, layer,
-order and pitch from section 7.1. The west and east pins lie 8.64 um higher
-than in 3.1, the east pins touch x = 568.964 um, and ``clk`` stays on the
-south edge at x = 269.724 um. The spine's centre line lies at about
-y = 111.13 um. The pin groups are given in the following table, by the
-y of their pin centres.
+The derivative's die is 568.791 x 225.720 um (128,388 um\ :sup:`2`), against
+488.699 x 207.360 um for 3.1's banks in release 4.1. Its banks step by 130 um
+with 2.99 um channels, the spine is 11.88 um and the result strips 25.92 um
+(23.76 um in 3.1). Every pin keeps its edge, layer, order and pitch from
+section 7.1. The west and east pins lie 9.168 um higher than in 3.1, the east
+pins touch x = 568.749 um, and ``clk`` stays on the south edge at
+x = 269.724 um. The spine's centre line lies at y = 112.86 um. The pin groups
+of both designs in release 4.1 are given in the following table, by the y of
+their pin centres.
 
 .. list-table::
    :header-rows: 1
@@ -1464,37 +1469,37 @@ y of their pin centres.
      - y, derivative (um)
    * - west
      - ``scan_in[45:0]``
-     - 67.596 to 76.236
-     - 76.236 to 84.876
+     - 68.700 to 77.340
+     - 77.868 to 86.508
    * -
      - ``req1_data[127:0]``
-     - 76.812 to 101.196
-     - 85.452 to 109.836
+     - 77.916 to 102.300
+     - 87.084 to 111.468
    * -
      - ``req0_data[0:127]``
-     - 103.788 to 128.172
-     - 112.428 to 136.812
+     - 104.892 to 129.276
+     - 114.060 to 138.444
    * - east
      - ``scan_out[45:0]``
-     - 35.916 to 48.876
-     - 44.556 to 57.516
+     - 37.020 to 49.980
+     - 46.188 to 59.148
    * -
      - ``wt_data[79:0]``
-     - 49.740 to 72.492
-     - 58.380 to 81.132
+     - 50.844 to 73.596
+     - 60.012 to 82.764
    * -
      - ``rsp1_data[63:0]``
-     - 73.356 to 91.500
-     - 81.996 to 100.140
+     - 74.460 to 92.604
+     - 83.628 to 101.772
    * -
      - ``rsp0_data[0:63]``
-     - 91.788 to 109.932
-     - 100.428 to 118.572
+     - 92.892 to 111.036
+     - 102.060 to 120.204
    * -
      - ``wake_data[0:199]``, then ``wake_valid``, ``wake_credit``,
        ``ring_tdo``
-     - 110.796 to 168.972
-     - 119.436 to 177.612
+     - 111.900 to 170.076
+     - 121.068 to 179.244
    * - south
      - ``clk``, x = 229.164 um (3.1) and 269.724 um (derivative)
      - 0
@@ -1506,20 +1511,21 @@ corner over the larger die.
 14.2 Power and static drop
 --------------------------
 
-Sign-off adds 3.53 mW to each of the twelve macros of a bank. The power at
-TT in the workload is given in the following table, in mW at 1 GHz, which
-are also pJ a cycle, beside 3.1's.
+Sign-off adds 3.53 mW to each macro, six in a bank of the product and twelve
+in the derivative's. The power at TT in the workload is given in the
+following table for both designs of release 4.1 (runs 41 and 42), in mW at
+1 GHz, which are also pJ a cycle.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Figure
-     - 3.1
+     - Product
      - Derivative
    * - A bank in the workload
-     - 27.05
-     - 48.99
+     - 26.82
+     - 48.86
    * - of which added macro power (3.53 mW a macro)
      - 21.18
      - 42.36
@@ -1527,26 +1533,27 @@ are also pJ a cycle, beside 3.1's.
      - 3.39
      - 4.16
    * - of which standard cells
-     - 2.48
-     - 2.47
+     - 2.26
+     - 2.34
    * - The top's own cells in the workload
-     - 7.74
-     - 7.95
+     - 7.69
+     - 7.92
    * - The block in the workload (top and eight banks)
-     - 224.14
-     - 399.85
+     - 222.27
+     - 398.82
    * - An idle bank
-     - 23.88
-     - 45.80
+     - 23.64
+     - 45.66
    * - The top's own cells idle
      - 4.63
-     - 4.65
+     - 4.59
    * - The block idle (top's own cells and eight idle banks)
-     - 195.6
-     - 371.1
+     - 193.8
+     - 369.9
 
 An idle bank of the derivative cannot draw less than its macros' added power
 and leakage, 43.91 mW. Its static drop at sign-off is 0.55% in a bank
-(3.1: 0.36%) and 1.06% on VSS and 1.07% on VDD at the top (3.1: VSS 0.65%, VDD 0.60%). The top's
-VDD straps over each bank stand 3.95 um into each 10 um pitch, with the
-bank's own supply points, where 3.1's stand at 2.5 um.
+(product: 0.36%) and 1.05% on VSS and 1.07% on VDD at the top (product:
+VSS 0.66%, VDD 0.58%). The top's VDD straps over each bank stand 3.95 um
+into each 10 um pitch, with the bank's own supply points, where the
+product's stand at 2.5 um.

@@ -9,8 +9,9 @@ The synchronization-variable cache is built on ASAP7 as eight hardened bank
 partitions (``svc_bank``) under one top (``svc_top``). Releases 1.0 to 2.1
 run the core clock ``clk`` at 850 MHz (1.176 ns), and releases 3.0 and 3.1
 run it at 1 GHz (1.000 ns). Release 4.0 adds a derivative of 3.1 whose banks
-hold twelve 64x64 register files; its targets and results are in the
-README. Each release is named by its commit and recorded in the run
+hold twelve 64x64 register files, and release 4.1 lays out both designs
+again after a mend of the write-through queue; its targets and results are
+in the README. Each release is named by its commit and recorded in the run
 record of its release run, and the README gives how each is rebuilt from its
 commit today. The releases are listed in the following table.
 
@@ -23,6 +24,12 @@ commit today. The releases are listed in the following table.
      - ``clk``
      - Change
      - Release run
+   * - 4.1
+     - b786fe5
+     - 1.000 ns
+     - both designs laid out again from sources whose write-through queue
+       merges into the youngest entry of an index alone
+     - run 42
    * - 4.0
      - 752a978
      - 1.000 ns
@@ -69,10 +76,140 @@ The array macros have typical-only views, derated to each corner by factors
 from the kit's flip-flops (*SVC Specification*, section 8), so every slack,
 power, energy and IR figure is an estimate.
 
-2. Release 3.1: gated array clocks at 1 GHz
+2. Release 4.1: the write-through merge mend
+============================================
+
+2.1 Changes
+-----------
+
+Release 4.1 lays out both designs again, the product on six
+``fakeregfile_128x64`` macros a bank and the derivative on twelve
+``fakeregfile_64x64``, from sources whose write-through queue merges a
+changing update into the youngest queued entry of its index alone. Up to
+release 4.0 it merged into every queued entry of the index, so entries
+queued while ``coalesce_enable`` was 0 all left with the newest value
+(*SVC Interface Specification*, section 6.4). The release also holds each
+pending target to the figure that its row records, runs the flat timing
+check in the shift mode as well, and times the scan enable in both levels'
+layouts at its shift budget. The layouts take the late gated branches of a
+bank up the tree and pad them back, raise both tops' result strips (23.76
+and 25.92 um), lead the derivative's request-word tap by 5 ps at FF in
+place of 15, which meets the 60 ps span of the top's registers, and pad the
+derivative's wake credit input by one delay cell (run 41). The targets and
+figures of both designs are in the README, and the release run is run 42.
+
+2.2 Open points
+---------------
+
+No signed-off mode times ``scan_en`` (*SVC Integration Notes*, section 7.2).
+The pending list holds the hold cells of both designs' banks (468 and 621)
+and of the derivative's top (2,201), and the tops' global-route overflow (3
+and 1 edges), each with its attempts and bounded by its figure.
+
+
+3. Release 4.0: the 64x64 derivative
+====================================
+
+3.1 Targets and results
+-----------------------
+
+Release 4.0 adds a derivative whose banks build the array from twelve
+``fakeregfile_64x64`` macros, four deep by three wide, beside release 3.1,
+which it rebuilds unchanged (*SVC Specification*, section 19). The following
+table gives the derivative's targets with release 3.1's figures beside
+them, from the sign-off and own checks of runs 38 and 39 on the layouts that
+run 40, the release run of commit 752a978, rebuilds. Every figure that rests
+on the macros' typical-only view (slack, power, energy, IR) is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure
+     - Goal of the derivative
+     - 3.1 (run 34)
+     - Derivative (runs 38, 39)
+   * - Setup at SS in both modes: bank, top, flat
+     - at least 0 at 1.000 ns
+     - +91.2, +49.0, +44.9 ps
+     - +74.4, +55.4, +49.0 ps
+   * - Hold at FF in both modes: bank, top, flat
+     - at least 0; the wake credit input's cause fixed
+     - +15.1, +2.6 (wake credit input), +6.5 ps
+     - +7.6, +9.2 (wake credit input, repaired on wired budgets), +11.4 ps
+   * - Standard cells' energy per cycle at TT, ``(power_mw - macro_power_mw) * period_ns``: bank, top's own
+     - at most 2.85, 8.90 pJ
+     - 2.48, 7.74 pJ
+     - 2.47, 7.95 pJ
+   * - Macros' Liberty energy per cycle, a bank (stand-in view)
+     - reported
+     - 3.39 pJ
+     - 4.16 pJ
+   * - Total energy per cycle in the workload: bank, top
+     - reported
+     - 27.1, 224.1 pJ
+     - 49.0, 399.9 pJ
+   * - Energy of an idle cycle: bank, block
+     - reported
+     - 23.9, 195.6 pJ
+     - 45.8, 371.1 pJ (a bank's floor: 43.91 pJ of added power and macro leakage)
+   * - Static drop: bank; top, VSS and VDD
+     - within the limits (1.5%); top at most 1.35%
+     - 0.36%; 0.65%, 0.60%
+     - 0.55%; 1.06%, 1.07%
+   * - Bank utilization; spine and channels; die aspect
+     - 53% within one point; at most 12 um; 2.2 to 2.8
+     - 53.7%; 11.88 and 3.7 um; 2.38
+     - 53.5%; 11.88 and 2.99 um; 2.56
+   * - Die area: bank, top
+     - at most 10,500 and 132,000 um2
+     - 7,716, 100,310 um2
+     - 10,150, 126,583 um2
+   * - Hold cells: bank; top's scan link, port and other, total
+     - not above 3.1's
+     - 435; 96, 1,193, 1,289
+     - 362; 123, 1,494, 1,617, pending
+   * - Edges over capacity at the end of the top's global route
+     - 0
+     - 1
+     - 6, pending
+   * - SLVT share: bank, top's own cells, block
+     - at most 28%
+     - 0.47%, 11.02%, 2.48%
+     - 0.18%, 12.49%, 2.63%
+   * - Skew among the top's own ``clk`` registers at SS
+     - at most 60 ps
+     - 46.0 ps
+     - 67.8 ps, missed (the request words' tap leads by 29 ps)
+   * - Latency and throughput in the workload
+     - 9 cycles; 2.0 operations and 1.0 wake a cycle
+     - met
+     - met, on the RTL and both routed netlists
+   * - Read cycle at SS: read address, read data (known risk)
+     - reported
+     - +365.9, +380.6 ps
+     - +288.6, +284.0 ps
+   * - Array clock insertion at SS, macro clock pins
+     - reported
+     - 231.4 ps
+     - 234.5 ps (rclk), 234.9 ps (wclk)
+
+3.2 Open points
+---------------
+
+The derivative's top held 1,617 hold cells against 3.1's 1,289 and ended
+its global route 6 edges over capacity, both on the pending list, and its
+own ``clk`` registers spanned 67.8 ps at SS against the 60 ps goal, because
+the request words' tap was led 15 ps at FF. Its flat timing figures come
+from the functional mode alone, and its write-through queue merged into
+every queued entry of an index. Release 4.1 mends the queue, runs the flat
+check in both modes, lays both designs out again and meets the span with a
+5 ps lead.
+
+4. Release 3.1: gated array clocks at 1 GHz
 ===========================================
 
-2.1 Targets and results
+4.1 Targets and results
 -----------------------
 
 Release 3.1 lays out both levels again from sources at 1 GHz, with the
@@ -156,7 +293,7 @@ energy, IR) is an estimate.
      - 216.3, 453.6 ps
      - 235.9, 440.0 ps
 
-2.2 Open points
+4.2 Open points
 ---------------
 
 A bank holds 435 hold cells against 3.0's 289 (run 32), the top's global
@@ -165,10 +302,10 @@ proofs of ``make check-mutants`` stay undecided. The top's hold at FF of
 +2.6 ps on the wake credit input was traced in run 36 to a port reference
 chosen before any wires; release 3.1 is not changed for it.
 
-3. Release 3.0 at 1 GHz
+5. Release 3.0 at 1 GHz
 =======================
 
-3.1 Targets and results
+5.1 Targets and results
 -----------------------
 
 Release 3.0 lays out ``svc_bank`` and ``svc_top`` again from sources for
@@ -295,7 +432,7 @@ bank's 58.5 pJ comes from that view (*SVC Specification*, section 17.6).
 
    ``svc_bank`` at 1 GHz after routing
 
-3.2 Changes from 2.1
+5.2 Changes from 2.1
 --------------------
 
 The speed grade changed the following:
@@ -328,7 +465,7 @@ The speed grade changed the following:
 
    ``svc_bank`` placed (release 3.0), with its spare groups marked in orange
 
-3.3 Known-risk paths
+5.3 Known-risk paths
 --------------------
 
 The known-risk paths at SS are given in the following table, before (2.0
@@ -382,7 +519,7 @@ The 2.0 figures come from the 2.0 layouts rebuilt from commit 1659689 and
 timed again with the path scripts of the 3.0 head. Hold at FF for every path,
 and the full tables, are in the run record.
 
-3.4 Release run
+5.4 Release run
 ---------------
 
 A clean checkout of commit 9506b5a, with the locked files beside it, built
@@ -404,7 +541,7 @@ commit. The run ended as follows::
 
 What release 3.0 closes and leaves open is given in the README.
 
-3.5 Open points
+5.5 Open points
 ---------------
 
 Release 3.0 (run 30): both levels are laid out from sources to GDS and
@@ -461,10 +598,10 @@ The following were open or known weak at release 3.0:
   cycle comes from that view (specification, section 17.6).
 - DRC ran on the sign-off command's drawn sample of windows.
 
-4. Release 2.1: wider bank hash
+6. Release 2.1: wider bank hash
 ===============================
 
-4.1 Targets and results
+6.1 Targets and results
 -----------------------
 
 Release 2.1 folds address bits 27 to 25 into the bank field (*SVC
@@ -479,7 +616,7 @@ spare gates, but its request hash, made from spares, missed flat timing by
 and no other cell moves. The following table gives 2.1's figures from the
 sign-off of ``svc_bank_eco`` and ``svc_top_eco`` and the project's own
 checks on the ECO layouts (run 27). Every other figure is that of 2.0
-(section 5.1).
+(section 7.1).
 
 .. list-table::
    :header-rows: 1
@@ -534,7 +671,7 @@ checks on the ECO layouts (run 27). Every other figure is that of 2.0
      - 96.7% / 100%
      - 96.7% / 100%
 
-4.2 Paths that the change touches
+6.2 Paths that the change touches
 ---------------------------------
 
 The paths that the change touches are given in the following table.
@@ -578,7 +715,7 @@ which times every path through each used spare and new cell (run 27).
    ``svc_top`` after the 2.1 ECO: new request-hash cells framed in green at
    the west edge, used spares in red, unused spares in blue
 
-4.3 Release run
+6.3 Release run
 ---------------
 
 A clean checkout of commit 116b3a0, with the locked files of that time
@@ -609,7 +746,7 @@ banks are read back. Release 2.1 adds no pending row. Its power stands under
 2.0's rows, since it keeps 2.0's base layers and clock networks (bank
 49.77 mW, top 405.04 mW).
 
-4.4 Open points
+6.4 Open points
 ---------------
 
 The open points and weaknesses of release 2.1 are the following:
@@ -629,10 +766,10 @@ The open points and weaknesses of release 2.1 are the following:
 - The random and workload runs now use addresses with a[27:25] spread, so
   their stimulus differs from 2.0's. They keep 2.0's figures.
 
-5. Release 2.0
+7. Release 2.0
 ==============
 
-5.1 Targets and results
+7.1 Targets and results
 -----------------------
 
 Release 2.0 lays out both levels again from sources that hold the ACQUIRE
@@ -758,7 +895,7 @@ estimate of 166,000, with every function in place, and the *SVC
 Specification*, section 2, gives the reasons. No logic was added to reach a
 size.
 
-5.2 Goals of 2.0
+7.2 Goals of 2.0
 ----------------
 
 The targets of release 2.0 come on top of the specification's limits. They
@@ -834,7 +971,7 @@ shows them.
      - bank +16.6 / +16.2 ps, top +14.9 / +15.9 ps
      - 24
 
-5.3 Release run
+7.3 Release run
 ---------------
 
 A clean checkout of commit 1659689, with the locked files of that time beside
@@ -861,7 +998,7 @@ Three goals of 2.0 are not met and stand on the project's pending list
 (``tb/pending``) with their figures and causes. The targets check prints them
 as OPEN, and sign-off passes, since they are not its checks.
 
-5.4 Open points
+7.4 Open points
 ---------------
 
 The open points and known weaknesses of release 2.0 are the following:
@@ -917,7 +1054,7 @@ The open points and known weaknesses of release 2.0 are the following:
   and are estimates. DRC ran on the sign-off command's drawn sample of
   windows.
 
-6. Releases 1.1 and 1.0
+8. Releases 1.1 and 1.0
 =======================
 
 Release 1.0 is commit 7dce733. A clean checkout of it, built with
@@ -940,7 +1077,7 @@ configurations passed again (run 18). Sign-off gave the following::
     SIGNOFF PASS svc_bank_eco: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS svc_top_eco: 32 passed; not applicable: antenna, rebuilt
 
-The figures of both releases stand beside 2.0's in section 5.1. Both were
+The figures of both releases stand beside 2.0's in section 7.1. Both were
 rebuilt from their commits for release 2.0, without a lock beside them, and
 their layouts compared with the released ones (run 24). Their setup and hold
 slack, timed again by sign-off's slack check alone, equal the released

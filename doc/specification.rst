@@ -861,42 +861,52 @@ The first top placement overflowed the lower strip at 18 um where its lanes
 turn into the east region, so the strips stood 21.06 um high up to release
 2.1. At 1 GHz the lanes carry more repeaters, and 21.06 um left 15 to 20
 edges of both strips over capacity after the global route's repair, so
-release 3.0 raises the strips to 22.68 um (run 29). The east region also
+release 3.0 raises the strips to 22.68 um (run 29). On the banks of release
+4.1 22.68 um left 15 edges of the lower strip's east half over capacity, and
+release 4.1 raises the strips to 23.76 um (run 41). The east region also
 takes one vertical track for every lane bit where the lanes turn in.
 
 The bank's area at 1 GHz was measured at its first synthesis and placement,
 and the 2.x outline holds it at 52.4% after placement and 53.5% after
-routing (run 29). The floorplan as built is compared with release 2.0's in
-the following table.
+routing (run 29). The floorplan as built is compared with those of releases
+2.0 and 3.0 in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 24 24 24
 
    * - Figure
      - 2.0 (run 24)
      - 3.0
+     - 4.1 (run 41)
    * - Bank outline
+     - 105.84 x 72.90 um, 7,715.7 um\ :sup:`2`
      - 105.84 x 72.90 um, 7,715.7 um\ :sup:`2`
      - 105.84 x 72.90 um, 7,715.7 um\ :sup:`2`
    * - Bank utilization
      - 53.3%
      - 53.5% (run 29)
+     - 53.6%
    * - Strip height
      - 21.06 um
      - 22.68 um
+     - 23.76 um
    * - Spine height
+     - 11.88 um
      - 11.88 um
      - 11.88 um
    * - Channels between columns
      - 3.7 um
      - 3.7 um
+     - 4.2 um
    * - Die
      - 489.0 x 202.0 um, 98,766 um\ :sup:`2`
      - 488.9 x 205.2 um, 100,321 um\ :sup:`2`
+     - 488.7 x 207.4 um, 101,337 um\ :sup:`2`
    * - Aspect ratio
      - 2.42
      - 2.38
+     - 2.36
 
 The die stays within its goal of 102,000 um\ :sup:`2`, and a bank within its
 goal of 8,000 um\ :sup:`2`.
@@ -1666,7 +1676,7 @@ no figure.
      - reported before and after
 
 The figures that release 3.0 reaches against these goals are given with the
-release, in its run record and the *SVC Releases*, section 3.
+release, in its run record and the *SVC Releases*, section 5.
 
 18. Release 3.1: gated array clocks and hold-cell recovery
 ==========================================================
@@ -2157,12 +2167,12 @@ next to its pin. The bank's sizes are given in the following table.
    * - Growth allowed for repair, clock tree and hold cells
      - 11%
      - 15%
-   * - Die of the top
-     - 488.84 x 205.20 um
-     - 569.03 x 221.40 um
-   * - Result strips
-     - 22.68 um
+   * - Die of the top, release 4.1
+     - 488.70 x 207.36 um
+     - 568.79 x 225.72 um
+   * - Result strips, release 4.1
      - 23.76 um
+     - 25.92 um
 
 A bank W um wide gives channels of (W - 2.16 - 100.32) / 6 um. The top steps
 banks by whole 10 um strap pitches, so from W of about 128 um its channels
@@ -2179,9 +2189,9 @@ are 3.0 um and its spine 11.88 um.
 
 Sign-off adds 3.53 mW to each of twelve macros, so a bank draws 42.36 mW of
 added power besides the macros' 4.16 mW of Liberty power (1.55 mW of it
-leakage) and 2.47 mW of standard cells, 48.99 mW in the workload against
-3.1's 27.05 mW. The static drop of a bank is 0.55% against its limit of
-1.5%. The top's VDD straps over each bank stand 3.95 um into each 10 um
+leakage) and 2.34 mW of standard cells, 48.86 mW in the workload in release
+4.1 against the product's 26.82 mW. The static drop of a bank is 0.55%
+against its limit of 1.5%. The top's VDD straps over each bank stand 3.95 um into each 10 um
 pitch (3.1: 2.5 um), with the bank's supply points, so that both supply nets
 cross the bank's M6 straps within 0.45 um of its middle, where sign-off
 feeds it. These figures rest on the macros' typical-only view and are estimates.

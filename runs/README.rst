@@ -363,9 +363,21 @@ estimates. Each run has a record of its own under its number.
      - 6 edges
      - 0
      - 3,641
+   * - 41
+     - 54343d6, 189fcda
+     - svc_bank, svc_top; svc_bank_64x64, svc_top_64x64
+     - both designs laid out again after the write-through mend, with late
+       gated branches padded and higher strips, and signed off
+     - +69.2 / +41.8 (flat +49.1); +41.8 / +30.1 (flat +31.7)
+     - 0
+     - +16.0 / +10.4 (flat +10.3); +14.8 / +11.8 (flat +14.8)
+     - 0 / 3 edges; 0 / 1 edge
+     - 0
+     - 2,210 / 3,460; 2,343 / 3,644
 
-Runs 28 to 34 are recorded in their records and in ``signoff.csv``; run 36
-traces a path on run 34's layout, and run 37 is a simulation.
+Runs 28 to 34 and 38 to 41 are recorded in their records and in
+``signoff.csv``; run 36 traces a path on run 34's layout, and run 37 is a
+simulation.
 
 The records are *Run 01: first synthesis and wake depth*, *Run 02: first top
 placements*, *Run 03: routed bank and its first sign-off*, *Run 04: routed top
@@ -396,4 +408,5 @@ route*, *Run 34: release 3.1 from a clean checkout*, *Run 35: release 3.1
 rebuilt after the shared scripts changed*, *Run 36: the wake credit hold of
 the 3.1 top traced*, *Run 37: the derivative's array wrapper in lockstep*,
 *Run 38: the derivative's bank floorplan*, *Run 39: the derivative's top laid
-out* and *Run 40: release 4.0 from a clean checkout*.
+out*, *Run 40: release 4.0 from a clean checkout* and *Run 41: both designs laid
+out again after the write-through mend*.

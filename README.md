@@ -12,102 +12,110 @@ data pipeline. It is built on ASAP7 with a register ring on its own clock
 behind a boundary-scan TAP, and runs the core clock `clk` at 1 GHz
 (1.000 ns) from release 3.0.
 
-The project builds two designs from one set of sources. Release 3.1, the
-product of record, builds each bank's array from six `fakeregfile_128x64`
-macros. The derivative of release 4.0 (`make VARIANT=64x64`) builds it from
-twelve `fakeregfile_64x64` macros, four deep by three wide, for a memory list
-whose two-port arrays stop at 64 rows; its function, ports, latency, modes
-and limits are those of 3.1 (specification, section 19).
+The project builds two designs from one set of sources. The product of
+record (release 3.1's design) builds each bank's array from six
+`fakeregfile_128x64` macros. The derivative (`make VARIANT=64x64`, first
+released as 4.0) builds it from twelve `fakeregfile_64x64` macros, four deep
+by three wide, for a memory list whose two-port arrays stop at 64 rows; its
+function, ports, latency, modes and limits are those of the product
+(specification, section 19). Release 4.1 lays out both designs from sources
+whose write-through queue merges an update into the youngest queued entry of
+its index alone (interface specification, section 6.4).
 
 The sign-off is the installed `signoff` command: only its SIGNOFF PASS counts
 as signed off. The tools of each step are listed in `tools/README.rst`.
 
-| Release 3.1 (`svc_top`, 488.8 x 205.2 um) | Derivative (`svc_top_64x64`, 569.0 x 222.5 um) |
+| Product (`svc_top`, 488.7 x 207.4 um) | Derivative (`svc_top_64x64`, 568.8 x 225.7 um) |
 |---|---|
-| ![release 3.1 after routing](doc/img/svc_top.png) | ![the derivative after routing](doc/img/svc_top_64x64.png) |
+| ![the product after routing](doc/img/svc_top.png) | ![the derivative after routing](doc/img/svc_top_64x64.png) |
 
-## Release 4.0: the 64x64 derivative
+## Release 4.1: both designs after the write-through mend
 
-The following table gives the targets of the derivative with release 3.1's
-figures beside them. Each figure names its design: the 3.1 column is
-release 3.1's (run 34), the derivative column the derivative's, from the
-sign-off and own checks of runs 38 and 39, on the layouts that run 40, the
-release run, rebuilds. Every figure that rests on the macros'
-typical-only view (slack, power, energy, IR) is an estimate.
+The following table gives the targets of both designs, with each design's
+figures of release 4.1 beside release 3.1's, which set several of the
+derivative's goals. The figures come from the sign-off and own checks of
+run 41 on the layouts that run 42, the release run, rebuilds. Every figure
+that rests on the macros' typical-only view (slack, power, energy, IR) is an
+estimate.
 
-| Figure | Goal of the derivative | 3.1 (run 34) | Derivative (runs 38, 39) |
-|---|---|---|---|
-| Setup at SS in both modes: bank, top, flat | at least 0 at 1.000 ns | +91.2, +49.0, +44.9 ps | +74.4, +55.4, +49.0 ps |
-| Hold at FF in both modes: bank, top, flat | at least 0; the wake credit input's cause fixed | +15.1, +2.6 (wake credit input), +6.5 ps | +7.6, +9.2 (wake credit input, repaired on wired budgets), +11.4 ps |
-| Standard cells' energy per cycle at TT, `(power_mw - macro_power_mw) * period_ns`: bank, top's own | at most 2.85, 8.90 pJ | 2.48, 7.74 pJ | 2.47, 7.95 pJ |
-| Macros' Liberty energy per cycle, a bank (stand-in view) | reported | 3.39 pJ | 4.16 pJ |
-| Total energy per cycle in the workload: bank, top | reported | 27.1, 224.1 pJ | 49.0, 399.9 pJ |
-| Energy of an idle cycle: bank, block | reported | 23.9, 195.6 pJ | 45.8, 371.1 pJ (a bank's floor: 43.91 pJ of added power and macro leakage) |
-| Static drop: bank; top, VSS and VDD | within the limits (1.5%); top at most 1.35% | 0.36%; 0.65%, 0.60% | 0.55%; 1.06%, 1.07% |
-| Bank utilization; spine and channels; die aspect | 53% within one point; at most 12 um; 2.2 to 2.8 | 53.7%; 11.88 and 3.7 um; 2.38 | 53.5%; 11.88 and 2.99 um; 2.56 |
-| Die area: bank, top | at most 10,500 and 132,000 um2 | 7,716, 100,310 um2 | 10,150, 126,583 um2 |
-| Hold cells: bank; top's scan link, port and other, total | not above 3.1's | 435; 96, 1,193, 1,289 | 362; 123, 1,494, 1,617, pending |
-| Edges over capacity at the end of the top's global route | 0 | 1 | 6, pending |
-| SLVT share: bank, top's own cells, block | at most 28% | 0.47%, 11.02%, 2.48% | 0.18%, 12.49%, 2.63% |
-| Skew among the top's own `clk` registers at SS | at most 60 ps | 46.0 ps | 67.8 ps, missed (the request words' tap leads by 29 ps) |
-| Latency and throughput in the workload | 9 cycles; 2.0 operations and 1.0 wake a cycle | met | met, on the RTL and both routed netlists |
-| Read cycle at SS: read address, read data (known risk) | reported | +365.9, +380.6 ps | +288.6, +284.0 ps |
-| Array clock insertion at SS, macro clock pins | reported | 231.4 ps | 234.5 ps (rclk), 234.9 ps (wclk) |
+| Figure | Goal | Release 3.1 (run 34) | Product, 4.1 | Derivative, 4.1 |
+|---|---|---|---|---|
+| Setup at SS: bank, top, flat (func; shift) | at least 0 at 1.000 ns | +91.2, +49.0, +44.9 ps (flat func only) | +69.2, +41.8, +49.1; +313.1 ps | +41.8, +30.1, +31.7; +301.4 ps |
+| Hold at FF: bank, top, flat (func; shift) | at least 0 | +15.1, +2.6, +6.5 ps (flat func only) | +16.0, +10.4, +10.3; +10.3 ps | +14.8, +11.8, +14.8; +14.8 ps |
+| Standard cells' energy per cycle at TT, `(power_mw - macro_power_mw) * period_ns`: bank, top's own | at most 2.85, 8.90 pJ (product's own goals 3.41, 8.26) | 2.48, 7.74 pJ | 2.26, 7.69 pJ | 2.34, 7.92 pJ |
+| Macros' Liberty energy per cycle, a bank (stand-in view) | reported | 3.39 pJ | 3.39 pJ | 4.16 pJ |
+| Total energy per cycle in the workload: bank, top | reported | 27.1, 224.1 pJ | 26.8, 222.3 pJ | 48.9, 398.8 pJ |
+| Energy of an idle cycle: bank, block | reported | 23.9, 195.6 pJ | 23.6, 193.8 pJ | 45.7, 369.9 pJ |
+| Static drop: bank; top, VSS and VDD | within 1.5%; top at most 1.35% | 0.36%; 0.65%, 0.60% | 0.36%; 0.66%, 0.58% | 0.55%; 1.05%, 1.07% |
+| Bank utilization; spine and channels; die aspect | 53% within one point; at most 12 um; 2.2 to 2.8 | 53.7%; 11.88 and 3.7 um; 2.38 | 53.6%; 11.88 and 4.2 um; 2.36 | 53.7%; 11.88 and 2.99 um; 2.52 |
+| Die area: bank, top | derivative at most 10,500 and 132,000 um2 | 7,716, 100,310 um2 | 7,716, 101,337 um2 | 10,150, 128,388 um2 |
+| Hold cells: bank; top's scan link, port and other, total | 3.0's 289, 2.0's 105, 1,626, 1,731; derivative not above 3.1's | 435; 96, 1,193, 1,289 | 468, pending; 86, 712, 798 | 621, pending; 115, 2,086, 2,201, pending |
+| Edges over capacity at the end of the top's global route | 0 | 1 | 3, pending | 1, pending |
+| SLVT share: bank, top's own cells, block | at most 28% | 0.47%, 11.02%, 2.48% | 0.18%, 10.52%, 2.14% | 0.30%, 15.81%, 3.40% |
+| Skew among the top's own `clk` registers at SS | at most 60 ps | 46.0 ps | 43.6 ps | 44.2 ps |
+| Latency and throughput in the workload | 9 cycles; 2.0 operations and 1.0 wake a cycle | met | met | met |
+| Read cycle at SS: read address, read data (known risk) | reported | +365.9, +380.6 ps | +382.5, +371.3 ps | +311.1, +260.4 ps |
+| Array clock insertion at SS, macro clock pins (rclk, wclk) | reported | 231.4 ps | 233.3, 219.4 ps | 243.1, 219.5 ps |
 
-The derivative's bank draws 48.99 mW in the workload: 42.36 mW is the 3.53 mW
+The derivative's bank draws 48.86 mW in the workload: 42.36 mW is the 3.53 mW
 that sign-off adds to each of its twelve macros, 4.16 mW the macros' Liberty
-power, and 2.47 mW its standard cells (3.1: 27.05 mW, 21.18, 3.39 and 2.48).
-Power by group and kind and the idle figures of both designs are in run 40
-and the integration notes.
+power, and 2.34 mW its standard cells (product: 26.82 mW, 21.18, 3.39 and
+2.26). Power by group and kind and the idle figures of both designs are in
+run 42 and the integration notes. The array clock insertion comes from a
+timing session of run 41's own on the routed banks, not from sign-off.
 
 ## What is closed and what is open
 
-Closed in release 4.0 (commit 752a978, run 40): a clean checkout's
-`make signoff` rebuilds release 3.1 with layouts byte-identical to run 34's
-and gives SIGNOFF PASS with `--release` and the lock compared on `svc_bank`
-and `svc_top`, and on the derivative's `svc_bank_64x64` and `svc_top_64x64`;
-the own checks pass on both designs (flat timing at SS and FF, the scan shift
-through all 46 chains, no unknown control output or clock-gate enable after
-reset, the array clock pins each through a gate of its own, 24 in a
-derivative bank, and the targets check), but for the derivative top's clock
-skew below; the locked testbench passes at
-`+period_ns=1.000` on each design's RTL and routed netlists with 2.0
-operations and 1.0 wake a cycle at latency 9; the derivative's array
-lockstep passes five seeds of 200,000 cycles and fails on its planted fault;
-its gate-enable mutants are all caught; CI passes (17 steps).
+Closed on the working build of release 4.1 (commit b786fe5, run 41):
+SIGNOFF PASS on `svc_bank` and `svc_top`; on the derivative, every check of
+`svc_bank_64x64` but its structure check, which failed on four unlisted scan
+lockup latches and passes since they are listed, and every check of
+`svc_top_64x64` but `levels`, which read that bank report; the own checks
+pass on both designs (flat timing at SS and FF in the functional and the
+shift mode, the scan shift through all 46 chains, no unknown control output
+or clock-gate enable after reset, the array clock pins each through a gate
+of its own, and the targets check, whose pending targets stay within their
+rows' bounds); the locked testbench passes at `+period_ns=1.000` on each
+design's RTL and routed netlists with 2.0 operations and 1.0 wake a cycle at
+latency 9; the directed merge test passes on both designs and fails on the
+queue of release 4.0 and on every mutant of the youngest-entry selection
+tried; the gate-enable mutants of both designs are all caught; CI passes on
+commit 7152d49 (19 steps). The release run from a clean checkout of b786fe5,
+`make signoff` with `--release` and the lock compared on all four
+configurations, is run 42.
 
 Missed, and not on the pending list:
 
-- Derivative: the top's own `clk` registers span 67.8 ps at SS against the
-  goal of 60 ps (3.1: 46.0 ps), so the targets check fails on the released
-  layout. All but the 256 request-word registers span 38.4 ps; their tap is
-  led 15 ps at the fast corner to save hold cells and so leads by 29 ps at
-  the slow one. Three layouts made after the release layout was fixed (run
-  39) meet the goal, with the tap balanced at SS as in 3.1 (50.4 ps, 1,521
-  hold cells, 22 edges over capacity) or led 5 or 10 ps at FF (54.9 ps,
-  1,376 hold cells, 26 edges); none was signed off in this release.
+- Both: no signed-off mode times `scan_en`. It is held low in the
+  functional mode and high in shift; timed against `clk` at its 4 ns budget
+  it would reach the `ring_clk` scan flip-flops as a crossing, whose bound of
+  one core period a 4 ns input delay cannot meet. The layout constraints of
+  both levels time it at its budget within the 10 ns shift period
+  (integration notes, section 7.2).
 
-Open, on the pending list (`tb/pending`):
+Open, on the pending list (`tb/pending`), each held to its figure as a bound:
 
-- Derivative: the top holds 1,617 hold cells against 3.1's 1,289
-  (`target-top-hold-cells-64x64`); the request words' input budgets take
-  about 780 of them, and three attempts are in run 39.
-- Derivative: the top's global route ends 6 gcell edges over capacity, by one
-  track each, with free tracks (`target-top-overflow-64x64`); detailed
-  routing is clean, and three attempts are in run 39.
-- Release 3.1: a bank holds 435 hold cells against 3.0's 289
-  (`target-bank-hold-cells`), and the top's global route ends 1 edge over
-  capacity (`target-top-overflow`).
+- Product: a bank holds 468 hold cells against 3.0's 289
+  (`target-bank-hold-cells`), and the top's global route ends 3 edges over
+  capacity (`target-top-overflow`); the attempts are in runs 29, 32 and 41.
+- Derivative: a bank holds 621 hold cells against 3.1's 435
+  (`target-bank-hold-cells-64x64`), the top 2,201 against 3.1's 1,289
+  (`target-top-hold-cells-64x64`), and the top's global route ends 1 edge
+  over capacity (`target-top-overflow-64x64`); the attempts are in runs 39
+  and 41. Detailed routing is clean at every level.
 - Both: two of the four mutant proofs of `make check-mutants` stay undecided
   (`check-mutants-settings-seen`, `check-mutants-ring-capture`).
 
 Known weaknesses: the macro figures rest on the stand-in view; the idle
 energy comes from a 358-cycle window of the locked bench's ring run, since
-the bench has no idle run; the locked array lockstep bench compares read data
-only in the cycle after a read, so the derivative's lockstep adds a check of
-read data held between reads; the derivative's second depth-mux stage stands
-where the placer puts it, in the channels for 145 of its 192 cells; DRC runs
-on sign-off's drawn sample of windows.
+the bench has no idle run, and that window was not re-derived for the
+mended sources; the locked array lockstep bench compares read data only in
+the cycle after a read, so the derivative's lockstep adds a check of read
+data held between reads; the derivative's second depth-mux stage stands
+where the placer puts it, in the channels; the protocol models merge into the
+oldest queued entry of an index, which holds only while their merging
+setting is constant, as it is in every model run; DRC runs on sign-off's
+drawn sample of windows.
 
 ## Releases
 
@@ -117,6 +125,7 @@ the paths that it changed, its release run and its open points.
 
 | Release | Commit | `clk` | Release run |
 |---|---|---|---|
+| 4.1, both designs laid out again from sources whose write-through queue merges into the youngest entry of an index alone | b786fe5 | 1 GHz | run 42 |
 | 4.0, the 64x64 derivative beside release 3.1, which is unchanged | 752a978 | 1 GHz | run 40 |
 | 3.1, gated array clocks, valid enables, hold cells at the top traced to their causes | 005262b | 1 GHz | run 34 |
 | 3.0, both levels laid out again from sources that hold the 2.1 hash | 9506b5a | 1 GHz | run 30 |
@@ -125,14 +134,14 @@ the paths that it changed, its release run and its open points.
 | 1.1, ACQUIRE as an ECO | e50f9ae | 850 MHz | runs 17 and 18 |
 | 1.0 | 7dce733 | 850 MHz | run 15 |
 
-Release 3.1 is rebuilt and signed off from the head: `make signoff` in a
-clean checkout with the locked files beside it builds 3.1 first, with final
-DEFs byte-identical to those of its release run, and then the derivative.
-The lock now holds the derivative's limits as well, so at commit 005262b
-itself, which lacks them, sign-off's lock check fails. That commit, and
-release 3.0's 9506b5a, are rebuilt in a clone with no locked files beside it
-(`make signoff-build`) and their layouts compared with the released ones.
-Every bench run of 3.x and 4.0, on RTL and on netlists, passes
+Release 4.1 is the head: `make signoff` in a clean checkout with the
+locked files beside it builds and signs off the product first and then the
+derivative. Release 4.0 (752a978) is rebuilt and signed off the same way from
+its own commit. The lock now holds the derivative's limits as well, so at
+commit 005262b (release 3.1), which lacks them, sign-off's lock check fails.
+That commit, and release 3.0's 9506b5a, are rebuilt in a clone with no locked
+files beside it (`make signoff-build`) and their layouts compared with the
+released ones. Every bench run of 3.x and 4.x, on RTL and on netlists, passes
 `+period_ns=1.000` to the locked testbench, whose own default is 1.176 ns.
 
 Releases 2.1 and 2.0 are rebuilt from their commits in a clone with no
