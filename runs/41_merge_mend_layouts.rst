@@ -2,9 +2,9 @@
 .. 41_merge_mend_layouts.rst : both designs laid out after the merge mend
 .. ============================================================================
 
-===============================================================
+================================================================
 Run 41: both designs laid out again after the write-through mend
-===============================================================
+================================================================
 
 The write-through queue merged a changing update into every queued entry of
 its index. Several such entries exist only after ``coalesce_enable`` was 0
