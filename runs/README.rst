@@ -374,6 +374,17 @@ estimates. Each run has a record of its own under its number.
      - 0 / 3 edges; 0 / 1 edge
      - 0
      - 2,210 / 3,460; 2,343 / 3,644
+   * - 42
+     - b786fe5
+     - svc_bank, svc_top, svc_bank_64x64, svc_top_64x64
+     - release 4.1 from a clean checkout, all four configurations at the
+       release bars
+     - as run 41
+     - as run 41
+     - as run 41
+     - as run 41
+     - as run 41
+     - as run 41
 
 Runs 28 to 34 and 38 to 41 are recorded in their records and in
 ``signoff.csv``; run 36 traces a path on run 34's layout, and run 37 is a
@@ -408,5 +419,6 @@ route*, *Run 34: release 3.1 from a clean checkout*, *Run 35: release 3.1
 rebuilt after the shared scripts changed*, *Run 36: the wake credit hold of
 the 3.1 top traced*, *Run 37: the derivative's array wrapper in lockstep*,
 *Run 38: the derivative's bank floorplan*, *Run 39: the derivative's top laid
-out*, *Run 40: release 4.0 from a clean checkout* and *Run 41: both designs laid
-out again after the write-through mend*.
+out*, *Run 40: release 4.0 from a clean checkout*, *Run 41: both designs laid
+out again after the write-through mend* and *Run 42: release 4.1 from a
+clean checkout*.

@@ -66,23 +66,20 @@ timing session of run 41's own on the routed banks, not from sign-off.
 
 ## What is closed and what is open
 
-Closed on the working build of release 4.1 (commit b786fe5, run 41):
-SIGNOFF PASS on `svc_bank` and `svc_top`; on the derivative, every check of
-`svc_bank_64x64` but its structure check, which failed on four unlisted scan
-lockup latches and passes since they are listed, and every check of
-`svc_top_64x64` but `levels`, which read that bank report; the own checks
-pass on both designs (flat timing at SS and FF in the functional and the
-shift mode, the scan shift through all 46 chains, no unknown control output
-or clock-gate enable after reset, the array clock pins each through a gate
-of its own, and the targets check, whose pending targets stay within their
-rows' bounds); the locked testbench passes at `+period_ns=1.000` on each
-design's RTL and routed netlists with 2.0 operations and 1.0 wake a cycle at
-latency 9; the directed merge test passes on both designs and fails on the
-queue of release 4.0 and on every mutant of the youngest-entry selection
-tried; the gate-enable mutants of both designs are all caught; CI passes on
-commit 7152d49 (19 steps). The release run from a clean checkout of b786fe5,
-`make signoff` with `--release` and the lock compared on all four
-configurations, is run 42.
+Closed in release 4.1 (commit b786fe5, run 42): a clean checkout's
+`make signoff` gives SIGNOFF PASS with `--release` and the lock compared on
+`svc_bank` and `svc_top`, and on the derivative's `svc_bank_64x64` and
+`svc_top_64x64`; the own checks pass on both designs (flat timing at SS and
+FF in the functional and the shift mode, the scan shift through all 46
+chains, no unknown control output or clock-gate enable after reset, the
+array clock pins each through a gate of its own, and the targets check,
+whose pending targets stay within their rows' bounds); the locked testbench
+passes at `+period_ns=1.000` on each design's RTL and routed netlists with
+2.0 operations and 1.0 wake a cycle at latency 9; the directed merge test
+passes on both designs and fails on the queue of release 4.0 and on every
+mutant of the youngest-entry selection tried; the gate-enable mutants of
+both designs are all caught; CI passes on commit 7152d49 (19 steps).
+
 
 Missed, and not on the pending list:
 
